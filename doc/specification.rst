@@ -1,0 +1,801 @@
+..
+   ============================================================================
+   specification.rst
+   Plan and specification of the fetch unit
+   ============================================================================
+
+============================
+Restharrow-IFU specification
+============================
+
+Restharrow-IFU is the trace-building instruction fetch unit of a
+binary-translating server core. It turns redirects into 32-byte fetch windows
+of a variable-length guest ISA, marks the instruction boundaries in each window
+and hands the windows to the translator as traces, one window per clock. One
+instance serves each core of a 32-core server part. The unit is implemented
+flat, as one level, in ASAP7. The A-stepping database closes at 770 MHz, and
+the same routed database is raised to 800 MHz for the B-stepping by a timing
+ECO that changes no logic.
+
+The main figures are given in the following table.
+
+==========================  ===================================================
+Item                        Value
+==========================  ===================================================
+Main clock (``clk``)        1.2987 ns (770 MHz), 1.25 ns (800 MHz) after the ECO
+Register clock              10 ns, asynchronous to ``clk``
+Redirect to first window    9 cycles planned, 10 at most
+Throughput                  one window a cycle without a fill or snoop,
+                            stitched windows included
+Window                      32 bytes with boundary mask, address and two page
+                            versions
+Code buffer                 16 KB, 4 ways, 64 sets of 64-byte lines,
+                            physical tags
+Micro-TLB                   16 entries in flops
+Page-version table          two copies of 1,024 entries of 16 bits
+Macros                      20 (8 ``fakeram_256x64``, 8 ``fakeram7_64x28``,
+                            4 ``fakeregfile_128x64``)
+Cells                       about 59,000 planned (section 9)
+Outline                     about 148 um by 207 um in the first plan
+                            (section 5.1)
+Signal pins                 715 west, 418 east, 86 north, 20 south
+==========================  ===================================================
+
+
+1. Function
+===========
+
+1.1 Windows and traces
+----------------------
+
+A redirect gives the guest virtual address at which a trace starts. From it the
+unit fetches windows at sequential addresses, each 32 bytes after the last, at
+any byte alignment. Each window is read with the 14 bytes that follow it,
+because an instruction that starts in the window's last bytes needs them for
+its length. Guest instructions are 1 to 15 bytes long, and their length rules
+are given in the Restharrow-IFU guest instruction lengths. Thirty-two length
+decoders find a length at every byte of the window, and boundary marking picks
+the instruction starts from the entry offset that the previous window carried
+over. The window leaves on the east port with its boundary mask, its address
+and the versions of the one or two physical pages it was read from.
+
+A trace begins at a redirect or at a re-steer of the unit itself, and it ends
+when the next one begins. The first window of a trace has entry offset 0 and is
+flagged by ``window_trace_start``. The translator builds its translations from
+traces, and it keeps an instruction only when all of the instruction's bytes
+were delivered in that trace's windows (Restharrow-IFU interface, section 4.5).
+
+1.2 Pages, versions and stitching
+---------------------------------
+
+Code is cached by physical address, so every window is translated by the
+micro-TLB. A window whose 46 bytes run into the next 4 KB page is stitched only
+when the next page's translation hits and the page version recorded with that
+translation matches the current one. Otherwise the window is cut after the last
+instruction that ends in its own page, and fetch re-steers.
+
+Page versions are counted per hashed physical page. A store snoop bumps the
+version of the store's page, drops that page's lines from the code buffer and
+sends a page invalidate that carries the new version. The translator uses the
+versions to discard windows and translations that a store has made stale.
+
+1.3 Records
+-----------
+
+The unit requests nothing on its own. When a window misses in the code buffer,
+or its first page misses in the micro-TLB, the window is replaced by a record
+that names what is missing, and fetch waits. The core's fill engine answers a
+miss record on the fill port, and the translator answers a next-page record on
+the micro-TLB fill port. Window kinds and records are defined in the
+Restharrow-IFU interface, section 4.
+
+
+2. Units
+========
+
+The design is split into a front end (stages 0 to 4, fill, snoop, micro-TLB,
+code buffer and page-version table), a back end (stages 5 to 8) and the
+register block with its bridge. The top module ``restharrow_ifu`` connects
+``ifu_front``, ``ifu_back``, ``ifu_csr_block`` and ``ifu_csr_bridge``.
+
+2.1 Fetch address generation
+----------------------------
+
+Stage 1 selects the next fetch from the following sources, in priority order.
+
+1. A re-steer from stage 7, which restarts fetch after a failed stitch as a new
+   trace with entry offset 0.
+2. A replay: the oldest window dropped by a hold, the window that waited for a
+   fill, or the window that waited for a micro-TLB fill.
+3. A queued redirect that has not been issued, which starts a new trace.
+4. The sequential window, 32 bytes after the previous one, in the same trace.
+
+Nothing is issued while the hold is up or while fetch waits. Fetch waits for a
+fill after a miss record, for a micro-TLB fill after a next-page record, and
+for the restart decision of stage 7 after a failed stitch. A queued redirect
+ends the first two waits but not the third, and the window that waited is then
+abandoned.
+
+The redirect queue holds eight redirects in flops, with a head pointer (the
+oldest entry not yet committed), an issue pointer and a tail pointer. An entry
+is committed and freed when its first window moves from stage 4 to stage 5, as
+a window or as a record. Any drop of stages 1 to 4 returns the issue pointer to
+the head, so a redirect whose first fetch was dropped is issued again.
+
+Each window carries a descriptor down the pipeline: its address, its trace
+start flag and a 3-bit micro-TLB fill epoch taken at its lookup. When fetch is
+about to wait for a micro-TLB fill and a fill has been taken since that lookup,
+it replays at once instead of waiting. This avoids losing a fill that lands
+between the lookup and the wait.
+
+2.2 Code buffer and rotator
+---------------------------
+
+The code buffer holds 16 KB in 4 ways of 64 sets of 64-byte lines. The set
+index (address bits 11:6) lies inside the page offset, so the physical tags are
+read in the cycle of the micro-TLB lookup. A window at byte offset o = A[5:0]
+reads line 1 at set A[11:6] and, when o is 19 or more, line 2 at the next set,
+which lies in the next page when A[11:6] is 63. The tags are kept twice so that
+both lines are looked up at once. Copy 0 is read at the first set and copy 1 at
+the second. Valid bits (256) and the 2-bit round-robin pointer of each set are
+flops, so reset and snoops clear lines without SRAM writes. When several ways
+of a set hit, the lowest way is used. A tag parity error found in fetch counts
+as a miss of that way and clears its valid bit.
+
+Data is held in eight byte-interleaved banks, and bank b holds bytes 8b to
+8b+7 of every line. The 46 bytes of a window never need one bank twice. Bank b
+reads line 1 when b is at least o[5:3], and line 2 otherwise. Stage 2 forms one
+narrow command for all banks (valid, write, set and way of both lines, start
+offset, 24 bits in all). Each bank slice registers the command and decodes its
+own row, enable and rotate select. This follows the distributed control of
+"Optymalizacja architektury mikrokontrolerów przeznaczonych do realizacji w
+układach FPGA", section 2, in which each block decodes only its own commands
+from a shared command bus. It keeps decoded controls off the long wires across
+the bank columns.
+
+The rotator places line byte o + j at window byte j for j = 0 to 45. Where
+o + j passes 63 it takes byte o + j - 64 of line 2. Each of its 46 byte lanes
+has an enable from the stitch decision.
+
+2.3 Page check
+--------------
+
+The micro-TLB holds 16 entries of {valid, stale, VPN[35:0], PPN[26:0],
+version[11:0]} in flops. Every cycle it looks up the window's page VPN(A) and
+the next page VPN(A)+1. The version is bits 11:0 of the page version under
+which the translator translated the page. Replacement and stale marking are
+defined in the Restharrow-IFU interface, section 5.3.
+
+The page-version table keeps a 16-bit version for each of 1,024 hash entries,
+in two copies (section 4.2). Copy 0 is read for the window's first page and
+copy 1 for its second page, so both versions are read in one cycle. The two
+copies are always written together and hold the same data.
+
+The stitch decision is made in stage 4 for a window that needs the next page,
+which is one with A[11:0] of 4051 or more. With hit2, stale2 and tlb_version2
+the registered micro-TLB result for VPN(A)+1, and version_copy1 the registered
+read of copy 1, the window is stitched when
+
+.. code-block:: text
+
+   stitch_ok = hit2 & !stale2 & (version_copy1[11:0] == tlb_version2)
+
+On ``stitch_ok`` all 46 lanes are enabled. Otherwise the lanes from
+page_bytes = 4096 - A[11:0] upwards are forced to zero, stages 1 to 3 are
+dropped, and fetch waits for the restart decision of stage 7. A stale entry
+therefore fails the stitch in the same way as a version mismatch. The decision
+closes the design's main one-cycle loop (section 6.3).
+
+2.4 Length predecode, boundary marking and trace buffer
+-------------------------------------------------------
+
+Thirty-two length decoders, one for each window byte p, each assume that an
+instruction starts at p and read bytes p to p+14. They take stages 5 and 6.
+Bytes beyond the 46 fetched are never read, because positions from 32 upwards
+are not decoded.
+
+Boundary marking in stage 7 follows the lengths from the entry offset e (0 to
+14). Pointer doubling over the 32 lengths does not depend on e, so only a
+15-to-1 select by e remains in the carry loop, which is the design's second
+one-cycle loop. Stage 7 also handles cut windows and decides the restart
+(Restharrow-IFU interface, section 4.4).
+
+The trace buffer is a FIFO of ``TRACE_DEPTH`` entries of {data, boundary,
+address, version_first, version_second, kind, trace_start}. Its head entry is
+the window port register. The buffer raises ``buffer_hold``, registered, when at
+most one entry will be free after the cycle's push and pop. This keeps every
+depth from 3 to 6 at one window a cycle. Flow control uses this hold rather
+than credits, because the pipeline is deeper than the buffer.
+
+2.5 Fill and store snoop
+------------------------
+
+A fill writes its line into all eight banks at row {set, way} and into tag way
+``way`` of both copies, in one cycle. The victim is the lowest invalid way of
+the set, or else the way under the set's round-robin pointer, which advances on
+each fill to the set. The unit keeps one outstanding miss, with its line
+address and a stale flag. A fill of that line clears it and is written with its
+valid bit clear if the miss is stale.
+
+A store snoop for page P, whose hash is h, reads entry h of copy 0, writes the
+incremented version into both copies and presents the invalidate {P, new
+version}. It marks stale every micro-TLB entry whose physical page has hash h,
+and it marks the outstanding miss stale when the miss lies in page P. It then
+sweeps the 64 sets two a cycle, with copy 0 reading the even sets and copy 1
+the odd sets, and clears every way whose tag matches P or has a parity error. A
+parity error counts as a match because the other copy may still hold the stale
+line.
+
+Fills and snoops take the macros away from fetch, and they raise
+``macro_hold``, registered, while they use them.
+
+2.6 Register block and bridge
+-----------------------------
+
+The registers (Restharrow-IFU interface, section 6) are in the ``clk`` domain,
+in ``ifu_csr_block``. ``ifu_csr_bridge`` holds the ``reg_clk`` side, which is
+made of the port registers and a four-phase request and acknowledge handshake
+with two-flop synchronizers in both directions. The address, write flag and
+write data are captured on ``reg_clk`` when the request is taken and held until
+the handshake closes. They cross into ``clk`` as qualified data under a maximum
+delay of one ``clk`` period, and the response crosses back the same way.
+Section 7 gives the reset handling of the bridge.
+
+
+3. Pipeline
+===========
+
+3.1 Stages
+----------
+
+The stages are listed in the following table. Cycle 0 is the cycle in which a
+redirect is on the west pins and accepted, and the transfer happens at the edge
+that ends it.
+
+=====  ===============  =======================================================
+Cycle  Stage            Work
+=====  ===============  =======================================================
+0      redirect port    the redirect queue captures the redirect
+1      fetch address    next-fetch select, micro-TLB lookup of VPN(A) and
+                        VPN(A)+1, tag reads of both copies
+2      tag compare      8 tag compares with parity, hit and way of both lines,
+                        records formed, page-version reads, bank command formed
+3      bank command     command registered at each bank slice, row and enable
+                        decoded, bank read
+4      rotate           bank data, 64 bytes rotated to 46, stitch decision,
+                        lane enables
+5      predecode 1      32 length decoders, first half
+6      predecode 2      32 length decoders, second half
+7      boundary         instruction starts, carry, cut handling, restart
+                        decision
+8      trace buffer     window written into the trace buffer
+9      window port      window presented on the east pins
+=====  ===============  =======================================================
+
+The first window of a redirect is presented in cycle 9 and can be taken at the
+edge that ends it, so the redirect latency is 9 cycles against the
+specification's limit of 10. This holds with an empty redirect queue, no hold,
+``window_ready`` high and hits in the micro-TLB and the code buffer. The spare
+cycle is kept in hand. If the rotate stage needs a register at the bank
+outputs, the two predecode stages are merged to keep the latency.
+
+3.2 Hold and replay
+-------------------
+
+The hold is ``buffer_hold | macro_hold``, and both terms are registered. While
+it is high, stages 5 to 8 keep their contents through their clock-gate enables,
+nothing moves from stage 4 to stage 5, stages 1 to 4 are dropped and stage 1
+issues nothing. The window port keeps presenting its head entry.
+
+Stages 1 to 4 are dropped rather than held, because their data sits on macro
+outputs that are valid only in the cycle after the read (section 4.3). On a
+drop the oldest dropped window, real or record, becomes the replay. A
+redirect's first window is issued again from the queue, and any other window
+is replayed from its descriptor. A wait is kept through a hold only if nothing
+was dropped.
+
+
+4. Memories
+===========
+
+4.1 Macros
+----------
+
+Twenty macros are used, each behind a wrapper that instantiates it as
+``u_macro``. The macros are listed in the following table. Their sizes come from
+the abstracts, and their timing views are typical-only.
+
+==================  ===================  ======================  =====  ============
+Function            Wrapper              Macro                   Count  Size (um)
+==================  ===================  ======================  =====  ============
+code buffer data    ``ifu_ram_bank``     ``fakeram_256x64``      8      16.72 x 42.0
+code buffer tags    ``ifu_ram_tag``      ``fakeram7_64x28``      8      14.63 x 6.0
+page versions       ``ifu_ram_version``  ``fakeregfile_128x64``  4      8.36 x 33.6
+==================  ===================  ======================  =====  ============
+
+The floorplan finds the macros by master and index. Their instance paths are
+given in the following table.
+
+=====================================================================  ==============
+Instance                                                               Index
+=====================================================================  ==============
+``u_front.u_code_buffer.g_bank[b].u_bank.u_macro``                     b 0 to 7
+``u_front.u_code_buffer.g_tag_copy[c].g_tag_way[w].u_tag.u_macro``     c 0 to 1, w 0 to 3
+``u_front.u_page_versions.g_copy[c].g_half[h].u_ram.u_macro``          c 0 to 1, h 0 to 1
+=====================================================================  ==============
+
+The macros take 7,444 um\ :sup:`2` in all. From the typical views, each macro
+gives read data 218 ps after its clock and needs 50 ps of setup and 50 ps of
+hold on its inputs. Its clock pin loads 25 fF. These timing figures are
+estimates.
+
+4.2 Organisation and hash
+-------------------------
+
+A bank row is {set[5:0], way[1:0]}, and bank b holds bytes 8b to 8b+7 of the
+line. A tag macro holds copy c of way w, one row per set, with the entry
+{parity, PPN[26:0]}. The parity bit is the XOR of the page number, so the 28
+bits have even parity, and a tag with odd parity is a parity error.
+
+The page-version table is indexed by a 10-bit hash of the physical page
+number.
+
+.. code-block:: text
+
+   h = PPN[9:0] ^ PPN[19:10] ^ {3'b0, PPN[26:20]}
+
+Entry h of copy c is in macro half h[9], row h[8:2], lane h[1:0], at bits
+[16 * lane + 15 : 16 * lane]. Writes use the lane mask. Pages whose numbers
+share a hash share a version.
+
+4.3 Read data
+-------------
+
+A macro's read data is used only in the cycle after its read, and it is never
+held. The kit's model drives X when the macro is not enabled and reloads its
+output on writes, so data needed later is registered (the version reads, for
+example, at the end of stage 3). The kit's model also ORs write data into the
+array. The wrappers do not rely on this, because every write defines its whole
+row or lane, and the behavioural models in ``tb/models`` overwrite as a real RAM
+does.
+
+
+5. Floorplan
+============
+
+5.1 Outline
+-----------
+
+The outline is a rectangle 1.4 times as tall as it is wide, because the west
+edge carries the 715 pins of the redirect, micro-TLB fill, fill and snoop ports.
+The starting utilization is 46%, which is low because the rotator is
+wire-bound. The outline is fixed at RTL freeze from the measured area as
+follows.
+
+.. code-block:: text
+
+   core area = (cell area + macro area) / 0.46
+   width     = sqrt(core area / 1.4)
+   height    = 1.4 * width
+
+The cell area is that of the synthesized netlist before scan insertion and
+repair, and the macro area is 7,444 um\ :sup:`2`. The width is rounded up to
+whole placement sites and the height to whole rows, and the die adds a margin
+of 2.16 um on each side. The first plan took an estimated 6,700 um\ :sup:`2` of
+cells, which gives a core of 30,750 um\ :sup:`2`, 148 um wide and 207 um tall.
+
+5.2 Regions
+-----------
+
+The regions run from west to east in the order of the data flow, as listed in
+the following table.
+
+==================  ===========  ==============================================
+Region              Width (um)   Contents
+==================  ===========  ==============================================
+west port band      15           input registers in pin order: redirect and
+                                 micro-TLB fill in the north third, fill in the
+                                 middle, snoop in the south
+fetch control       33           redirect queue, address generation, micro-TLB,
+                                 stitch decision, fill and snoop control, tag
+                                 and page-version macros
+west bank column    17           banks 0 to 3
+bank channel        20           eight bank slices (command register and
+                                 decode, write data register, rotator slice,
+                                 hold buffers at the macro inputs), stage 5
+                                 window register
+east bank column    17           banks 4 to 7
+decode              39           length predecoders, boundary marking, trace
+                                 buffer, register block and bridge at the north
+                                 end under the register port
+east port band      6            window and invalidate port registers
+==================  ===========  ==============================================
+
+The planned widths add up to 147 um. When the outline is fixed, the two bank
+columns and the bank channel keep their widths, and the other regions scale
+with the rest of the core width.
+
+The 512 fill bits cross the fetch macros and the west bank column, and the 368
+bits of window and look-ahead cross the east bank column. Both run on M5 to M7
+above the macros' M1 to M4 obstructions. On M6 the 207 um of the core give
+about 3,230 tracks, so the fill takes about one track in six where it crosses.
+
+5.3 Macro placement
+-------------------
+
+All pins of a macro are on one edge, on M4, which is the west edge in R0. Each
+macro is oriented so that this edge faces the logic that drives it, as listed
+in the following table.
+
+================  =========================================  ===========  ================
+Macros            Place                                      Orientation  Pins face
+================  =========================================  ===========  ================
+banks 0 to 3      west bank column, south to north           MY           east, to channel
+banks 4 to 7      east bank column, south to north           R0           west, to channel
+tag macros        one column at the north end of fetch       R0           west, to fetch
+                  control, against the west bank column                   control
+version macros    two columns of two at the south end of     R0           west, to fetch
+                  fetch control, against the west bank                    control
+                  column
+================  =========================================  ===========  ================
+
+The banks of each column are spread evenly over the height of the core, the
+lowest on the south edge and the highest on the north edge. Macros are kept
+2.16 um apart, so the tag column is about 63 um tall and the page-version
+columns about 69 um, which leaves about 75 um of fetch control between them for
+the micro-TLB and fetch logic. The pinless east edges of the tag column and of
+the nearer page-version column face the pinless west edge of the west bank
+column.
+
+5.4 Pins
+--------
+
+The pins are placed by edge as listed in the following table. On the west edge
+each group takes one third of the height, and on the other edges the pin placer
+orders the pins within the edge.
+
+=====  ===================================================  =====  =====
+Edge   Signals                                              Pins   Layer
+=====  ===================================================  =====  =====
+west   ``redirect_*`` and ``tlb_fill_*`` (north third),     715    M4
+       ``fill_*`` (middle), ``snoop_*`` (south)
+east   ``window_*`` and ``invalidate_*``                    418    M4
+north  ``csr_*``, ``reg_clk``, ``reg_rst_n``                86     M5
+south  ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,      20     M5
+       ``scan_in``, ``scan_out``
+=====  ===================================================  =====  =====
+
+The west edge has 4,312 M4 tracks, so its pins take about one track in six.
+
+5.5 Layers, power grid and macro clocks
+---------------------------------------
+
+Signals route on M1 to M7. The power grid uses the cells' M1 and M2 rails, M8
+and M9 straps over the whole block and via stacks from the straps to the rails
+at a fixed pitch. Each macro's M4 supply pins are strapped and joined to the
+grid. M8 and M9 carry power only.
+
+The macros' clock pins are disconnected before clock tree synthesis and joined
+to the register tree afterwards, each on a leaf buffer of its own. A 25 fF
+macro clock pin on a flop leaf would add about 30 ps of skew.
+
+
+6. Clocking
+===========
+
+6.1 Clocks
+----------
+
+The clocks are listed in the following table. Setup uncertainty is 3% of the
+period.
+
+===========  =====  ===============================  =============  ============
+Clock        Mode   Period                           Setup uncert.  Hold uncert.
+===========  =====  ===============================  =============  ============
+``clk``      func   1.2987 ns, 1.25 ns after ECO     39, 37.5 ps    8 ps
+``reg_clk``  func   10 ns, asynchronous to ``clk``   300 ps         8 ps
+both         shift  10 ns each, from their ports     300 ps         8 ps
+===========  =====  ===============================  =============  ============
+
+Setup is checked at SS (0.63 V, 100 C) with extracted parasitics and 5% OCV.
+Hold is checked at SS and FF. The macros have only typical views and are
+derated by 10%. The RTL is pipelined for 1.25 ns, so that the ECO has to
+recover only what the layout loses.
+
+6.2 Port budgets
+----------------
+
+A port budget is the share of the period that the outside uses. It applies to
+every port of the interface in both directions and counts from the mean clock
+arrival at the port registers. The budgets are listed in the following table
+(times in ps at 770 MHz and at 800 MHz).
+
+==================  =====  ===========  ==============  ==============
+Interface           Edge   Share        Outside         Inside
+==================  =====  ===========  ==============  ==============
+``redirect_*``      west   45%          584, 563        714, 688
+``tlb_fill_*``      west   50%          649, 625        649, 625
+``fill_*``          west   55%          714, 688        584, 563
+``snoop_*``         west   50%          649, 625        649, 625
+``window_*``        east   40%          519, 500        779, 750
+``invalidate_*``    east   40%          519, 500        779, 750
+``csr_*``           north  40%          4,000           6,000
+``rst_n``           south  20%          260, 250        (section 7.1)
+``reg_rst_n``       north  20%          2,000           (section 7.1)
+==================  =====  ===========  ==============  ==============
+
+The redirect budget is tight because the branch unit is adjacent, and the fill
+budget is loose because L2 is across the core. The reset shares apply to
+assertion, which reaches the handshake outputs through the gating of
+section 7.1. No other path runs from an input pin to an output pin.
+
+6.3 Margins
+-----------
+
+The following margins are the time left for logic and wire on the main paths.
+Each is the time available (the period, or the inside share of a port) less the
+setup uncertainty and the fixed delays, divided by 1.05 for OCV. A flop is
+taken as 60 ps from clock to output and 15 ps of setup (LVT at SS). The macro
+figures are the typical ones derated by 10%, and the rows that use them are
+estimates.
+
+================================================  =================  ======  ======
+Path                                              Fixed delays (ps)  770     800
+================================================  =================  ======  ======
+register to register (stitch loop, carry loop)    75                 1,128   1,083
+register to macro input (tag read, bank read)     60 + 55            1,090   1,045
+macro output to register (tag compare, rotator)   240 + 15           957     912
+``fill_*`` input pin to register                  15                 505     486
+``window_*`` register to output pin               60                 648     621
+``rst_n`` to ``fill_ready`` through the gating    none               272     262
+``csr_*`` input pin to register                   15                 5,414   5,414
+================================================  =================  ======  ======
+
+The stitch loop starts at the registered copy-1 version and micro-TLB result.
+It runs through the 12-bit compare and the hit and stale terms, then fans out to
+the 46 lane enables (368 gates along the height of the bank channel) and to the
+valid and wait flops of stages 1 to 3. The lane enables meet the bank data at
+the rotator outputs. The decision must reach them no later than the rotated
+data, so that it does not lengthen the bank path, which leaves 912 ps at
+800 MHz after the macro's access.
+
+Every directly driven macro input needs 50 ps of hold at every corner (an
+estimate from the typical view). About 2,000 hold buffers are budgeted for
+them, placed in the bank channel and beside the fetch macros.
+
+6.4 Crossings
+-------------
+
+The ``clk`` and ``reg_clk`` domains meet only in the bridge and in the reset
+synchronizers. The request level crosses into ``clk``, and the acknowledge and
+ready levels cross into ``reg_clk``, each through a two-flop
+``ifu_sync_cell``. The held address, write flag and write data, and the
+response read data and error, are stable while they are used. They are timed
+with a maximum delay of one ``clk`` period and no hold check. Each reset is
+synchronized into the other domain (section 7).
+
+
+7. Resets
+=========
+
+7.1 Synchronization and gating
+------------------------------
+
+Each reset pin is synchronized by an ``ifu_reset_sync`` into each domain that it
+clears. The synchronizer passes both assertion and release through two flops,
+so no running flop or bridge state sees the reset change near its clock edge.
+The output is the active-high ``reset`` used inside the modules, and every flop
+resets synchronously. No flop has an asynchronous reset, because the kit has no
+scan flop with one. With ``test_mode`` at 1 the synchronizer is bypassed and the
+pin drives the reset directly.
+
+The raw pins have one use. Every ``ready`` and ``valid`` output of the ``clk``
+ports is ANDed with ``rst_n``, and ``csr_ack`` with ``reg_rst_n``, and the
+unit's own transfer signals are taken from these gated outputs. No transfer
+therefore completes at an edge at which a reset pin is low, including the two
+or three cycles before the synchronized reset takes effect. The assertion of
+``rst_n`` must meet the input budget of section 6.2 at the pin.
+
+7.2 Each reset alone and both together
+--------------------------------------
+
+What each reset does is listed in the following table.
+
++---------------+--------------------------------------+--------------------+------------------------------------+
+| Reset         | Clears                               | Keeps              | Register port                      |
++===============+======================================+====================+====================================+
+| ``rst_n``     | The whole ``clk`` domain: redirect   | The ``reg_clk``    | An open request is ended with      |
+| alone         | queue, pipeline, trace buffer,       | half of the        | ``csr_ack`` and ``csr_error`` at 1 |
+|               | micro-TLB, code buffer valid bits    | bridge.            | and read data 0, and no new one is |
+|               | (the cached code is lost),           |                    | started while the ``clk`` side is  |
+|               | outstanding miss, snoop state,       |                    | in reset. After reset the ``clk``  |
+|               | registers and counters. The          |                    | half acts only on a request that   |
+|               | page-version table is then cleared   |                    | it has first seen low.             |
+|               | (section 7.4).                       |                    |                                    |
++---------------+--------------------------------------+--------------------+------------------------------------+
+| ``reg_rst_n`` | The ``reg_clk`` half (port           | Registers,         | ``csr_ack`` falls at once. An      |
+| alone         | registers, request and acknowledge   | counters and       | access that the ``clk`` half has   |
+|               | state), and the ``clk`` half of the  | everything else in | already performed stands.          |
+|               | bridge through a synchronizer into   | the ``clk``        |                                    |
+|               | ``clk``.                             | domain.            |                                    |
++---------------+--------------------------------------+--------------------+------------------------------------+
+| both          | Everything.                          | Nothing.           | ``csr_ack`` falls at once, and the |
+|               |                                      |                    | port is idle after both releases.  |
++---------------+--------------------------------------+--------------------+------------------------------------+
+
+The outcome at each port is given in the Restharrow-IFU interface, section 8.
+
+7.3 Minimum length
+------------------
+
+Each reset must be held low for at least 80 ns with both clocks running. This
+is 8 ``reg_clk`` cycles, 62 ``clk`` cycles at 770 MHz and 64 at 800 MHz. The
+longest chain that a reset must complete runs through the bridge. ``rst_n``
+reaches the ``reg_clk`` half within three ``reg_clk`` cycles, one to catch the
+asynchronous edge and two through the synchronizer, and the ``reg_clk`` half
+needs one more cycle to end an open request. That is 40 ns, and the minimum
+doubles it. The ``clk`` side needs three ``clk`` cycles to synchronize either
+reset and one edge to clear, which is under 6 ns. The page-version table clear
+runs after the release (section 7.4) and needs no reset time.
+
+A shorter reset can be missed by the ``reg_clk`` synchronizer. The ``clk`` half
+would then wait for a request level that the ``reg_clk`` half never drops, and
+the register port would hang.
+
+7.4 Page-version table clear
+----------------------------
+
+When ``rst_n`` is released, the unit writes zero into the 128 rows of all four
+page-version macros, one row per cycle. No west port is ready until this is
+done, which is shown by ``STATUS.table_ready``. ``redirect_ready`` therefore
+rises about 131 ``clk`` cycles after the release, including the synchronizer.
+
+
+8. Scan and clock gating
+========================
+
+The design has full scan. Every flop is a scan flop except the two stages of
+each reset synchronizer. Eight chains are stitched by placement after the first
+global placement. Chains 0 to 6 are on ``clk`` and balanced, and chain 7 is on
+``reg_clk``. ``scan_out`` is tied low in the RTL and connected by the flow. No
+chain ends on the first stage of a synchronizer.
+
+Clock gates are ``ifu_clock_gate`` wrappers around the kit's
+``ICGx1_ASAP7_75t_R``, with their test enable on ``scan_en``, so every gated
+flop shifts. The gates hold stages 5 to 8 during a hold and stop idle
+registers.
+
+The two modes are listed in the following table. ``scan_en`` and ``test_mode``
+are held by case analysis in each.
+
+=====  ===========  =============  =============================  ===============
+Mode   ``scan_en``  ``test_mode``  ``clk``                        ``reg_clk``
+=====  ===========  =============  =============================  ===============
+func   0            0              1.2987 ns, 1.25 ns after ECO   10 ns
+shift  1            1              10 ns                          10 ns
+=====  ===========  =============  =============================  ===============
+
+In shift the reset synchronizers are bypassed, and both reset pins must be held
+high.
+
+
+9. Budgets
+==========
+
+9.1 Cells
+---------
+
+The planned cells are listed by unit in the following table. The total is
+corrected at the first synthesis from the measured count.
+
+===========================================  =============
+Unit                                         Planned cells
+===========================================  =============
+length predecoders                           16,000
+boundary marking                             11,000
+rotator and window path                      7,000
+micro-TLB                                    4,000
+trace buffer (4 entries, about 1,000 each)   4,000
+code buffer control and fill                 4,500
+fetch address and redirect queue             2,500
+registers and bridge                         2,500
+snoop and page check                         1,500
+other pipeline registers                     4,000
+hold buffers at macro inputs                 2,000
+total                                        about 59,000
+===========================================  =============
+
+``TRACE_DEPTH`` is set after the first synthesis, which is run at depth 4. The
+count at another depth is projected from it at about 1,000 cells an entry. The
+depth is the largest from 3 to 6 whose projected count stays within the
+planned 59,000 cells, or 3 if none does, and the planned total is then
+corrected to the count at that depth. Throughput and latency do not depend on
+the depth (section 2.4). The locked ceiling is 100,000 cells.
+
+9.2 Other budgets
+-----------------
+
+The other budgets are listed in the following table.
+
+=========================  ====================================================
+Budget                     Value
+=========================  ====================================================
+redirect to first window   10 cycles at most at both clocks, 9 planned
+throughput                 100 windows per 100 cycles without a fill or snoop,
+                           stitched windows included, at depths 3 to 6
+SLVT share                 at most 32% of the cells, and at most 29% in the
+                           770 MHz database, so that the ECO's touches cannot
+                           pass the limit
+ECO touches                at most 3% of the instances of the routed 770 MHz
+                           database over all rounds (about 1,770 at 59,000)
+static IR drop             3% of the supply on each rail, with the macros at
+                           3 mW (``fakeram_256x64``), 1 mW (``fakeram7_64x28``)
+                           and 1.5 mW (``fakeregfile_128x64``), 38 mW in all
+                           (estimates, since the macros have no power data)
+placed trial netlist       within about 5% of 1.2987 ns at SS with scan, clock
+                           gates, OCV and uncertainty, with the slack at
+                           1.25 ns reported beside it
+=========================  ====================================================
+
+An instance counts as touched by the ECO when it is resized, swapped to another
+threshold voltage, moved or added, and it counts once over all rounds.
+Physical-only cells (taps, fill and decap) count neither as touches nor in the
+instance total. From the first full pass on, the failing endpoints at 1.25 ns
+and the touches that each needs are counted as a forecast, which must stay
+under the limit. A forecast over the limit is fixed in the RTL or the floorplan
+before RTL freeze.
+
+
+10. Verification
+================
+
+The top-level testbench ``restharrow_ifu_tb`` is written from this
+specification and the interface, by someone other than the RTL's author, and
+checks every window, record, invalidate and register response. Its runs are
+listed in the following table.
+
+==============================  ===============================================
+Run                             Main cases
+==============================  ===============================================
+``test=workload``               sustained stream, throughput and latency
+                                figures, activity for power
+``test=crossing``               page crossings, stitch failures and restarts,
+                                hash-sharing pages, the 12-bit version wrap
+``test=straddle``               instructions starting at offsets 18 to 31, and
+                                instructions carried into cut windows
+``test=misses``                 code buffer misses, the outstanding miss, a
+                                snoop between a miss record and its fill
+``test=backpressure``           ``window_ready`` and ``invalidate_ready`` low,
+                                holds with windows in every stage from 1 to 4
+``test=parity``                 parity injection into each tag copy, in fetch
+                                and during a snoop
+``test=registers``              every register, error responses, a write
+                                against a counter update
+``test=resets``                 each reset alone and both, at the minimum
+                                length, in mid-traffic and in each cycle of a
+                                register transfer, an access in the first cycle
+                                after each
+``test=random``, seeds 1, 2     random traffic on every port
+==============================  ===============================================
+
+``checks/throughput_depth.py`` measures the throughput at depths 3, 4 and 6.
+The ordering of fills, snoops, misses and micro-TLB fills is model-checked in
+Murphi before the RTL of those units is written. ``model/murphi/messages.m``
+models the messages, and a message that a state does not expect is an error.
+``model/murphi/pipeline.m`` steps stages 1 to 4 cycle by cycle with the valid
+bits, the outstanding miss and the version table, and with only the holds and
+replays of section 3.2. Both check ownership, data, order and deadlock, and
+each counterexample becomes a directed bench case.
+
+
+11. References
+==============
+
+The following documents are cited.
+
+* "Optymalizacja architektury mikrokontrolerów przeznaczonych do realizacji w
+  układach FPGA", section 2, on distributed control, where each block decodes
+  its own commands from a shared command bus.
+* "Microcontrolador compatible con PIC 16C84, descripción de hardware",
+  section Resultados, as background on registers reached over a simple
+  handshake bus.
