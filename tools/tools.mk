@@ -1,0 +1,22 @@
+# ============================================================================
+# tools.mk
+# Tool commands for the Makefile and the flow
+# ============================================================================
+
+# At most this many threads a run
+THREADS        ?= 4
+
+# Synthesis
+SYNTH_CMD       = gatesyn tools/synth.tcl
+SYNTH_VERSION   = gatesyn --version
+
+# Place and route, also the flow's OPENROAD_EXE
+LAYOUT_EXE      = /usr/local/bin/laypnr
+LAYOUT_CMD      = $(LAYOUT_EXE) -no_splash -threads $(THREADS) -exit
+LAYOUT_VERSION  = $(LAYOUT_EXE) -version
+
+# Equivalence: reference from the RTL, then the check
+EQUIV_REF_CMD   = gatesyn ref
+EQUIV_CMD       = eqcheck --config
+EQUIV_JOB       = tools/eqcheck.yaml
+EQUIV_VERSION   = eqcheck --version
