@@ -1,0 +1,89 @@
+# ============================================================================
+# config.mk
+# Flow settings of restharrow_ifu, by stage
+# ============================================================================
+
+FLOW_DIR    := $(patsubst %/,%,$(dir $(DESIGN_CONFIG)))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+include $(PROJECT_DIR)/tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME         = restharrow_ifu
+export DESIGN_NICKNAME     = restharrow_ifu
+export PLATFORM            = asap7
+
+export OPENROAD_EXE        = $(LAYOUT_EXE)
+export NUM_CORES           = $(THREADS)
+
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/flow/synth/restharrow_ifu.v
+export VERILOG_FILES       = $(SYNTH_NETLIST_FILES)
+export SDC_FILE            = $(PROJECT_DIR)/constraints/flow.sdc
+export CONSTRAINTS_DIR     = $(PROJECT_DIR)/constraints
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+# LVT is the platform's primary flavour. RVT also holds the wrapped clock
+# gate, and SLVT is there for late paths.
+export ASAP7_USE_VT        = LVT RVT SLVT
+
+export MACROS              = fakeram_256x64 fakeram7_64x28 fakeregfile_128x64
+export ADDITIONAL_LEFS     = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS     = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# The macros have one view, taken for both corners
+export CORNER              = WC
+export CORNERS             = slow fast
+export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform sets its own list later with '='. Scan flops and clock gates
+# stay barred for repair, with every flop that has no scan twin.
+override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*
+export DONT_USE_CELLS
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export CORE_UTILIZATION_TARGET = 46
+export CORE_HEIGHT_TO_WIDTH    = 1.4
+export CORE_MARGIN_UM          = 2.16
+export MACRO_HALO_UM           = 2.16
+
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan.tcl
+export RESET_SYNCHRONIZERS = $(PROJECT_DIR)/build/flow/synth/reset_synchronizers.txt
+export IO_CONSTRAINTS      = $(FLOW_DIR)/pins.tcl
+export IO_PLACER_H         = M4
+export IO_PLACER_V         = M5
+
+# Rows stop at the keep-out around each macro
+export MACRO_ROWS_HALO_X   = $(MACRO_HALO_UM)
+export MACRO_ROWS_HALO_Y   = $(MACRO_HALO_UM)
+
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Chains are stitched on the first placement, before the pins are placed
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan.tcl
+
+export PLACE_DENSITY                 = 0.62
+export GPL_TIMING_DRIVEN             = 1
+export GPL_ROUTABILITY_DRIVEN        = 1
+export SKIP_REPORT_METRICS           = 1

@@ -1,0 +1,155 @@
+# ============================================================================
+# floorplan.tcl
+# Outline, macro placement and keep-outs
+# ============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Synthesized area, before scan and repair
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+set utilization [expr {$::env(CORE_UTILIZATION_TARGET) / 100.0}]
+set ratio       $::env(CORE_HEIGHT_TO_WIDTH)
+set core_area   [expr {($cell_area + $macro_area) / $utilization}]
+set core_width  [expr {sqrt($core_area / $ratio)}]
+
+foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $::env(PLACE_SITE)]
+    if {$site ne "NULL"} break
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set sites      [expr {int(ceil($core_width / $site_width))}]
+set rows       [expr {int(ceil($core_width * $ratio / $row_height))}]
+set margin     $::env(CORE_MARGIN_UM)
+
+initialize_floorplan -sites $sites -rows $rows -core_space $margin -site $::env(PLACE_SITE)
+source $::env(MAKE_TRACKS)
+
+set core [$block getCoreArea]
+set die  [$block getDieArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+set core_x1 [expr {double([$core xMax]) / $dbu}]
+set core_y1 [expr {double([$core yMax]) / $dbu}]
+set die_x1  [expr {double([$die xMax]) / $dbu}]
+set die_y1  [expr {double([$die yMax]) / $dbu}]
+set core_w  [expr {$core_x1 - $core_x0}]
+set core_h  [expr {$core_y1 - $core_y0}]
+
+puts [format "Floorplan: synthesized area %.1f um2 (cells %.1f, macros %.1f)" \
+          [expr {$cell_area + $macro_area}] $cell_area $macro_area]
+puts [format "Floorplan: core %.3f x %.3f um (%d sites, %d rows), height/width %.3f, utilization %.2f%%" \
+          $core_w $core_h $sites $rows [expr {$core_h / $core_w}] \
+          [expr {100.0 * ($cell_area + $macro_area) / ($core_w * $core_h)}]]
+puts [format "Floorplan: die %.3f x %.3f um" $die_x1 $die_y1]
+
+# The flow initialises the rows again from these, so it must get this outline
+set ::env(DIE_AREA)  "0 0 $die_x1 $die_y1"
+set ::env(CORE_AREA) "$core_x0 $core_y0 $core_x1 $core_y1"
+
+# ----------------------------------------------------------------------------
+# Regions, west to east
+# ----------------------------------------------------------------------------
+
+# Widths in um of the planned 147 um core; the logic regions scale with the
+# core, the bank columns and the channel between them do not
+set scale [expr {($core_w - 17.0 - 20.0 - 17.0) / (147.0 - 17.0 - 20.0 - 17.0)}]
+set fetch_x1      [expr {$core_x0 + (15.0 + 33.0) * $scale}]
+set west_banks_x0 $fetch_x1
+set east_banks_x0 [expr {$west_banks_x0 + 17.0 + 20.0}]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+set halo $::env(MACRO_HALO_UM)
+
+# Instances of a master in the order of the index that their name gives
+proc macros_by_index {block master pattern} {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master} continue
+        set name [string map {\\ {}} [$inst getName]]
+        if {![regexp $pattern $name -> major minor]} {
+            error "macro [$inst getName] does not match $pattern"
+        }
+        if {$minor eq ""} { set minor 0 }
+        lappend found [list [expr {$major * 4 + $minor}] $inst]
+    }
+    lmap entry [lsort -integer -index 0 $found] { lindex $entry 1 }
+}
+
+# x on the site grid; place_macro then lifts y by up to one M4 track (0.048 um)
+# to put the pins on tracks, which the positions below leave room for
+proc place_on_grid {inst x y orientation origin pitch} {
+    set x [expr {$origin + floor(($x - $origin) / $pitch + 1e-6) * $pitch}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+}
+set track 0.048
+
+# Code buffer banks: 0 to 3 in the west column, pins east into the channel;
+# 4 to 7 in the east column, pins west into the channel
+set banks [macros_by_index $block fakeram_256x64 {g_bank\[(\d+)\]()}]
+set bank_height [expr {double([[[lindex $banks 0] getMaster] getHeight]) / $dbu}]
+set bank_pitch  [expr {($core_h - $bank_height - $track) / 3.0}]
+foreach bank $banks index {0 1 2 3 4 5 6 7} {
+    set y [expr {$core_y0 + ($index % 4) * $bank_pitch}]
+    if {$index < 4} {
+        place_on_grid $bank $west_banks_x0 $y MY $core_x0 $site_width
+    } else {
+        place_on_grid $bank $east_banks_x0 $y R0 $core_x0 $site_width
+    }
+}
+
+# Tag ways: one column at the north end of fetch control, against the west
+# bank column, pins west into the fetch logic
+set tags [macros_by_index $block fakeram7_64x28 {g_tag_copy\[(\d+)\]\.g_tag_way\[(\d+)\]}]
+set tag_width  [expr {double([[[lindex $tags 0] getMaster] getWidth]) / $dbu}]
+set tag_height [expr {double([[[lindex $tags 0] getMaster] getHeight]) / $dbu}]
+set tag_x [expr {$west_banks_x0 - 2 * $halo - $tag_width}]
+foreach tag $tags index {0 1 2 3 4 5 6 7} {
+    place_on_grid $tag $tag_x [expr {$core_y1 - $track - ($index + 1) * $tag_height - $index * $halo}] R0 $core_x0 $site_width
+}
+
+# Page-version halves: two columns of two at the south end of fetch control
+set versions [macros_by_index $block fakeregfile_128x64 {g_copy\[(\d+)\]\.g_half\[(\d+)\]}]
+set version_width  [expr {double([[[lindex $versions 0] getMaster] getWidth]) / $dbu}]
+set version_height [expr {double([[[lindex $versions 0] getMaster] getHeight]) / $dbu}]
+foreach version $versions index {0 1 2 3} {
+    set column [expr {$index / 2}]
+    set x [expr {$west_banks_x0 - ($column + 1) * (2 * $halo + $version_width)}]
+    set y [expr {$core_y0 + ($index % 2) * ($version_height + $halo)}]
+    place_on_grid $version $x $y R0 $core_x0 $site_width
+}
+
+# ----------------------------------------------------------------------------
+# Keep-outs
+# ----------------------------------------------------------------------------
+
+# A hard placement blockage round each macro; the tap step also cuts the
+# rows there
+foreach inst [concat $banks $tags $versions] {
+    set box [$inst getBBox]
+    set pad [expr {round($halo * $dbu)}]
+    set x0 [expr {max([$box xMin] - $pad, [$core xMin])}]
+    set y0 [expr {max([$box yMin] - $pad, [$core yMin])}]
+    set x1 [expr {min([$box xMax] + $pad, [$core xMax])}]
+    set y1 [expr {min([$box yMax] + $pad, [$core yMax])}]
+    odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+}

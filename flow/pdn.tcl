@@ -1,0 +1,65 @@
+# ============================================================================
+# pdn.tcl
+# Power grid: rails, M8/M9 straps, macro straps
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+
+# Rails on M1 and M2 under every row, straps on M8 (across) and M9 (up) over
+# the whole block. The M9 straps reach the rails through via stacks at their
+# own pitch. Cut pitches above M5 are widened to the deck's via spacing
+# (V6 0.078 um, V8 0.114 um), which the default arrays break.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+
+# M8 runs along the rails, so a wide strap would cover rails of the other
+# net and block their stacks. Each M8 strap is narrower than a row and lies
+# on a rail of its own net, the VSS strap five rows above the VDD one. Their
+# pitch of 20 rows (5.4 um) puts both nets over every 6 um tag macro.
+set block      [ord::get_db_block]
+set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / [$block getDbUnitsPerMicron]}]
+set bottom_row ""
+foreach row [$block getRows] {
+    if {$bottom_row eq "" || [lindex [$row getOrigin] 1] < [lindex [$bottom_row getOrigin] 1]} { set bottom_row $row }
+}
+# A row in R0 has VSS at its foot and VDD at its head
+set vdd_rail   [expr {[$bottom_row getOrient] eq "R0" ? $row_height : 2 * $row_height}]
+set m8_width   0.24
+add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch [expr {20 * $row_height}] \
+    -offset $vdd_rail -spacing [expr {5 * $row_height - $m8_width}] \
+    -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 2.7
+
+# The rails under an M8 strap of their own net cannot take a stack to M9 and
+# join the strap directly instead
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M8}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.078 0.078} -max_columns 4
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# ----------------------------------------------------------------------------
+# Macro grids
+# ----------------------------------------------------------------------------
+
+# Every macro has horizontal VDD and VSS pins on M4 across its width: M5
+# straps over it meet them and climb to the M8 straps.
+define_pdn_grid -name macros -macro -cells {fakeram_256x64 fakeram7_64x28 fakeregfile_128x64} \
+    -voltage_domains CORE -halo {0.5 0.5 0.5 0.5} -grid_over_boundary
+
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.6 -pitch 2.16 -offset 0.54
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078}
