@@ -1,0 +1,110 @@
+// ============================================================================
+// ifu_trace_buffer.sv
+// Window FIFO whose head entry is the port register
+// ============================================================================
+
+module ifu_trace_buffer #(
+  parameter int DEPTH = 4,
+  parameter int WIDTH = 371
+) (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic             scan_en,
+
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic             pop,
+
+  output logic             head_valid,
+  output logic [WIDTH-1:0] head_data,
+  output logic             buffer_hold
+);
+
+  // Entries fill from 0, so valid is a thermometer and entry 0 is the head
+  logic [DEPTH-1:0] valid;
+  logic [DEPTH-1:0] valid_next;
+  logic [DEPTH-1:0] last;
+  logic [DEPTH-1:0] free;
+  logic [DEPTH-1:0] load;
+  logic [WIDTH-1:0] entry [DEPTH];
+
+  // ==========================================================================
+  // Occupancy
+  // ==========================================================================
+
+  for (genvar k = 0; k < DEPTH; k++) begin : g_state
+    if (k == 0) begin : g_head
+      assign free[k] = ~valid[k];
+    end else begin : g_body
+      assign free[k] = valid[k-1] & ~valid[k];
+    end
+
+    if (k == DEPTH - 1) begin : g_tail
+      assign last[k] = valid[k];
+    end else begin : g_inner
+      assign last[k] = valid[k] & ~valid[k+1];
+    end
+  end
+
+  always_comb begin
+    valid_next = valid;
+    if (pop & ~push) begin
+      valid_next = valid >> 1;
+    end
+    if (push & ~pop) begin
+      valid_next = valid | free;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      valid       <= '0;
+      buffer_hold <= 1'b0;
+    end else begin
+      valid       <= valid_next;
+      buffer_hold <= valid_next[DEPTH-2];
+    end
+  end
+
+  // ==========================================================================
+  // Entries
+  // ==========================================================================
+
+  // On a pop every entry takes its successor and the push lands behind the
+  // last survivor; the data select needs no pop, only the clock enables do
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic             gated_clock;
+    logic [WIDTH-1:0] data;
+
+    assign entry[k] = data;
+
+    if (k == DEPTH - 1) begin : g_tail
+      assign load[k] = push & (pop ? last[k] : free[k]);
+
+      always_ff @(posedge gated_clock) begin
+        data <= push_data;
+      end
+    end else begin : g_inner
+      assign load[k] = pop ? (valid[k+1] | (push & last[k])) : (push & free[k]);
+
+      always_ff @(posedge gated_clock) begin
+        data <= valid[k+1] ? entry[k+1] : push_data;
+      end
+    end
+
+    ifu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load[k]),
+      .test_enable (scan_en),
+      .gated_clock (gated_clock)
+    );
+  end
+
+  assign head_valid = valid[0];
+  assign head_data  = entry[0];
+
+  // The hold threshold leaves room for the one window behind it
+  assert property (@(posedge clk) disable iff (reset) ~(push & ~pop & valid[DEPTH-1]))
+    else $error("trace buffer overflow");
+
+endmodule
