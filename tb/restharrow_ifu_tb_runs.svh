@@ -1,0 +1,1020 @@
+// ============================================================================
+// restharrow_ifu_tb_runs.svh
+// Test sequences of the top-level testbench
+// ============================================================================
+
+  // ==========================================================================
+  // Shared stimulus
+  // ==========================================================================
+
+  int event_mark [EVENT_COUNT];
+
+  task automatic mark_events();
+    for (int e = 0; e < EVENT_COUNT; e++) event_mark[e] = event_count[e];
+  endtask
+
+  task automatic require_new_events(input int event_code, input int minimum, input string what);
+    if (event_count[event_code] - event_mark[event_code] < minimum) begin
+      fail($sformatf("%s: %0d new events of kind %0d, at least %0d expected", what,
+                     event_count[event_code] - event_mark[event_code], event_code, minimum));
+    end
+  endtask
+
+  // A chain start in page, at or after offset
+  function automatic int chain_start_after(input int page, input int offset);
+    for (int i = page * PAGE_BYTES + offset; i < (page + 1) * PAGE_BYTES; i++) begin
+      if (chain_start[i]) return i;
+    end
+    return page * PAGE_BYTES;
+  endfunction
+
+  function automatic int random_mapped_page(input int first, input int last);
+    int page;
+    do begin
+      page = random_range(first, last);
+    end while (!page_mapped(page));
+    return page;
+  endfunction
+
+  // Redirect target, in the image or in its alias pages
+  function automatic logic [47:0] random_target(input int alias_percent);
+    int          choice;
+    int          page;
+    logic [47:0] shift;
+    choice = random_range(0, 99);
+    page   = random_mapped_page(0, PAGES - 1);
+    shift  = random_percent(alias_percent) ? 48'(ALIAS_BASE * PAGE_BYTES) : 48'h0;
+    if (choice < 60) return image_address(chain_start_after(page, random_range(0, 4000))) + shift;
+    if (choice < 75) return image_address(page * PAGE_BYTES + random_range(0, 4095)) + shift;
+    if (choice < 92) return image_address(chain_start_after(page, random_range(3980, 4080))) + shift;
+    return {VPN_BASE + 36'(random_percent(50) ? 11 : 14), 12'(random_range(0, 4095))};
+  endfunction
+
+  // Unmapped physical page with the same hash entry as a mapped one
+  function automatic logic [26:0] hash_alias(input int page);
+    return PHYSICAL_PAGE[page] ^ 27'h00B_56D5;
+  endfunction
+
+  task automatic random_store();
+    int choice;
+    int page;
+    choice = random_range(0, 99);
+    page   = random_mapped_page(0, PAGES - 1);
+    if (choice < 60) begin
+      store_bytes(physical_address(page, random_range(0, 4095)), random_range(1, 8), 0);
+    end else if (choice < 85) begin
+      store_bytes({hash_alias(page), 12'(random_range(0, 4095))}, 1, 0);
+    end else begin
+      store_bytes({27'(random_word()) | 27'h400_0000, 12'h000}, 1, 0);
+    end
+  endtask
+
+  task automatic random_tlb_fill(input int alias_percent);
+    int page;
+    page = random_mapped_page(0, PAGES - 1) + (random_percent(alias_percent) ? ALIAS_BASE : 0);
+    if (random_percent(70)) begin
+      fill_tlb_now(page);
+    end else begin
+      request_tlb(page, table_version[page_hash(physical_of(page))][11:0] - 12'(random_range(1, 3)), 0);
+    end
+  endtask
+
+  // Refill of a line that is present, so that the victim choice is exercised
+  task automatic random_present_fill();
+    int set;
+    int way;
+    set = random_range(0, 63);
+    way = random_range(0, 3);
+    if (!buffer_unknown[set] && buffer_valid[set][way] == 2'd1 && !fill_valid && fill_queue.size() == 0) begin
+      request_fill({buffer_tag[set][way], 6'(set)}, 0);
+    end
+  endtask
+
+  task automatic traffic_step(input int redirect_permille, input int store_permille, input int tlb_permille,
+                              input int fill_permille, input int alias_percent);
+    @(negedge clk);
+    if (random_range(0, 999) < redirect_permille && redirect_queue.size() < 3) send_redirect(random_target(alias_percent));
+    if (random_range(0, 999) < store_permille && store_queue.size() < 2) random_store();
+    if (random_range(0, 999) < tlb_permille && tlb_queue.size() < 2) random_tlb_fill(alias_percent);
+    if (random_range(0, 999) < fill_permille) random_present_fill();
+  endtask
+
+  task automatic reset_knobs();
+    auto_fill            = 1'b1;
+    auto_tlb             = 1'b1;
+    fill_delay_low       = 2;
+    fill_delay_high      = 12;
+    tlb_delay_low        = 2;
+    tlb_delay_high       = 10;
+    ready_percent        = 100;
+    invalidate_percent   = 100;
+    redirect_gap_percent = 0;
+  endtask
+
+  task automatic expect_item(input logic [1:0] kind, input logic [47:0] address, input string what);
+    item_t item;
+    wait_next_item(4000, item);
+    if (item.kind != kind || item.address != address) begin
+      fail($sformatf("%s: got %s, expected kind %0d address %h", what, describe_item(item), kind, address));
+    end
+  endtask
+
+  function automatic logic [47:0] line_record(input int page, input int set);
+    return {9'h000, PHYSICAL_PAGE[page], 6'(set), 6'h00};
+  endfunction
+
+  // ==========================================================================
+  // workload: throughput and redirect latency
+  // ==========================================================================
+
+  task automatic run_workload();
+    longint first_cycle;
+    longint last_cycle;
+    longint seen;
+    int     count;
+    int     throughput;
+    int     index;
+    logic [31:0] ident;
+    localparam int STREAM = 320;
+
+    csr_read(CSR_IDENT, ident);
+    $display("INFO trace depth %0d", ident[3:0]);
+
+    // warm micro-TLB and code buffer
+    for (int k = 0; k <= 3; k++) fill_tlb_now(k);
+    for (int k = 0; k <= 2; k++) warm_lines(k, 0, 63);
+    wait_quiet(10, 6000);
+
+    // latency probes into an empty queue
+    for (int i = 0; i < 12; i++) begin
+      index          = chain_start_after(i % 2, random_range(0, 3000));
+      probe_address  = image_address(index);
+      probe_armed    = 1'b1;
+      probe_accepted = 1'b0;
+      count          = probe_count;
+      send_redirect(probe_address);
+      for (int w = 0; probe_count == count; w++) begin
+        @(negedge clk);
+        if (w > 400) fail("latency probe window never presented");
+      end
+      wait_cycles(random_range(12, 30));
+    end
+    park();
+
+    // sustained stream
+    send_redirect(image_address(0));
+    seen  = items_popped;
+    count = 0;
+    for (int w = 0; count < STREAM; w++) begin
+      @(negedge clk);
+      if (w > 20000) fail("sustained stream stopped");
+      if (items_popped != seen) begin
+        if (items_popped != seen + 1) fail("sample missed a window");
+        seen = items_popped;
+        if (last_item.kind != KIND_FETCHED) fail($sformatf("stream interrupted by %s", describe_item(last_item)));
+        if (count == 0) begin
+          if (!last_item.trace_start || last_item.address != image_address(0)) begin
+            fail($sformatf("stream began with %s", describe_item(last_item)));
+          end
+          first_cycle = last_pop_cycle;
+        end
+        count++;
+        last_cycle = last_pop_cycle;
+      end
+    end
+    throughput = int'((100 * STREAM) / (last_cycle - first_cycle + 1));
+    park();
+
+    $display("FIGURE window_throughput_pct %0d", throughput);
+    $display("FIGURE redirect_latency_cycles %0d", probe_worst);
+    $display("FIGURE cycles %0d", cycle);
+    if (throughput < 100) fail($sformatf("throughput %0d windows per 100 cycles, the specification asks 100", throughput));
+    if (probe_count != 12) fail("latency probes incomplete");
+    if (probe_worst > 9) fail($sformatf("redirect latency %0d cycles, the specification gives 9", probe_worst));
+  endtask
+
+  // ==========================================================================
+  // crossing: stitched and failed page crossings
+  // ==========================================================================
+
+  task automatic cross_at(input int page, input int window_offset, input int wait_limit);
+    int start;
+    start = trace_start_for(page * PAGE_BYTES + window_offset);
+    if (start < page * PAGE_BYTES) fail($sformatf("no trace start for page %0d offset %0d", page, window_offset));
+    send_redirect(image_address(start));
+    wait_items(1, wait_limit);
+  endtask
+
+  task automatic wait_event(input int event_code, input int limit, input string what);
+    int start;
+    start = event_count[event_code];
+    for (int w = 0; event_count[event_code] == start; w++) begin
+      @(negedge clk);
+      if (w > limit) fail($sformatf("%s never happened", what));
+    end
+  endtask
+
+  task automatic wait_page_record(input logic [35:0] page_number, output item_t item, input int limit);
+    longint seen;
+    seen = items_popped;
+    for (int w = 0; ; w++) begin
+      @(negedge clk);
+      if (w > limit) fail($sformatf("no next-page record for %h", page_number));
+      if (items_popped != seen) begin
+        seen = items_popped;
+        if (last_item.kind == KIND_PAGE && last_item.address[47:12] == page_number) begin
+          item = last_item;
+          return;
+        end
+      end
+    end
+  endtask
+
+  task automatic run_crossing();
+    item_t       item;
+    logic [15:0] version;
+    logic [11:0] future;
+    logic [26:0] alias_page;
+    int          start;
+
+    fill_delay_low  = 1;
+    fill_delay_high = 6;
+
+    // cut before a straddling instruction, then a record and a stitch after the micro-TLB fill
+    fill_tlb_now(1);
+    wait_quiet(10, 2000);
+    mark_events();
+    cross_at(1, 4069, 3000);
+    wait_event(EVENT_STITCHED, 4000, "stitch after the micro-TLB fill");
+    park();
+    require_new_events(EVENT_CUT, 1, "cut at page offset 4069");
+    require_new_events(EVENT_RECORD_CROSSING, 1, "record for the straddling instruction");
+
+    // instruction ending exactly at the page end
+    fill_tlb_now(3);
+    wait_quiet(10, 2000);
+    mark_events();
+    cross_at(3, 4064, 3000);
+    wait_event(EVENT_FOLLOW_RECORD, 4000, "record after a cut at the page end");
+    wait_cycles(200);
+    park();
+    require_new_events(EVENT_CUT_END, 1, "cut at the page end");
+
+    // stitched crossings
+    fill_tlb_now(0);
+    fill_tlb_now(2);
+    wait_quiet(10, 2000);
+    mark_events();
+    cross_at(0, 4000, 3000);
+    wait_cycles(120);
+    park();
+    cross_at(2, 3990, 3000);
+    wait_cycles(120);
+    park();
+    require_new_events(EVENT_STITCHED, 2, "stitched crossings");
+    if (event_count[EVENT_CUT] != event_mark[EVENT_CUT] || event_count[EVENT_CUT_END] != event_mark[EVENT_CUT_END]) begin
+      fail("a crossing with a current micro-TLB entry was cut");
+    end
+
+    // legal code before an unmapped next page
+    for (int k = 0; k < PAGES; k++) begin
+      if (page_mapped(k) && !page_mapped(k + 1)) begin
+        fill_tlb_now(k);
+        wait_quiet(10, 2000);
+        mark_events();
+        cross_at(k, 4064, 3000);
+        wait_page_record(VPN_BASE + 36'(k + 1), item, 4000);
+        if (item.version_second != '0) fail("next-page record for an unmapped page carries a version");
+        wait_quiet(30, 4000);
+        if (event_count[EVENT_CUT] + event_count[EVENT_CUT_END] - event_mark[EVENT_CUT] - event_mark[EVENT_CUT_END] < 1) begin
+          fail($sformatf("page %0d: code before the unmapped page was not delivered", k));
+        end
+      end
+    end
+    park();
+
+    // stale micro-TLB entry after a store: the record carries the table's version
+    fill_tlb_now(7);
+    fill_tlb_now(8);
+    wait_quiet(10, 2000);
+    store_bytes(physical_address(8, 2000), 2, 0);
+    wait_quiet(10, 2000);
+    version = table_version[page_hash(PHYSICAL_PAGE[8])];
+    mark_events();
+    cross_at(7, 4060, 3000);
+    wait_page_record(VPN_BASE + 36'd8, item, 4000);
+    if (item.version_second != version) begin
+      fail($sformatf("stale record version_second %h, table holds %h", item.version_second, version));
+    end
+    wait_event(EVENT_STITCHED, 4000, "stitch after refilling the stale entry");
+    park();
+
+    // recorded version that does not match
+    fill_tlb_now(9);
+    request_tlb(10, 12'hABC, 0);
+    wait_quiet(10, 2000);
+    mark_events();
+    cross_at(9, 4062, 3000);
+    wait_page_record(VPN_BASE + 36'd10, item, 4000);
+    wait_event(EVENT_STITCHED, 4000, "stitch after a version mismatch");
+    park();
+
+    // a store to a page sharing the hash entry marks the entry stale
+    fill_tlb_now(3);
+    fill_tlb_now(4);
+    wait_quiet(10, 2000);
+    store_bytes(physical_address(12, 300), 1, 0);
+    wait_quiet(10, 2000);
+    mark_events();
+    cross_at(3, 4060, 3000);
+    wait_page_record(VPN_BASE + 36'd4, item, 4000);
+    if (item.version_second != table_version[page_hash(PHYSICAL_PAGE[4])]) fail("shared-hash record version");
+    wait_event(EVENT_STITCHED, 4000, "stitch after the shared-hash store");
+    park();
+
+    // stale entry whose 12 recorded bits match again
+    fill_tlb_now(3);
+    version = table_version[page_hash(PHYSICAL_PAGE[4])];
+    future  = version[11:0] + 12'd1;
+    request_tlb(4, future, 0);
+    wait_quiet(10, 2000);
+    store_bytes({hash_alias(4), 12'h010}, 1, 0);
+    wait_quiet(10, 2000);
+    if (table_version[page_hash(PHYSICAL_PAGE[4])][11:0] != future) fail("bench version bookkeeping");
+    mark_events();
+    cross_at(3, 4060, 3000);
+    wait_page_record(VPN_BASE + 36'd4, item, 4000);
+    wait_event(EVENT_STITCHED, 4000, "stitch after the matching stale entry was refilled");
+    park();
+
+    // 4096 stores to one page wrap the recorded 12 bits
+    fill_tlb_now(3);
+    fill_tlb_now(4);
+    wait_quiet(10, 2000);
+    invalidate_percent = 100;
+    for (int i = 0; i < 4096; i++) begin
+      store_bytes({PHYSICAL_PAGE[12], 12'(random_range(0, 4095))}, 1, 0);
+      while (store_queue.size() > 8) @(negedge clk);
+    end
+    wait_quiet(10, 400000);
+    if (table_version[page_hash(PHYSICAL_PAGE[4])][11:0] != tlb_current(4).version) fail("bench version bookkeeping");
+    mark_events();
+    cross_at(3, 4060, 3000);
+    wait_page_record(VPN_BASE + 36'd4, item, 4000);
+    park();
+
+    // an instruction carried from a stitched window into a window that fails
+    for (int s = 50; s <= 63; s++) request_fill({PHYSICAL_PAGE[4], 6'(s)}, 0);
+    for (int s = 0; s <= 2; s++) request_fill({PHYSICAL_PAGE[5], 6'(s)}, 0);
+    alias_page = hash_alias(5);
+    if (page_of_physical(alias_page) >= 0) fail("alias of page 5 is mapped");
+    start = trace_start_for(4 * PAGE_BYTES + 4061);
+    mark_events();
+    for (int d = 0; d <= 24; d++) begin
+      fill_tlb_now(4);
+      fill_tlb_now(5);
+      wait_quiet(10, 3000);
+      send_redirect(image_address(start));
+      while (redirect_queue.size() != 0 || redirect_valid) @(negedge clk);
+      wait_cycles(d);
+      store_bytes({alias_page, 12'h000}, 1, 0);
+      wait_cycles(120);
+      park();
+    end
+    require_new_events(EVENT_CARRIED_AFTER_STITCH, 1, "instruction carried from a stitched window into a failed stitch");
+  endtask
+
+  // ==========================================================================
+  // straddle: instructions starting at every offset 18 to 31
+  // ==========================================================================
+
+  task automatic run_straddle();
+    int    cut_pages [2] = '{5, 10};
+    item_t item;
+    int length;
+    bit invalid;
+    int start;
+    int found;
+    int seen_before;
+
+    for (int k = 0; k <= 4; k++) fill_tlb_now(k);
+    wait_quiet(10, 2000);
+    for (int p = 18; p <= 31; p++) begin
+      found = -1;
+      for (int x = 64 + random_range(0, 2000); x < 3 * PAGE_BYTES && found < 0; x++) begin
+        if (!chain_start[x]) continue;
+        length_at(x, length, invalid);
+        if (length <= 32 - p) continue;
+        if (p == 30 && (image_now[x] != 8'h66 || length != 9)) continue;
+        start = trace_start_for(x - p);
+        if (start >= (x / PAGE_BYTES) * PAGE_BYTES) found = start;
+      end
+      if (found < 0) fail($sformatf("no instruction found for straddle offset %0d", p));
+      seen_before = straddle_seen[p];
+      send_redirect(image_address(found));
+      for (int w = 0; straddle_seen[p] == seen_before; w++) begin
+        @(negedge clk);
+        if (w > 4000) fail($sformatf("no window with an instruction starting at byte %0d", p));
+      end
+      if (random_percent(50)) park();
+    end
+    park();
+    for (int p = 18; p <= 31; p++) begin
+      if (straddle_seen[p] == 0) fail($sformatf("straddle offset %0d not covered", p));
+    end
+
+    // carried instructions into windows that are cut before an unmapped page
+    mark_events();
+    foreach (cut_pages[i]) begin
+      fill_tlb_now(cut_pages[i]);
+      for (int w = 4051; w <= 4095; w++) begin
+        start = trace_start_for(cut_pages[i] * PAGE_BYTES + w);
+        if (start < cut_pages[i] * PAGE_BYTES) continue;
+        send_redirect(image_address(start));
+        wait_page_record(VPN_BASE + 36'(cut_pages[i] + 1), item, 4000);
+      end
+    end
+    park();
+    if (cut_with_carry == 0) fail("no cut window with a carried instruction");
+  endtask
+
+  // ==========================================================================
+  // misses: fills, snoops and holds against windows in stages 1 to 4
+  // ==========================================================================
+
+  task automatic run_misses();
+    int          start;
+    int          redirects;
+    logic [511:0] old_data;
+    fill_request_t request;
+    item_t       item;
+    longint      snoops;
+
+    // cold code with random fill delays
+    for (int k = 7; k <= 10; k++) fill_tlb_now(k);
+    fill_delay_low  = 0;
+    fill_delay_high = 30;
+    ready_percent   = 70;
+    send_redirect(image_address(chain_start_after(7, 100)));
+    wait_items(220, 30000);
+    park();
+    ready_percent   = 100;
+    fill_delay_low  = 1;
+    fill_delay_high = 4;
+
+    // events at each cycle after a redirect
+    for (int k = 0; k <= 2; k++) fill_tlb_now(k);
+    warm_lines(0, 0, 63);
+    warm_lines(1, 0, 63);
+    wait_quiet(10, 4000);
+    for (int d = 0; d <= 12; d++) begin
+      for (int e = 0; e < 5; e++) begin
+        start     = chain_start_after(0, 300 + 700 * e + 13 * d);
+        redirects = redirect_log.size();
+        send_redirect(image_address(start));
+        while (redirect_log.size() == redirects) @(negedge clk);
+        wait_cycles(d);
+        case (e)
+          0: request_fill({PHYSICAL_PAGE[2], 6'(start / 64 % 64)}, 0);
+          1: request_fill({PHYSICAL_PAGE[3], 6'((start / 64 + 7) % 64)}, 0);
+          2: store_bytes({hash_alias(9), 12'h100}, 1, 0);
+          3: store_bytes(physical_address(0, (start + 2048) % PAGE_BYTES), 2, 0);
+          default: ready_block_until = cycle + 6;
+        endcase
+        wait_cycles(30);
+        park();
+      end
+    end
+
+    // snoop between a miss record and its fill, with the fill carrying the old line
+    fill_tlb_now(8);
+    fill_tlb_now(9);
+    store_bytes(physical_address(8, 3000), 1, 0);
+    wait_quiet(10, 2000);
+    auto_fill = 1'b0;
+    start = chain_start_after(8, 20 * 64);
+    if (start > 8 * PAGE_BYTES + 20 * 64 + 12) fail("no instruction start early in line 20 of page 8");
+    send_redirect(image_address(start));
+    expect_item(KIND_MISS, line_record(8, 20), "first miss of the line");
+    old_data = line_content({PHYSICAL_PAGE[8], 6'd20});
+    snoops   = count_snoops;
+    store_bytes(physical_address(8, 20 * 64 + 3), 4, 0);
+    while (count_snoops == snoops || invalidate_expected.size() != 0) @(negedge clk);
+    wait_cycles(40);
+    request.line     = {PHYSICAL_PAGE[8], 6'd20};
+    request.due      = cycle;
+    request.has_data = 1'b1;
+    request.data     = old_data;
+    fill_queue.push_back(request);
+    expect_item(KIND_MISS, line_record(8, 20), "miss again after the fill of a stale miss");
+    auto_fill = 1'b1;
+    request_fill({PHYSICAL_PAGE[8], 6'd20}, 0);
+    wait_next_item(4000, item);
+    if (item.kind != KIND_FETCHED || item.address != image_address(start) || !item.trace_start) begin
+      fail($sformatf("after the refill: %s", describe_item(item)));
+    end
+    if (item.version_first != table_version[page_hash(PHYSICAL_PAGE[8])]) fail("window after the refill has an old version");
+    park();
+  endtask
+
+  // ==========================================================================
+  // backpressure: streaming with random window_ready
+  // ==========================================================================
+
+  task automatic run_backpressure();
+    int percents [4] = '{90, 50, 20, 75};
+    int redirects;
+    int accepted;
+    int start_failing;
+
+    for (int k = 0; k <= 5; k++) fill_tlb_now(k);
+    for (int k = 0; k <= 2; k++) warm_lines(k, 0, 63);
+    wait_quiet(10, 6000);
+
+    // random window_ready, invalidate_ready low behind snoops
+    foreach (percents[i]) begin
+      ready_percent      = percents[i];
+      invalidate_percent = (i % 2 == 1) ? 25 : 100;
+      for (int r = 0; r < 6; r++) begin
+        send_redirect(image_address(chain_start_after(random_range(0, 2), random_range(0, 4000))));
+        if (i == 3) ready_block_until = cycle + random_range(3, 20);
+        if (random_percent(40)) store_bytes({hash_alias(9), 12'(random_range(0, 4095))}, 1, 0);
+        wait_cycles(random_range(15, 80));
+      end
+      park();
+    end
+    ready_percent      = 100;
+    invalidate_percent = 100;
+
+    // buffer hold with windows in each of stages 1 to 4
+    for (int d = 0; d <= 12; d++) begin
+      redirects = redirect_log.size();
+      send_redirect(image_address(chain_start_after(d % 3, 200 + 250 * d)));
+      while (redirect_log.size() == redirects) @(negedge clk);
+      wait_cycles(d);
+      ready_block_until = cycle + random_range(1, 8);
+      wait_cycles(40);
+      park();
+    end
+
+    // eight redirects held while the buffer is full
+    ready_block_until = cycle + 1_000_000;
+    send_redirect(image_address(chain_start_after(0, 500)));
+    wait_cycles(40);
+    redirects = redirect_log.size();
+    for (int r = 0; r < 10; r++) send_redirect(image_address(chain_start_after(r % 3, 100 + 300 * r)));
+    wait_cycles(60);
+    accepted = redirect_log.size() - redirects;
+    if (accepted != 8 || redirect_ready !== 1'b0) begin
+      fail($sformatf("%0d redirects taken while fetch was held, redirect_ready %b; the queue holds 8",
+                     accepted, redirect_ready));
+    end
+    ready_block_until = 0;
+    wait_quiet(30, 20000);
+    if (!all_redirects_started()) fail("held redirects did not all start their traces");
+    park();
+
+    // a redirect whose first fetch is dropped behind a failing crossing
+    ready_percent = 60;
+    start_failing = trace_start_for(5 * PAGE_BYTES + 4064);
+    for (int d = 0; d <= 15; d++) begin
+      redirects = redirect_log.size();
+      send_redirect(image_address(start_failing));
+      while (redirect_log.size() == redirects) @(negedge clk);
+      wait_cycles(d);
+      send_redirect(image_address(chain_start_after(random_range(0, 1), random_range(0, 3000))));
+      wait_cycles(60);
+      if (!all_redirects_started()) begin
+        wait_cycles(200);
+        if (!all_redirects_started()) fail("redirect behind a failing crossing did not start its trace");
+      end
+      park();
+    end
+    ready_percent = 100;
+  endtask
+
+  // ==========================================================================
+  // parity: injected tag parity errors in fetch and in the snoop sweep
+  // ==========================================================================
+
+  task automatic inject_fill(input int page, input int set, input logic [1:0] control);
+    csr_write_checked(CSR_CONTROL, {30'h0, control});
+    request_fill({PHYSICAL_PAGE[page], 6'(set)}, 0);
+    wait_quiet(10, 2000);
+    csr_write_checked(CSR_CONTROL, 32'h0);
+  endtask
+
+  task automatic fetch_expecting_miss(input int page, input int offset, input int missing_set);
+    int start;
+    item_t item;
+    start = chain_start_after(page, offset);
+    if (start - page * PAGE_BYTES > offset + 10) fail("no instruction start near the parity test line");
+    auto_fill = 1'b0;
+    send_redirect(image_address(start));
+    expect_item(KIND_MISS, line_record(page, missing_set), "miss on a line with a parity error");
+    auto_fill = 1'b1;
+    request_fill({PHYSICAL_PAGE[page], 6'(missing_set)}, 0);
+    wait_next_item(4000, item);
+    if (item.kind != KIND_FETCHED || item.address != image_address(start)) begin
+      fail($sformatf("after the refill: %s", describe_item(item)));
+    end
+    wait_cycles(4);
+    park();
+  endtask
+
+  task automatic run_parity();
+    fill_tlb_now(0);
+    fill_tlb_now(1);
+    fill_delay_low  = 1;
+    fill_delay_high = 3;
+    wait_quiet(10, 2000);
+
+    // copy 0 in fetch: first line of a window
+    inject_fill(0, 10, 2'b01);
+    fetch_expecting_miss(0, 10 * 64, 10);
+    csr_expect(CSR_PARITY_ERRORS, 32'd1, "copy 0 in fetch");
+
+    // copy 1 in fetch: second line of a window
+    inject_fill(0, 41, 2'b11);
+    request_fill({PHYSICAL_PAGE[0], 6'd40}, 0);
+    wait_quiet(10, 2000);
+    fetch_expecting_miss(0, 40 * 64 + 20, 41);
+    csr_expect(CSR_PARITY_ERRORS, 32'd2, "copy 1 in fetch");
+
+    // copy 1 of an odd set in the sweep of its own page
+    inject_fill(0, 21, 2'b11);
+    store_bytes(physical_address(0, 21 * 64 + 8), 2, 0);
+    wait_quiet(10, 2000);
+    csr_expect(CSR_PARITY_ERRORS, 32'd3, "copy 1 in the sweep");
+    fetch_expecting_miss(0, 21 * 64, 21);
+
+    // copy 0 of an even set in the sweep of another page
+    inject_fill(1, 30, 2'b01);
+    store_bytes(physical_address(2, 100), 1, 0);
+    wait_quiet(10, 2000);
+    csr_expect(CSR_PARITY_ERRORS, 32'd4, "copy 0 in the sweep");
+    fetch_expecting_miss(1, 30 * 64, 30);
+    csr_expect(CSR_PARITY_ERRORS, 32'd4, "line cleared by the sweep");
+
+    // copy 0 of an odd set: the sweep reads copy 1 and keeps the line, fetch finds it
+    inject_fill(1, 33, 2'b01);
+    store_bytes(physical_address(2, 200), 1, 0);
+    wait_quiet(10, 2000);
+    csr_expect(CSR_PARITY_ERRORS, 32'd4, "sweep through the good copy");
+    fetch_expecting_miss(1, 33 * 64, 33);
+    csr_expect(CSR_PARITY_ERRORS, 32'd5, "copy 0 in fetch after a sweep");
+
+    csr_expect(CSR_CONTROL, 32'd0, "control after the parity test");
+    check_counters("parity");
+  endtask
+
+  // ==========================================================================
+  // registers: every register, errors, counter writes, bridge
+  // ==========================================================================
+
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [31:0] ident;
+    longint      before_request;
+    longint      after_ack;
+    logic [15:0] counters [5] = '{CSR_WINDOWS, CSR_MISSES, CSR_RESTARTS, CSR_SNOOPS, CSR_PARITY_ERRORS};
+    logic [15:0] unmapped [8] = '{16'h000C, 16'h0024, 16'h0028, 16'h0040, 16'h0100, 16'h1000, 16'h8010, 16'hFFFC};
+    logic [15:0] misaligned [5] = '{16'h0001, 16'h0002, 16'h0003, 16'h0006, 16'h0013};
+
+    // identity and status
+    csr_read(CSR_IDENT, ident);
+    if (ident[31:4] != IDENT_BASE[31:4] || ident[3:0] < 4'd3 || ident[3:0] > 4'd6) begin
+      fail($sformatf("IDENT reads %h", ident));
+    end
+    csr_expect(CSR_STATUS, 32'h1, "idle status");
+
+    // control
+    for (int v = 0; v < 4; v++) begin
+      csr_write_checked(CSR_CONTROL, 32'(v));
+      csr_expect(CSR_CONTROL, 32'(v), "control write");
+    end
+    csr_write_checked(CSR_CONTROL, 32'hFFFF_FFFF);
+    csr_expect(CSR_CONTROL, 32'h3, "CONTROL bits 31:2 read as 0");
+    csr_write_checked(CSR_CONTROL, 32'hFFFF_FFFC);
+    csr_expect(CSR_CONTROL, 32'h0, "CONTROL bits 31:2 ignored");
+
+    // errors
+    csr_expect_error(1'b1, CSR_IDENT, 32'h1234_5678);
+    csr_expect(CSR_IDENT, ident, "IDENT after a write");
+    csr_expect_error(1'b1, CSR_STATUS, 32'hFFFF_FFFF);
+    csr_expect(CSR_STATUS, 32'h1, "STATUS after a write");
+    foreach (unmapped[i]) begin
+      csr_expect_error(1'b0, unmapped[i], '0);
+      csr_expect_error(1'b1, unmapped[i], 32'hFFFF_FFFF);
+    end
+    foreach (misaligned[i]) begin
+      csr_expect_error(1'b0, misaligned[i], '0);
+      csr_expect_error(1'b1, misaligned[i], 32'h0000_0003);
+    end
+    csr_expect(CSR_CONTROL, 32'h0, "CONTROL after misaligned writes");
+
+    // counters hold what is written
+    foreach (counters[i]) begin
+      csr_write_checked(counters[i], 32'hA5C3_0F00 + 32'(i));
+      csr_expect(counters[i], 32'hA5C3_0F00 + 32'(i), "counter write");
+      csr_write_checked(counters[i], 32'h5A3C_F0FF - 32'(i));
+      csr_expect(counters[i], 32'h5A3C_F0FF - 32'(i), "counter write");
+      csr_write_checked(counters[i], 32'h0);
+    end
+
+    // counting against traffic
+    for (int k = 0; k <= 5; k++) fill_tlb_now(k);
+    wait_quiet(10, 2000);
+    send_redirect(image_address(chain_start_after(0, 3500)));
+    wait_items(60, 20000);
+    store_bytes(physical_address(1, 64), 1, 0);
+    store_bytes({hash_alias(3), 12'h000}, 1, 0);
+    park();
+    cross_at(5, 4064, 3000);
+    wait_quiet(30, 4000);
+    check_counters("after traffic");
+
+    // status while waiting for a fill, then for the micro-TLB
+    auto_fill = 1'b0;
+    fill_tlb_now(7);
+    wait_quiet(10, 2000);
+    send_redirect(image_address(chain_start_after(7, 500)));
+    wait_items(1, 4000);
+    if (last_item.kind != KIND_MISS) fail($sformatf("expected a miss record in page 7, got %s", describe_item(last_item)));
+    wait_quiet(30, 4000);
+    csr_expect(CSR_STATUS, 32'h7, "waiting for a fill");
+    auto_fill = 1'b1;
+    request_fill(last_item.address[38:6], 0);
+    park();
+    csr_expect(CSR_STATUS, 32'h9, "waiting for the micro-TLB");
+
+    // wrap
+    csr_write_checked(CSR_SNOOPS, 32'hFFFF_FFFF);
+    count_snoops = 32'hFFFF_FFFF;
+    store_bytes({hash_alias(3), 12'h040}, 1, 0);
+    wait_quiet(10, 2000);
+    csr_expect(CSR_SNOOPS, 32'h0, "SNOOPS wraps");
+    count_snoops = 0;
+
+    // write against update: snoops arrive while SNOOPS is written
+    for (int i = 0; i < 40; i++) store_bytes({hash_alias(2), 12'(i)}, 1, 6 * i);
+    wait_cycles(random_range(20, 60));
+    before_request = count_snoops;
+    fork
+      csr_write_checked(CSR_SNOOPS, 32'd1000);
+      begin
+        while (csr_req !== 1'b1) @(posedge clk);
+        before_request = count_snoops;
+        while (csr_ack !== 1'b1) @(posedge clk);
+        after_ack = count_snoops;
+      end
+    join
+    wait_quiet(10, 20000);
+    csr_read(CSR_SNOOPS, data);
+    if (data > 1000 + (count_snoops - before_request) || data < 1000 + (count_snoops - after_ack)) begin
+      fail($sformatf("SNOOPS after a write during snoops reads %0d, expected %0d to %0d", data,
+                     1000 + (count_snoops - after_ack), 1000 + (count_snoops - before_request)));
+    end
+    count_snoops = longint'(data);
+
+    // write against update: windows stream while WINDOWS is written
+    for (int k = 0; k <= 2; k++) warm_lines(k, 0, 63);
+    wait_quiet(10, 6000);
+    send_redirect(image_address(chain_start_after(0, 100)));
+    wait_items(20, 4000);
+    fork
+      csr_write_checked(CSR_WINDOWS, 32'd50000);
+      begin
+        while (csr_req !== 1'b1) @(posedge clk);
+        before_request = count_windows;
+        while (csr_ack !== 1'b1) @(posedge clk);
+        after_ack = count_windows;
+      end
+    join
+    park();
+    csr_read(CSR_WINDOWS, data);
+    if (data > 50000 + (count_windows - before_request) || data < 50000 + (count_windows - after_ack)) begin
+      fail($sformatf("WINDOWS after a write during a stream reads %0d, expected %0d to %0d", data,
+                     50000 + (count_windows - after_ack), 50000 + (count_windows - before_request)));
+    end
+    count_windows = longint'(data);
+
+    // back-to-back transfers
+    for (int i = 0; i < 8; i++) begin
+      csr_write_checked(CSR_MISSES, 32'h1111_1111 * 32'(i));
+      csr_expect(CSR_MISSES, 32'h1111_1111 * 32'(i), "back-to-back");
+      csr_expect(CSR_IDENT, ident, "back-to-back");
+    end
+    csr_write_checked(CSR_MISSES, 32'(count_misses));
+    check_counters("registers end");
+  endtask
+
+  // ==========================================================================
+  // resets
+  // ==========================================================================
+
+  task automatic background_traffic(input int cycles);
+    repeat (cycles) traffic_step(20, 4, 4, 4, 0);
+  endtask
+
+  task automatic check_after_clk_reset(input string what);
+    csr_expect(CSR_CONTROL, 32'h0, {what, ": CONTROL"});
+    check_counters(what);
+  endtask
+
+  // Register transfer with rst_n asserted reg_clk edge number offset after the request
+  task automatic transfer_with_clk_reset(input int offset, input bit write);
+    logic [31:0] data;
+    bit          error;
+    bit          ended;
+    wait_quiet(10, 4000);
+    csr_write_checked(CSR_CONTROL, 32'h0);
+    fork
+      csr_transfer(write, write ? CSR_CONTROL : CSR_IDENT, 32'h2, data, error, ended);
+      begin
+        while (csr_req !== 1'b1) @(posedge clk);
+        repeat (offset) @(posedge reg_clk);
+        assert_rst_n(80.0);
+      end
+    join
+    if (ended) fail("rst_n alone ended a register transfer without csr_ack");
+    if (error && data !== '0) fail("register transfer ended with an error and data");
+    if (!error && !write && data[31:4] != IDENT_BASE[31:4]) fail($sformatf("IDENT read across rst_n gave %h", data));
+    // An acknowledge already crossing the synchronizer can still rise normally while rst_n
+    // travels through the three reg_clk cycles of its own synchronizer.
+    if (csr_ack_rise_time > clk_reset_time + 30.5) begin
+      if (!error) begin
+        fail($sformatf("open request at offset %0d not ended with an error by rst_n (csr_ack %0.1f ns after the assertion, request %0.1f ns before it)",
+                       offset, csr_ack_rise_time - clk_reset_time, clk_reset_time - csr_request_time));
+      end
+      if (csr_ack_rise_time - clk_reset_time > 40.5) begin
+        fail($sformatf("error response %0.1f ns after rst_n, more than four reg_clk cycles",
+                       csr_ack_rise_time - clk_reset_time));
+      end
+    end else if (csr_ack_rise_time < csr_request_time) begin
+      fail("no csr_ack seen for the transfer");
+    end
+    wait_ready(600);
+    csr_expect(CSR_CONTROL, 32'h0, $sformatf("CONTROL after rst_n at offset %0d", offset));
+  endtask
+
+  task automatic transfer_with_reg_reset(input int offset, input bit both);
+    logic [31:0] data;
+    bit          error;
+    bit          ended;
+    wait_quiet(10, 4000);
+    csr_write_checked(CSR_CONTROL, 32'h2);
+    fork
+      csr_transfer(1'b1, CSR_CONTROL, 32'h1, data, error, ended);
+      begin
+        while (csr_req !== 1'b1) @(posedge clk);
+        repeat (offset) @(posedge reg_clk);
+        if (both) assert_both_resets(80.0);
+        else assert_reg_rst_n(80.0);
+      end
+    join
+    if (both) begin
+      wait_ready(600);
+      csr_expect(CSR_CONTROL, 32'h0, $sformatf("CONTROL after both resets at offset %0d", offset));
+    end else begin
+      csr_read(CSR_CONTROL, data);
+      if (data !== 32'h1 && data !== 32'h2) fail($sformatf("CONTROL after reg_rst_n at offset %0d reads %h", offset, data));
+      control_shadow = data[1:0];
+    end
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] data;
+    logic [31:0] ident;
+    bit          error;
+    bit          ended;
+
+    csr_read(CSR_IDENT, ident);
+    for (int k = 0; k <= 4; k++) fill_tlb_now(k);
+    ready_percent = 80;
+
+    // rst_n alone in mid-traffic, with an access right after it ends
+    background_traffic(random_range(300, 600));
+    send_redirect(image_address(chain_start_after(0, 1000)));
+    assert_rst_n(80.0);
+    fork
+      csr_transfer(1'b0, CSR_IDENT, '0, data, error, ended);
+      for (int k = 0; k <= 4; k++) fill_tlb_now(k);
+    join
+    if (ended || (error && data !== '0) || (!error && data !== ident)) fail("register read right after rst_n");
+    wait_ready(600);
+    csr_read(CSR_STATUS, data);
+    if (!data[0]) fail("STATUS.table_ready low after rst_n");
+    background_traffic(400);
+    park();
+    csr_expect(CSR_STATUS, 32'h9, "STATUS parked after rst_n");
+    check_after_clk_reset("after rst_n");
+
+    // reg_rst_n alone in mid-traffic: the clk domain keeps its state
+    csr_write_checked(CSR_CONTROL, 32'h2);
+    fork
+      background_traffic(500);
+      begin
+        wait_cycles(random_range(50, 200));
+        assert_reg_rst_n(80.0);
+        csr_expect(CSR_IDENT, ident, "first access after reg_rst_n");
+        csr_expect(CSR_CONTROL, 32'h2, "CONTROL kept through reg_rst_n");
+      end
+    join
+    park();
+    check_counters("after reg_rst_n");
+
+    // both resets at the minimum length in mid-traffic
+    background_traffic(random_range(200, 400));
+    assert_both_resets(80.0);
+    wait_ready(600);
+    csr_expect(CSR_IDENT, ident, "first access after both resets");
+    for (int k = 0; k <= 4; k++) fill_tlb_now(k);
+    background_traffic(300);
+    park();
+    check_after_clk_reset("after both resets");
+
+    // a request made while the clk side is in reset ends with an error
+    fork
+      begin
+        step_off_edges();
+        rst_n = 1'b0;
+        clk_reset_time = $realtime;
+        reset_models();
+        #(400.0);
+        step_off_edges();
+        rst_n = 1'b1;
+        @(posedge clk);
+        reset_release_cycle = cycle;
+      end
+      begin
+        #(100.0);
+        csr_transfer(1'b1, CSR_CONTROL, 32'h1, data, error, ended);
+        if (ended || !error || data !== '0) fail("request during rst_n did not end with an error");
+      end
+    join
+    wait_ready(600);
+    csr_expect(CSR_CONTROL, 32'h0, "write made during rst_n");
+
+    // each reset in each cycle of a register transfer
+    ready_percent = 100;
+    for (int offset = 0; offset <= 14; offset++) begin
+      transfer_with_clk_reset(offset, offset % 2 == 0);
+      transfer_with_reg_reset(offset, 1'b0);
+      transfer_with_reg_reset(offset, 1'b1);
+    end
+    for (int k = 0; k <= 4; k++) fill_tlb_now(k);
+    send_redirect(image_address(chain_start_after(2, 100)));
+    wait_items(20, 6000);
+    park();
+    csr_write_checked(CSR_CONTROL, 32'h0);
+    check_counters("resets end");
+  endtask
+
+  // ==========================================================================
+  // random: everything mixed
+  // ==========================================================================
+
+  task automatic run_random();
+    int     redirect_permille;
+    int     store_permille;
+    logic [31:0] ident;
+
+    csr_read(CSR_IDENT, ident);
+    for (int k = 0; k < PAGES; k++) begin
+      if (page_mapped(k) && random_percent(60)) fill_tlb_now(k);
+    end
+    for (int k = 0; k < 4; k++) warm_lines(random_mapped_page(0, PAGES - 1), 0, 63);
+    wait_quiet(10, 8000);
+    fill_delay_low  = 0;
+    fill_delay_high = 25;
+    tlb_delay_low   = 0;
+    tlb_delay_high  = 20;
+    redirect_gap_percent = 20;
+    fork
+      begin
+        for (int i = 0; i < 12; i++) begin
+          wait_cycles(random_range(200, 800));
+          csr_expect(CSR_IDENT, ident, "IDENT during traffic");
+        end
+      end
+      begin
+        for (int phase = 0; phase < 16; phase++) begin
+          redirect_permille  = random_range(2, 30);
+          store_permille     = random_range(0, 12);
+          ready_percent      = (phase % 3 == 0) ? 100 : random_range(20, 100);
+          invalidate_percent = random_range(40, 100);
+          for (int i = 0; i < 2000; i++) begin
+            traffic_step(redirect_permille, store_permille, 6, 8, (phase < 6) ? 0 : 35);
+            if (!all_redirects_started() && cycle - last_pop_cycle > 3000) begin
+              fail("no window for 3000 cycles with a redirect waiting");
+            end
+          end
+        end
+      end
+    join
+    ready_percent      = 100;
+    invalidate_percent = 100;
+    park();
+    check_counters("random end");
+  endtask
