@@ -1,0 +1,90 @@
+# ============================================================================
+# restharrow_ifu.toml
+# Sign-off configuration of the 770 MHz database
+# ============================================================================
+
+include = "signoff/restharrow_ifu.limits.toml"
+design  = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/synth/restharrow_ifu.v"
+def   = "build/flow/final/restharrow_ifu.def"
+gds   = "build/flow/final/restharrow_ifu.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Ports outside the interface budgets
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = "*rst_n"              # asynchronous, bounded by set_max_delay
+input_pct = [0, 0]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5
+
+[[timing.port]]
+name       = "scan_*"             # chain ends, timed in func so that none is open
+modes      = ["func"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+driver     = "BUFx2_ASAP7_75t_L"
+load_ff    = 5
+
+[[timing.port]]
+name       = "*"                  # scan shift at 10 ns
+modes      = ["shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+driver     = "BUFx2_ASAP7_75t_L"
+load_ff    = 5
+
+[[timing.port]]
+name    = "*"                     # clocks, scan_en and test_mode
+modes   = ["func"]
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are put in by the layout flow after the floorplan"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
