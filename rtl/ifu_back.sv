@@ -28,7 +28,7 @@ module ifu_back #(
   output logic [47:0]  restart_address,
   output logic         restart_wait,
 
-  // Window port, valid not yet gated by the reset pin
+  // Window port, valid not yet gated by reset
   output logic         window_valid,
   output logic [255:0] window_data,
   output logic [31:0]  window_boundary,
@@ -94,17 +94,17 @@ module ifu_back #(
   logic         out_next_page;
 
   // Stage 8
-  logic         s8_valid;
-  logic [255:0] s8_data;
-  logic [47:0]  s8_address;
-  logic [15:0]  s8_version_first;
-  logic [15:0]  s8_version_second;
-  logic [1:0]   s8_kind;
-  logic         s8_trace_start;
-  logic [31:0]  s8_boundary;
-  logic         s8_next_page;
-  logic         record;
-  logic [35:0]  next_page;
+  logic             s8_valid;
+  logic [255:0]     s8_data;
+  logic [47:0]      s8_address;
+  logic [15:0]      s8_version_first;
+  logic [15:0]      s8_version_second;
+  logic [1:0]       s8_kind;
+  logic             s8_trace_start;
+  logic [31:0]      s8_boundary;
+  logic             s8_next_page;
+  logic             record;
+  logic [35:0]      next_page;
   logic [WIDTH-1:0] push_data;
   logic [WIDTH-1:0] head_data;
 

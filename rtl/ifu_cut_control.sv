@@ -153,7 +153,7 @@ module ifu_cut_control (
 
   // Fetch stops behind a cut window until the restart, so the record never
   // meets a window in stage 7
-  assert property (@(posedge clk) disable iff (reset) ~(record_pending & s7_valid))
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) ~(record_pending & s7_valid))
     else $error("window behind a pending next-page record");
 
   // ==========================================================================

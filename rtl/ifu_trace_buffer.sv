@@ -104,7 +104,7 @@ module ifu_trace_buffer #(
   assign head_data  = entry[0];
 
   // The hold threshold leaves room for the one window behind it
-  assert property (@(posedge clk) disable iff (reset) ~(push & ~pop & valid[DEPTH-1]))
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) ~(push & ~pop & valid[DEPTH-1]))
     else $error("trace buffer overflow");
 
 endmodule
