@@ -4,7 +4,7 @@
 // ============================================================================
 
 module restharrow_ifu #(
-  parameter int TRACE_DEPTH = 4
+  parameter int TRACE_DEPTH = 6
 ) (
   // Clocks, resets and test
   input  logic         clk,
