@@ -1,0 +1,86 @@
+# ============================================================================
+# checks.mk
+# Targets of the project's own checks
+# ============================================================================
+
+# Included by the Makefile after its own variables, which the rules below
+# read when they are parsed
+
+include tools/checks.mk
+
+CHECKS_DIR    := build/checks
+CHECK_MODELS  := $(sort $(wildcard tb/models/*.sv))
+CELL_LIBS      = $(filter-out $(foreach macro,$(MACROS),%/$(macro).lib),$(SLOW_LIBS))
+
+# The routed database once it exists, else the placed one
+CHECK_STAGE   ?= $(if $(wildcard $(FINAL)/$(TOP).def),final,place)
+CHECK_DEF     ?= $(if $(filter final,$(CHECK_STAGE)),$(FINAL)/$(TOP).def,$(BUILD)/$(TOP).place.def)
+CHECK_NETLIST ?= $(if $(filter final,$(CHECK_STAGE)),$(FINAL)/$(TOP).v,$(CHECKS_DIR)/place/$(TOP).v)
+
+# The 770 MHz database has the lower SLVT limit, and the ECO's takes 800
+VT_DATABASE   ?= 770
+ECO_ODB       ?= $(RESULTS)/6_final.odb
+
+OWN_CHECK_TARGETS := scan-shift reset-x utilization vt-share eco-forecast
+
+.PHONY: $(OWN_CHECK_TARGETS)
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------------
+
+$(CHECKS_DIR)/place/$(TOP).v: $(RESULTS)/3_place.odb
+	@mkdir -p $(@D)
+	ODB=$< NETLIST=$@ $(LAYOUT_CMD) flow/write_netlist.tcl > $(@D)/write_netlist.log 2>&1
+
+scan-shift: $(CHECK_NETLIST)
+	python3 checks/scan_shift.py --netlist $< --libs $(CELL_LIBS) --models $(CHECK_MODELS) \
+	    --work $(CHECKS_DIR)/scan_shift/$(CHECK_STAGE) --threads $(THREADS)
+
+# ----------------------------------------------------------------------------
+# Control outputs after reset, in four states
+# ----------------------------------------------------------------------------
+
+reset-x: $(SYNTH_DIR)/$(TOP).v
+	python3 checks/reset_x.py --simulator '$(SIM_FOUR_STATE)' --testbench checks/reset_x_tb.sv \
+	    --models $(CHECK_MODELS) --rtl $(RTL_FILES) --netlist $< --libs $(CELL_LIBS) \
+	    --work $(CHECKS_DIR)/reset_x
+
+# ----------------------------------------------------------------------------
+# Utilization and threshold voltages
+# ----------------------------------------------------------------------------
+
+utilization: $(BUILD)/$(TOP).place.def $(SYNTH_DIR)/$(TOP).v
+	python3 checks/utilization.py --def $< --netlist $(SYNTH_DIR)/$(TOP).v --platform $(PLATFORM_DIR)
+
+vt-share: $(CHECK_DEF)
+	python3 checks/vt_share.py --def $< --platform $(PLATFORM_DIR) --database $(VT_DATABASE)
+
+# ----------------------------------------------------------------------------
+# Touch forecast of the 800 MHz ECO
+# ----------------------------------------------------------------------------
+
+eco-forecast: $(ECO_ODB)
+	@mkdir -p $(CHECKS_DIR)/eco_forecast
+	@ODB=$< LIBS="$(SLOW_LIBS)" SDC=constraints/func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	    REPORT=$(CHECKS_DIR)/eco_forecast/forecast.txt \
+	    $(LAYOUT_CMD) checks/eco_forecast.tcl > $(CHECKS_DIR)/eco_forecast/run.log 2>&1; status=$$?; \
+	    if grep -q "^endpoint " $(CHECKS_DIR)/eco_forecast/run.log; then \
+	        sed -n '/^endpoint /,$$p' $(CHECKS_DIR)/eco_forecast/run.log; \
+	    elif ! grep "^CHECK" $(CHECKS_DIR)/eco_forecast/run.log; then \
+	        tail -3 $(CHECKS_DIR)/eco_forecast/run.log; \
+	        echo "CHECK eco_forecast FAIL could not run (see $(CHECKS_DIR)/eco_forecast/run.log)"; status=1; \
+	    fi; \
+	    exit $$status
+
+# ----------------------------------------------------------------------------
+# All of them
+# ----------------------------------------------------------------------------
+
+# Each runs whatever the others give, and any failure fails the target
+own-checks:
+	@status=0; \
+	for target in $(OWN_CHECK_TARGETS); do \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
+	done; \
+	exit $$status

@@ -1,0 +1,79 @@
+#!/usr/bin/env python3
+# ============================================================================
+# utilization.py
+# Starting and placed utilization against the floorplan target
+# ============================================================================
+
+import argparse
+import re
+import sys
+
+from layout_files import core_box, is_macro, physical_only, read_def, read_lef
+
+TARGET_PCT = 46.0
+TOLERANCE_PCT = 1.0
+
+
+def netlist_area(path, masters):
+    """Cell and macro area of the synthesized netlist."""
+    area = 0.0
+    for line in open(path):
+        match = re.match(r"\s*(\w+)\s+\S+\s*\(", line)
+        if match and match.group(1) in masters:
+            width, height = masters[match.group(1)]["size"]
+            area += width * height
+    return area
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Starting and placed utilization")
+    parser.add_argument("--def", dest="def_path", required=True, help="placed or routed DEF")
+    parser.add_argument("--netlist", required=True, help="synthesized netlist that sized the floorplan")
+    parser.add_argument("--platform", required=True, help="the kit's platform folder")
+    arguments = parser.parse_args()
+
+    try:
+        sites, masters = read_lef(arguments.platform)
+        design = read_def(arguments.def_path)
+        x0, y0, x1, y1 = core_box(design, sites)
+        start_area = netlist_area(arguments.netlist, masters)
+    except (OSError, KeyError, IndexError, ValueError) as error:
+        print(f"CHECK utilization FAIL could not read the inputs ({error})")
+        return 1
+
+    core_area = (x1 - x0) * (y1 - y0)
+
+    # Placed cells with taps, without fill and decap
+    area = {"cells": 0.0, "taps": 0.0, "macros": 0.0}
+    unknown = set()
+    for _, master in design["components"]:
+        if master not in masters:
+            unknown.add(master)
+            continue
+        width, height = masters[master]["size"]
+        if is_macro(master, masters):
+            area["macros"] += width * height
+        elif masters[master]["class"] == "CORE WELLTAP":
+            area["taps"] += width * height
+        elif not physical_only(master, masters):
+            area["cells"] += width * height
+    if unknown or not design["components"]:
+        print(f"CHECK utilization FAIL {len(unknown)} masters without a LEF view, such as "
+              f"{sorted(unknown)[0] if unknown else 'none'}")
+        return 1
+
+    placed_pct = 100.0 * sum(area.values()) / core_area
+    start_pct = 100.0 * start_area / core_area
+    print(f"core        {x1 - x0:9.3f} x {y1 - y0:.3f} um = {core_area:10.1f} um2")
+    print(f"synthesized {start_area:26.1f} um2  {start_pct:6.2f} %")
+    print(f"placed      {sum(area.values()):26.1f} um2  {placed_pct:6.2f} %"
+          f"  (cells {area['cells']:.1f}, taps {area['taps']:.1f}, macros {area['macros']:.1f})")
+
+    passed = abs(start_pct - TARGET_PCT) <= TOLERANCE_PCT
+    print(f"CHECK utilization {'PASS' if passed else 'FAIL'} starting {start_pct:.2f} %, placed {placed_pct:.2f} % "
+          f"(target {TARGET_PCT:.0f} +/- {TOLERANCE_PCT:.0f} points at the start)")
+    return 0 if passed else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
