@@ -165,6 +165,32 @@ module restharrow_ifu_tb;
   endfunction
 
   // ==========================================================================
+  // Reset synchronizer shadows
+  // ==========================================================================
+
+  // Each shadow follows one two-flop reset synchronizer of the unit from its
+  // pin alone. A stage reads RESET_UNKNOWN until the pin has reached it,
+  // because the unit's own flops start random or unknown.
+  localparam int RESET_UNKNOWN = 2;
+
+  typedef struct {
+    int first_stage;
+    int second_stage;
+  } reset_shadow_t;
+
+  function automatic reset_shadow_t reset_shadow_step(input reset_shadow_t shadow, input logic reset_n_pin);
+    reset_shadow_t next;
+    next.first_stage  = (reset_n_pin === 1'b1) ? 0 : 1;
+    next.second_stage = shadow.first_stage;
+    return next;
+  endfunction
+
+  // rst_n on clk, reg_rst_n on reg_clk, and rst_n as the reg_clk half of the bridge sees it
+  reset_shadow_t clk_reset_shadow        = '{RESET_UNKNOWN, RESET_UNKNOWN};
+  reset_shadow_t reg_reset_shadow        = '{RESET_UNKNOWN, RESET_UNKNOWN};
+  reset_shadow_t clk_reset_on_reg_shadow = '{RESET_UNKNOWN, RESET_UNKNOWN};
+
+  // ==========================================================================
   // Types
   // ==========================================================================
 
@@ -226,6 +252,10 @@ module restharrow_ifu_tb;
     EVENT_RECORD_CARRIED, EVENT_RECORD_CROSSING, EVENT_CARRIED_AFTER_STITCH,
     EVENT_MISS_FIRST, EVENT_MISS_SECOND, EVENT_PAGE_MISS, EVENT_COUNT
   } event_t;
+
+  typedef enum int {
+    PORT_REDIRECT, PORT_TLB_FILL, PORT_FILL, PORT_SNOOP, PORT_WINDOW, PORT_INVALIDATE, PORT_COUNT
+  } port_t;
 
   typedef struct {
     logic [32:0]  line;
@@ -1088,6 +1118,7 @@ module restharrow_ifu_tb;
   bit     invalidate_stalled = 1'b0;
   invalidate_t stalled_invalidate;
   bit     parked_seen       = 1'b0;
+  int     late_transfers [PORT_COUNT];
   item_t  last_item;
   longint items_popped      = 0;
 
@@ -1354,20 +1385,23 @@ module restharrow_ifu_tb;
 
   always @(posedge clk) begin : agents
     item_t item;
+    int    clk_reset;
     cycle++;
+    clk_reset        = clk_reset_shadow.second_stage;
+    clk_reset_shadow = reset_shadow_step(clk_reset_shadow, rst_n);
 
     // ------------------------------------------------------------------
     // Reset gating and stability
     // ------------------------------------------------------------------
-    if (rst_n !== 1'b1) begin
+    if (clk_reset == 1) begin
       if (redirect_ready !== 1'b0 || tlb_fill_ready !== 1'b0 || fill_ready !== 1'b0 || snoop_ready !== 1'b0
           || window_valid !== 1'b0 || invalidate_valid !== 1'b0) begin
-        fail($sformatf("a handshake output is not low while rst_n is asserted: ready %b%b%b%b valid %b%b",
+        fail($sformatf("a handshake output is not low while the synchronized reset is on: ready %b%b%b%b valid %b%b",
                        redirect_ready, tlb_fill_ready, fill_ready, snoop_ready, window_valid, invalidate_valid));
       end
       window_stalled     = 1'b0;
       invalidate_stalled = 1'b0;
-    end else begin
+    end else if (clk_reset == 0) begin
       if (cycle - reset_release_cycle < 128
           && (redirect_ready || tlb_fill_ready || fill_ready || snoop_ready)) begin
         fail("a west port is ready before the page-version table can be initialised");
@@ -1391,95 +1425,115 @@ module restharrow_ifu_tb;
     // ------------------------------------------------------------------
     // Transfers at this edge
     // ------------------------------------------------------------------
-    if (snoop_valid && snoop_ready === 1'b1 && invalidate_expected.size() != 0) begin
-      fail("snoop taken while an invalidate is waiting");
-    end
-    if (rst_n === 1'b1 && ports_up) begin
-      if (tlb_fill_ready !== 1'b1) fail("tlb_fill_ready low after reset");
-      if (redirect_ready !== 1'b1 && redirect_log.size() - fewest_started() < 8) begin
-        fail($sformatf("redirect_ready low with at most %0d redirects held", redirect_log.size() - fewest_started()));
+    // Nothing is judged before the reset has acted, because the unit starts random or unknown
+    if (clk_reset != RESET_UNKNOWN) begin
+      if (rst_n !== 1'b1) begin
+        if (redirect_valid && redirect_ready === 1'b1) late_transfers[PORT_REDIRECT]++;
+        if (tlb_fill_valid && tlb_fill_ready === 1'b1) late_transfers[PORT_TLB_FILL]++;
+        if (fill_valid && fill_ready === 1'b1) late_transfers[PORT_FILL]++;
+        if (snoop_valid && snoop_ready === 1'b1) late_transfers[PORT_SNOOP]++;
+        if (window_valid === 1'b1 && window_ready) late_transfers[PORT_WINDOW]++;
+        if (invalidate_valid === 1'b1 && invalidate_ready) late_transfers[PORT_INVALIDATE]++;
       end
-      if (fill_ready !== 1'b1 && cycle - last_macro_cycle > 100) fail("fill_ready low with no fill or snoop");
-      if (snoop_ready !== 1'b1 && cycle - last_macro_cycle > 100 && invalidate_expected.size() == 0) begin
-        fail("snoop_ready low with no fill, snoop or invalidate");
+      if (snoop_valid && snoop_ready === 1'b1 && invalidate_expected.size() != 0) begin
+        fail("snoop taken while an invalidate is waiting");
       end
-    end
-    if (rst_n === 1'b1 && !ports_up && cycle - reset_release_cycle >= 128 && redirect_ready === 1'b1) begin
-      ports_up = 1'b1;
-    end
-    if (!window_ready) last_ready_low = cycle;
-    if (ports_up && !fetch_may_stop()) begin
-      fail($sformatf("fetch stopped after %s with nothing left to answer", describe_item(last_item)));
+      if (ports_up) begin
+        if (tlb_fill_ready !== 1'b1) fail("tlb_fill_ready low after reset");
+        if (redirect_ready !== 1'b1 && redirect_log.size() - fewest_started() < 8) begin
+          fail($sformatf("redirect_ready low with at most %0d redirects held", redirect_log.size() - fewest_started()));
+        end
+        if (fill_ready !== 1'b1 && cycle - last_macro_cycle > 100) fail("fill_ready low with no fill or snoop");
+        if (snoop_ready !== 1'b1 && cycle - last_macro_cycle > 100 && invalidate_expected.size() == 0) begin
+          fail("snoop_ready low with no fill, snoop or invalidate");
+        end
+      end
+      if (clk_reset == 0 && !ports_up && cycle - reset_release_cycle >= 128 && redirect_ready === 1'b1) begin
+        ports_up = 1'b1;
+      end
+      if (!window_ready) last_ready_low = cycle;
+      if (ports_up && !fetch_may_stop()) begin
+        fail($sformatf("fetch stopped after %s with nothing left to answer", describe_item(last_item)));
+      end
+
+      if (redirect_valid && redirect_ready === 1'b1) begin
+        last_take_cycle = cycle;
+        redirect_log.push_back(redirect_address);
+        redirect_time.push_back(cycle);
+        if (probe_armed && redirect_address == probe_address) begin
+          probe_accepted     = 1'b1;
+          probe_accept_cycle = cycle;
+        end
+        void'(redirect_queue.pop_front());
+        redirect_valid <= 1'b0;
+      end
+
+      if (tlb_fill_valid && tlb_fill_ready === 1'b1) begin
+        last_take_cycle = cycle;
+        apply_tlb_fill(tlb_fill_virtual_page, tlb_fill_physical_page, tlb_fill_version);
+        void'(tlb_queue.pop_front());
+        tlb_fill_valid <= 1'b0;
+      end
+
+      if (fill_valid && fill_ready === 1'b1) begin
+        last_macro_cycle = cycle;
+        last_take_cycle  = cycle;
+        apply_fill(fill_address);
+        void'(fill_queue.pop_front());
+        fill_valid <= 1'b0;
+      end
+
+      if (snoop_valid && snoop_ready === 1'b1) begin
+        last_macro_cycle = cycle;
+        last_take_cycle  = cycle;
+        apply_snoop(store_current);
+        void'(store_queue.pop_front());
+        snoop_valid <= 1'b0;
+      end
+
+      if (invalidate_valid === 1'b1 && invalidate_ready) begin
+        if (invalidate_expected.size() == 0) begin
+          fail($sformatf("invalidate %h version %h without a snoop", invalidate_page, invalidate_version));
+        end
+        if (invalidate_page !== invalidate_expected[0].page || invalidate_version !== invalidate_expected[0].version) begin
+          fail($sformatf("invalidate page %h version %h, expected page %h version %h", invalidate_page,
+                         invalidate_version, invalidate_expected[0].page, invalidate_expected[0].version));
+        end
+        void'(invalidate_expected.pop_front());
+      end
+
+      if (probe_accepted && window_valid === 1'b1 && window_trace_start && window_address == probe_address) begin
+        if (int'(cycle - probe_accept_cycle) > probe_worst) begin
+          probe_worst = int'(cycle - probe_accept_cycle);
+        end
+        probe_count++;
+        probe_accepted = 1'b0;
+        probe_armed    = 1'b0;
+      end
+
+      if (window_valid === 1'b1 && window_ready) begin
+        item = port_item();
+        if ($isunknown({item.kind, item.address, item.data, item.boundary, item.version_first,
+                        item.version_second, item.trace_start})) begin
+          fail($sformatf("window with unknown bits: %s", describe_item(item)));
+        end
+        check_item(item);
+        if (item.kind == KIND_FETCHED || item.kind == KIND_CUT) count_windows++;
+        if (item.kind == KIND_MISS) count_misses++;
+        answer_item(item);
+        last_item      = item;
+        last_pop_cycle = cycle;
+        items_popped++;
+      end
     end
 
-    if (redirect_valid && redirect_ready === 1'b1) begin
-      last_take_cycle = cycle;
-      redirect_log.push_back(redirect_address);
-      redirect_time.push_back(cycle);
-      if (probe_armed && redirect_address == probe_address) begin
-        probe_accepted     = 1'b1;
-        probe_accept_cycle = cycle;
-      end
-      void'(redirect_queue.pop_front());
-      redirect_valid <= 1'b0;
+    // Expectations are flushed where the unit's reset takes effect, after the
+    // transfers of this edge, which the unit took and now discards
+    if (clk_reset != 1 && clk_reset_shadow.second_stage == 1) begin
+      reset_models();
     end
-
-    if (tlb_fill_valid && tlb_fill_ready === 1'b1) begin
-      last_take_cycle = cycle;
-      apply_tlb_fill(tlb_fill_virtual_page, tlb_fill_physical_page, tlb_fill_version);
-      void'(tlb_queue.pop_front());
-      tlb_fill_valid <= 1'b0;
-    end
-
-    if (fill_valid && fill_ready === 1'b1) begin
-      last_macro_cycle = cycle;
-      last_take_cycle  = cycle;
-      apply_fill(fill_address);
-      void'(fill_queue.pop_front());
-      fill_valid <= 1'b0;
-    end
-
-    if (snoop_valid && snoop_ready === 1'b1) begin
-      last_macro_cycle = cycle;
-      last_take_cycle  = cycle;
-      apply_snoop(store_current);
-      void'(store_queue.pop_front());
-      snoop_valid <= 1'b0;
-    end
-
-    if (invalidate_valid === 1'b1 && invalidate_ready) begin
-      if (invalidate_expected.size() == 0) begin
-        fail($sformatf("invalidate %h version %h without a snoop", invalidate_page, invalidate_version));
-      end
-      if (invalidate_page !== invalidate_expected[0].page || invalidate_version !== invalidate_expected[0].version) begin
-        fail($sformatf("invalidate page %h version %h, expected page %h version %h", invalidate_page,
-                       invalidate_version, invalidate_expected[0].page, invalidate_expected[0].version));
-      end
-      void'(invalidate_expected.pop_front());
-    end
-
-    if (probe_accepted && window_valid === 1'b1 && window_trace_start && window_address == probe_address) begin
-      if (int'(cycle - probe_accept_cycle) > probe_worst) begin
-        probe_worst = int'(cycle - probe_accept_cycle);
-      end
-      probe_count++;
-      probe_accepted = 1'b0;
-      probe_armed    = 1'b0;
-    end
-
-    if (window_valid === 1'b1 && window_ready) begin
-      item = port_item();
-      if ($isunknown({item.kind, item.address, item.data, item.boundary, item.version_first,
-                      item.version_second, item.trace_start})) begin
-        fail($sformatf("window with unknown bits: %s", describe_item(item)));
-      end
-      check_item(item);
-      if (item.kind == KIND_FETCHED || item.kind == KIND_CUT) count_windows++;
-      if (item.kind == KIND_MISS) count_misses++;
-      answer_item(item);
-      last_item      = item;
-      last_pop_cycle = cycle;
-      items_popped++;
+    if (clk_reset == 1 && clk_reset_shadow.second_stage == 0) begin
+      reset_release_cycle = cycle + 1;
     end
 
     // ------------------------------------------------------------------
@@ -1526,25 +1580,53 @@ module restharrow_ifu_tb;
   realtime csr_ack_rise_time = 0;
   realtime csr_request_time  = 0;
   realtime clk_reset_time    = 0;
+  realtime bridge_reset_time = 0;
 
   always @(posedge csr_ack) csr_ack_rise_time = $realtime;
 
   bit     csr_previous_ack = 1'b0;
   bit     csr_previous_req = 1'b0;
+  bit     csr_abandoned    = 1'b0;
+  bit     bridge_in_reset  = 1'b0;
+  int     csr_request_low  = 0;
+  int     late_acks        = 0;
 
   always @(posedge reg_clk) begin : register_checks
+    int reg_reset;
+    int reset_on_reg_clk;
     reg_cycle++;
-    if (reg_rst_n !== 1'b1 && csr_ack !== 1'b0) begin
-      fail("csr_ack is not low while reg_rst_n is asserted");
+    reg_reset               = reg_reset_shadow.second_stage;
+    reg_reset_shadow        = reset_shadow_step(reg_reset_shadow, reg_rst_n);
+    reset_on_reg_clk        = clk_reset_on_reg_shadow.second_stage;
+    clk_reset_on_reg_shadow = reset_shadow_step(clk_reset_on_reg_shadow, rst_n);
+
+    // first edge at which the reg_clk half acts on rst_n
+    if (reset_on_reg_clk == 1 && !bridge_in_reset) bridge_reset_time = $realtime;
+    bridge_in_reset = reset_on_reg_clk == 1;
+
+    if (reg_reset == 1 && csr_ack !== 1'b0) begin
+      fail("csr_ack is not low while the synchronized reg_rst_n is on");
     end
-    if (reg_rst_n === 1'b1 && csr_ack === 1'b1 && !csr_previous_ack && !csr_previous_req) begin
+    // A request dropped by the master at the fall of reg_rst_n can still be
+    // answered until the synchronized reset takes effect.
+    if (reg_reset == 0 && csr_ack === 1'b1 && !csr_previous_ack && !csr_previous_req && !csr_abandoned) begin
       fail("csr_ack rose without a request");
     end
-    if (reg_rst_n === 1'b1 && $isunknown(csr_ack)) begin
+    if (reg_reset == 0 && csr_ack === 1'b1 && !csr_previous_ack && !csr_previous_req) late_acks++;
+
+    // Neither the four-phase return path nor the reset synchronizer can take
+    // csr_ack down before the third edge that samples csr_req low.
+    csr_request_low = (csr_req === 1'b1) ? 0 : csr_request_low + 1;
+    if (reg_reset != RESET_UNKNOWN && csr_previous_ack && csr_ack !== 1'b1 && csr_request_low < 3) begin
+      fail($sformatf("csr_ack fell at the %s reg_clk edge with csr_req low, before the third",
+                     (csr_request_low == 1) ? "first" : "second"));
+    end
+    if (reg_reset == 0 && $isunknown(csr_ack)) begin
       fail("csr_ack is unknown");
     end
     csr_previous_ack = csr_ack === 1'b1;
     csr_previous_req = csr_req;
+    if (reg_reset_shadow.second_stage == 1) csr_abandoned = 1'b0;
   end
 
   // Four-phase transfer, driven and sampled at the falling edge of reg_clk
@@ -1689,8 +1771,8 @@ module restharrow_ifu_tb;
   task automatic wait_ready(input int limit);
     int waited;
     waited = 0;
-    while (!(rst_n === 1'b1 && redirect_ready === 1'b1 && fill_ready === 1'b1 && snoop_ready === 1'b1
-             && tlb_fill_ready === 1'b1)) begin
+    while (!(rst_n === 1'b1 && clk_reset_shadow.second_stage == 0 && redirect_ready === 1'b1
+             && fill_ready === 1'b1 && snoop_ready === 1'b1 && tlb_fill_ready === 1'b1)) begin
       @(negedge clk);
       waited++;
       if (waited > limit) fail("west ports did not become ready after reset");
@@ -1717,19 +1799,18 @@ module restharrow_ifu_tb;
     step_off_edges();
     rst_n = 1'b0;
     clk_reset_time = $realtime;
-    reset_models();
     #(length_ns);
     step_off_edges();
     rst_n = 1'b1;
     @(posedge clk);
-    reset_release_cycle = cycle;
   endtask
 
   task automatic assert_reg_rst_n(input real length_ns);
     #(real'(random_range(1, 997)) / 100.0);
     step_off_edges();
-    reg_rst_n = 1'b0;
-    csr_req   = 1'b0;
+    reg_rst_n     = 1'b0;
+    csr_abandoned = csr_req;
+    csr_req       = 1'b0;
     #(length_ns);
     step_off_edges();
     reg_rst_n = 1'b1;
@@ -1738,17 +1819,16 @@ module restharrow_ifu_tb;
   task automatic assert_both_resets(input real length_ns);
     #(real'(random_range(1, 997)) / 1000.0 * period_ns);
     step_off_edges();
-    rst_n     = 1'b0;
-    reg_rst_n = 1'b0;
-    csr_req   = 1'b0;
+    rst_n         = 1'b0;
+    reg_rst_n     = 1'b0;
+    csr_abandoned = csr_req;
+    csr_req       = 1'b0;
     clk_reset_time = $realtime;
-    reset_models();
     #(length_ns);
     step_off_edges();
     rst_n     = 1'b1;
     reg_rst_n = 1'b1;
     @(posedge clk);
-    reset_release_cycle = cycle;
   endtask
 
   task automatic send_redirect(input logic [47:0] address);
@@ -1928,7 +2008,6 @@ module restharrow_ifu_tb;
     rst_n     = 1'b1;
     reg_rst_n = 1'b1;
     @(posedge clk);
-    reset_release_cycle = cycle;
     wait_ready(400);
   endtask
 

@@ -840,19 +840,22 @@
     if (ended) fail("rst_n alone ended a register transfer without csr_ack");
     if (error && data !== '0) fail("register transfer ended with an error and data");
     if (!error && !write && data[31:4] != IDENT_BASE[31:4]) fail($sformatf("IDENT read across rst_n gave %h", data));
-    // An acknowledge already crossing the synchronizer can still rise normally while rst_n
-    // travels through the three reg_clk cycles of its own synchronizer.
-    if (csr_ack_rise_time > clk_reset_time + 30.5) begin
+    // The reg_clk half acts on rst_n at the third reg_clk edge after the fall, through its own
+    // synchronizer. An acknowledge rising before that edge is the normal response, and an
+    // open request is refused exactly at that edge.
+    if (csr_ack_rise_time < csr_request_time) begin
+      fail("no csr_ack seen for the transfer");
+    end else if (csr_ack_rise_time > bridge_reset_time - 0.001) begin
       if (!error) begin
         fail($sformatf("open request at offset %0d not ended with an error by rst_n (csr_ack %0.1f ns after the assertion, request %0.1f ns before it)",
                        offset, csr_ack_rise_time - clk_reset_time, clk_reset_time - csr_request_time));
       end
-      if (csr_ack_rise_time - clk_reset_time > 40.5) begin
-        fail($sformatf("error response %0.1f ns after rst_n, more than four reg_clk cycles",
-                       csr_ack_rise_time - clk_reset_time));
+      if (csr_ack_rise_time > bridge_reset_time + 0.001) begin
+        fail($sformatf("error response %0.1f ns after rst_n, %0.1f ns after the reg_clk half saw it",
+                       csr_ack_rise_time - clk_reset_time, csr_ack_rise_time - bridge_reset_time));
       end
-    end else if (csr_ack_rise_time < csr_request_time) begin
-      fail("no csr_ack seen for the transfer");
+    end else if (error) begin
+      fail($sformatf("error response at offset %0d before the reg_clk half saw rst_n", offset));
     end
     wait_ready(600);
     csr_expect(CSR_CONTROL, 32'h0, $sformatf("CONTROL after rst_n at offset %0d", offset));
@@ -910,6 +913,27 @@
     csr_expect(CSR_STATUS, 32'h9, "STATUS parked after rst_n");
     check_after_clk_reset("after rst_n");
 
+    // rst_n at random phases in a window stream, so that transfers complete
+    // at the edges between the fall and the reset taking effect
+    for (int i = 0; i < 12; i++) begin
+      for (int k = 0; k <= 2; k++) fill_tlb_now(k);
+      send_redirect(image_address(chain_start_after(random_range(0, 2), random_range(0, 3000))));
+      wait_items(random_range(4, 40), 6000);
+      send_redirect(image_address(chain_start_after(random_range(0, 2), random_range(0, 3000))));
+      if (random_percent(50)) random_store();
+      assert_rst_n(80.0);
+      wait_ready(600);
+    end
+    $display("INFO taken before rst_n took effect: redirect %0d tlb_fill %0d fill %0d snoop %0d window %0d invalidate %0d",
+             late_transfers[PORT_REDIRECT], late_transfers[PORT_TLB_FILL], late_transfers[PORT_FILL],
+             late_transfers[PORT_SNOOP], late_transfers[PORT_WINDOW], late_transfers[PORT_INVALIDATE]);
+    if (late_transfers[PORT_REDIRECT] == 0 || late_transfers[PORT_WINDOW] == 0) begin
+      fail("coverage: no redirect or no window taken between the fall of rst_n and its effect");
+    end
+    for (int k = 0; k <= 4; k++) fill_tlb_now(k);
+    park();
+    check_after_clk_reset("after rst_n in a window stream");
+
     // reg_rst_n alone in mid-traffic: the clk domain keeps its state
     csr_write_checked(CSR_CONTROL, 32'h2);
     fork
@@ -940,12 +964,10 @@
         step_off_edges();
         rst_n = 1'b0;
         clk_reset_time = $realtime;
-        reset_models();
         #(400.0);
         step_off_edges();
         rst_n = 1'b1;
         @(posedge clk);
-        reset_release_cycle = cycle;
       end
       begin
         #(100.0);
@@ -963,6 +985,8 @@
       transfer_with_reg_reset(offset, 1'b0);
       transfer_with_reg_reset(offset, 1'b1);
     end
+    $display("INFO csr_ack raised between the fall of reg_rst_n and its effect: %0d", late_acks);
+    if (late_acks == 0) fail("coverage: no csr_ack between the fall of reg_rst_n and its effect");
     for (int k = 0; k <= 4; k++) fill_tlb_now(k);
     send_redirect(image_address(chain_start_after(2, 100)));
     wait_items(20, 6000);
