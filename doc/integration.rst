@@ -37,12 +37,19 @@ shift mode both clocks run at 10 ns from their own pins.
 =========
 
 ``rst_n`` clears the ``clk`` domain and ``reg_rst_n`` the register port. Both
-are active low. Either may be asserted at any time, and the block synchronizes
-the assertion and release of each into both domains. Each reset gates the
-port handshakes of its domain directly, so its assertion must reach the pin
-within 20% of its clock's period after the clock edge (260 ps at 770 MHz,
-250 ps at 800 MHz, 2 ns for ``reg_rst_n``). ``rst_n`` should therefore come from
-a register of the core's reset controller on ``clk``.
+are active low and asynchronous. Either may be asserted at any time, with no
+timing relation to either clock, and the block synchronizes the assertion and
+release of each into both domains through two flops. The block's constraints
+bound each pin's path to the synchronizers by a maximum delay of one ``clk``
+period.
+
+The port handshakes are gated by the synchronized resets, not by the pins. A
+reset therefore takes effect at the ports when it takes effect inside, at the
+second rising edge of the domain's clock after the pin falls. Transfers
+completed at the edges before that are real transfers, which the block accepts
+and then discards with the rest of its state. The core must count them as
+taken. From that edge every ``ready`` and ``valid`` of the domain, and
+``csr_ack`` on ``reg_clk``, is low until two edges after the release.
 
 The reset sequence is as follows.
 
@@ -52,12 +59,12 @@ The reset sequence is as follows.
    port.
 3. Release the resets in either order. ``csr_req`` must be low when
    ``reg_rst_n`` is released.
-4. Wait for ``redirect_ready``. The block clears its page-version table after
-   ``rst_n`` and raises its west ready outputs about 131 ``clk`` cycles after the
-   release.
+4. Wait for ``redirect_ready``. The block clears its page-version table in the
+   128 cycles after ``rst_n`` and raises its west ready outputs about 131
+   ``clk`` cycles after the release.
 
 A reset of one domain alone may be applied in the same way at any time. The
-outcome at each port, for transfers open when a reset asserts, is given in the
+outcome at each port, for transfers open when a reset takes effect, is given in the
 Restharrow-IFU interface, section 8. After ``rst_n`` every page version restarts
 at 0 and the code buffer and micro-TLB are empty. The translator must then
 discard every translation and recorded version, because later versions repeat
@@ -73,11 +80,11 @@ directly.
 The port budgets are given in the Restharrow-IFU specification, section 6.2,
 as the share of the period that the outside may use. They count from the mean
 clock arrival at the block's port registers. The block's timing assumes a
-``BUFx2_ASAP7_75t_L`` driving each input and a load of 5 fF on each output. No
-path runs from an input pin to an output pin except from the two reset pins
-through the handshake gating. No ``ready`` or ``valid`` output depends on an
-input of the same cycle, so the core's side of each handshake may also be
-registered.
+``BUFx2_ASAP7_75t_L`` driving each input and a load of 5 fF on each output. The
+reset pins have no budget (section 2). In the functional mode no path runs
+from an input pin to an output pin, and no ``ready`` or ``valid`` output
+depends on an input of the same cycle, so the core's side of each handshake may
+also be registered.
 
 
 4. Fill engine, filler and translator
@@ -96,20 +103,26 @@ and the core must answer them. The duties are listed below.
    block guards only its one outstanding miss, and any other late fill would
    cache old code under the new version.
 3. The core sends a snoop for every store that can hit code in the buffer. Each
-   snoop stops fetch for about 35 cycles while the block sweeps its 64 sets,
-   so stores to pages that hold no translated code should be filtered out.
+   snoop stops fetch for 32 cycles while the block sweeps its 64 sets, so
+   stores to pages that hold no translated code should be filtered out.
 4. The translator answers every next-page record (``window_kind`` 3) with a
    micro-TLB fill of the page in ``window_address[47:12]``, or with a redirect
    when the page cannot be mapped, because fetch waits for one or the other.
-   ``tlb_fill_version`` is bits 11:0 of the page version under which the
-   translator holds the page.
+   Records for one page may repeat, because any micro-TLB fill wakes a waiting
+   fetch, and each of them must be answered. ``tlb_fill_version`` is bits 11:0
+   of the page version under which the translator holds the page.
 5. When a next-page record carries a ``window_version_second`` that is not 0,
    that value is the page's current table version. Pages whose physical page
    numbers share a hash share a version, so a store to one of them changes the
    others' version without an invalidate for them. The record is how the
    translator learns the current version, and a micro-TLB fill with its bits
    11:0 lets the next stitch pass.
-6. The translator keeps an instruction in a trace only when all of its bytes
+6. The translator opens a trace at every item whose ``window_trace_start`` is
+   set, which is a window or a record that replaced a trace's first window.
+   Each accepted redirect opens exactly one trace, in the order of acceptance.
+   The window that later replays such a record carries 0 and continues the
+   trace, and a restart after a record is a new trace.
+7. The translator keeps an instruction in a trace only when all of its bytes
    were delivered in that trace's windows. It discards windows and
    translations whose version is older, modulo 2\ :sup:`16`, than that of the
    page's latest invalidate. Invalidates and windows are not ordered against

@@ -21,7 +21,7 @@ organisation are given in the Restharrow-IFU specification.
 ========
 
 The ports are listed in the following table, in the order of the top module
-``restharrow_ifu``. The parameter ``TRACE_DEPTH`` (3 to 6, default 4) sets the
+``restharrow_ifu``. The parameter ``TRACE_DEPTH`` (3 to 6, default 6) sets the
 depth of the trace buffer.
 
 =============================  ====  =====  ===========  ===========================================
@@ -92,13 +92,12 @@ are both 1. Transfers on different ports at the same edge are all taken. The
 unit samples an input payload only at its transfer, so a sender may change
 or withdraw an offer before it is taken. Once the unit raises
 ``window_valid`` or ``invalidate_valid``, the valid and the payload stay
-unchanged until the transfer, unless ``rst_n`` is asserted (section 8).
+unchanged until the transfer, unless ``rst_n`` takes effect (section 8).
 
-No ``ready`` or ``valid`` output depends on an input in the same cycle, apart
-from the gating by the reset pins. The conditions under which the unit is ready
-or valid are listed in the following table. "After reset" includes the
-page-version table clear that follows ``rst_n`` (Restharrow-IFU specification,
-section 7.4).
+No ``ready`` or ``valid`` output depends on an input in the same cycle. The
+conditions under which the unit is ready or valid are listed in the following
+table. "After reset" includes the page-version table clear that follows
+``rst_n`` (Restharrow-IFU specification, section 7.4).
 
 ======================  ========================================================
 Output                  High when
@@ -114,8 +113,10 @@ Output                  High when
 
 A redirect is held from its transfer until its first window or record has
 passed stage 4. How long a fill or a snoop keeps the port busy is not part of
-the interface. A snoop takes about 35 cycles, most of them for the sweep of the
-64 sets.
+the interface. A fill keeps ``fill_ready`` low for the two cycles after its
+transfer. A snoop holds fetch for 32 cycles, most of them for the sweep of the
+64 sets, and keeps ``snoop_ready`` low for about 34 cycles when its invalidate
+is taken at once.
 
 2.2 Register port
 -----------------
@@ -162,8 +163,11 @@ bytes. The definitions below are used throughout.
 ----------------------------------
 
 A trace starts at a redirect or at a restart decided by the unit. Its first
-window is fetched at the start address with entry offset e = 0 and has
-``window_trace_start`` at 1. Each later window of the trace is at the previous
+window is fetched at the start address with entry offset e = 0. The first item
+of the trace on the port has ``window_trace_start`` at 1, and it is either that
+window or a record that replaced it (section 4.3). Every accepted redirect
+therefore opens exactly one trace on the port, with a window or a record, in
+the order of acceptance. Each later window of the trace is at the previous
 window's address plus 32, and its entry offset is the carry of the previous
 fetched window of the trace.
 
@@ -213,9 +217,10 @@ listed by kind in the following table.
 |                           |                   |                  |                 | after a first-page     |
 |                           |                   |                  |                 | miss                   |
 +---------------------------+-------------------+------------------+-----------------+------------------------+
-| ``window_trace_start``    | 1 on the first    | 1 on the first   | 0               | 0                      |
-|                           | window of a trace | window of a      |                 |                        |
-|                           |                   | trace            |                 |                        |
+| ``window_trace_start``    | 1 on the first    | 1 on the first   | 1 when it       | 1 when it replaces the |
+|                           | item of a trace   | item of a trace  | replaces the    | first window of a      |
+|                           |                   |                  | first window of | trace, else 0          |
+|                           |                   |                  | a trace, else 0 |                        |
 +---------------------------+-------------------+------------------+-----------------+------------------------+
 
 The version fields hold the page-version table as read for the window, before
@@ -237,13 +242,24 @@ of priority.
 Windows fetched before the record are delivered before it, and no later window
 of the trace follows until the wait ends. A micro-TLB wait ends at the next
 micro-TLB fill, whatever its page, and a fill wait ends at the next fill,
-whatever its line. The window is then fetched again, with its own trace start
-flag and entry offset, and can turn into a record again. A redirect ends either
-wait instead, and the waiting window is then abandoned.
+whatever its line. The window is then fetched again with its own entry offset,
+and can turn into a record again. A record that replaced the first window of a
+trace carries ``window_trace_start`` at 1 and opens the trace. The window that
+replays it carries 0, and its boundary marking still starts at entry offset 0.
+A redirect ends either wait instead, and the waiting window is then abandoned.
 
-The unit keeps one outstanding miss. While a miss record's fill has not been
+The unit keeps one outstanding miss. It is set with its miss record in stage 2,
+and it is cleared again if a hold drops the record before stage 5, so that the
+replayed window sends the record anew. While a miss record's fill has not been
 taken, a new miss sends no record. Its window waits for the next fill and is
-fetched again, and it sends its record then if it still misses.
+fetched again, and it sends its record then if it still misses. When that
+window is a redirect's first window, only a fill ends the wait, so that the
+redirect's trace is not skipped.
+
+Any micro-TLB fill ends a micro-TLB wait, so a fill of another page can replay
+a window that sends a second next-page record for the same page. Records for
+one page may therefore repeat, and the translator must answer every next-page
+record with a micro-TLB fill of its page or with a redirect.
 
 4.4 Page crossings and cuts
 ---------------------------
@@ -269,17 +285,21 @@ fill, restarts at the restart point.
 
 (b) There is no kept instruction, because the instruction at e ends beyond
     the page or starts at its end. The cut window is not delivered, and only
-    the record is sent. The restart point is A + e.
+    the record is sent. The restart point is A + e. When the cut window was
+    the first window of a trace, the record carries ``window_trace_start`` at
+    1 in its place.
 
 (c) There is at least one kept instruction. The window is delivered as kind 1,
     with a boundary bit at each kept start. With L the end of the last kept
     instruction, the restart point is A + L. When L equals page_bytes, the
-    record follows the cut window, and fetch waits. Otherwise fetch
-    re-steers to A + L at once, with no record and no wait.
+    record follows the cut window with ``window_trace_start`` at 0, and fetch
+    waits. Otherwise fetch re-steers to A + L at once, with no record and no
+    wait.
 
-A restart always begins a new trace. The restarted window at A + L in case (c)
-starts with an instruction that crosses the page, so if nothing has changed
-its own cut ends in case (b). A redirect does not end the wait for the restart
+A restart always begins a new trace, also after a record, so the restarted
+window carries ``window_trace_start`` at 1. The restarted window at A + L in
+case (c) starts with an instruction that crosses the page, so if nothing has
+changed its own cut ends in case (b). A redirect does not end the wait for the restart
 decision, but it does end the wait for the micro-TLB fill, and the restart is
 then abandoned.
 
@@ -288,9 +308,9 @@ whose instruction starts include 25, with 0F 1F 44 00 00 at bytes 25 to 29,
 and the next page's version has changed. The window is cut with its starts
 below 25 kept, and fetch re-steers to page offset 4094 as a new trace. That
 window has page_bytes 2, and its first instruction crosses the page, so a
-next-page record is sent and fetch waits. After the micro-TLB fill, the trace
-restarts at offset 4094, and the stitched window delivers the instruction
-whole.
+next-page record is sent in its place with ``window_trace_start`` at 1, and
+fetch waits. After the micro-TLB fill, a new trace starts at offset 4094, and
+its stitched window delivers the instruction whole.
 
 4.5 Instructions and traces
 ---------------------------
@@ -323,6 +343,8 @@ advances on each fill to the set. The line is written valid, except when it
 matches the outstanding miss and that miss is stale, in which case it is
 written invalid. A fill that matches the outstanding miss clears it. Any fill
 ends a fill wait. A fill that the unit did not ask for is cached like any other.
+A fill taken at the edge that ends cycle T is written in cycle T+2, and windows
+read before that cycle do not see it.
 
 While ``CONTROL.parity_inject`` is 1, every fill writes its tag into the copy
 selected by ``CONTROL.inject_copy`` with the parity bit inverted. A tag with a
@@ -354,9 +376,12 @@ carries the old version, and the translator discards it by that version.
 
 The micro-TLB has 16 entries. A micro-TLB fill whose virtual page matches a
 valid entry replaces that entry. Otherwise it goes into the lowest invalid
-entry, or else into the entry under a 4-bit round-robin pointer. The fill
-clears the entry's stale mark. A stale entry still translates the window's own
-page but fails every stitch into its page.
+entry, or else into the entry under a 4-bit round-robin pointer. A micro-TLB
+fill is written in the cycle after its transfer, and it clears the entry's
+stale mark, except when a snoop marks entries stale in the same cycle and the
+filled page has the snooped hash. The entry is then written stale. A stale
+entry still translates the window's own page but fails every stitch into its
+page.
 
 A lookup in the cycle of a micro-TLB fill sees the old contents. Each window
 records a 3-bit count of micro-TLB fills at its lookup. If fetch is about to
@@ -380,7 +405,7 @@ port. They are listed in the following table.
 Address  Name               Access  Reset              Fields
 =======  =================  ======  =================  ==================================================
 0x0000   ``IDENT``          RO      0x5249_0100        [31:0] 0x5249_0100 + ``TRACE_DEPTH``
-                                    + depth            (0x5249_0104 at depth 4)
+                                    + depth            (0x5249_0106 at depth 6)
 0x0004   ``CONTROL``        RW      0                  [0] parity_inject, [1] inject_copy
                                                        (section 5.1), [31:2] read as 0
 0x0008   ``STATUS``         RO      0                  [0] table_ready, [1] miss_outstanding,
@@ -395,7 +420,10 @@ Address  Name               Access  Reset              Fields
 =======  =================  ======  =================  ==================================================
 
 ``STATUS.table_ready`` rises when the page-version table clear after ``rst_n``
-is done. The counters are 32 bits and wrap. A write to a counter loads the
+is done. ``STATUS.miss_outstanding`` is 1 from a miss record in stage 2 until a
+fill of its line is written, or until a hold drops the record before stage 5.
+``STATUS.waiting_for_fill`` and ``STATUS.waiting_for_tlb`` are 1 while fetch
+waits for a fill or for a micro-TLB fill (section 4.3). The counters are 32 bits and wrap. A write to a counter loads the
 written value. A read returns the value before any event of the cycle in which
 the access is performed, and that event is seen by the next read.
 
@@ -458,9 +486,11 @@ that the table allows is correct.
 |      | lookup in the same cycle | for a micro-TLB fill, it is fetched again at once instead (section |
 |      |                          | 5.3).                                                              |
 +------+--------------------------+--------------------------------------------------------------------+
-| M11  | A micro-TLB fill and a   | A fill taken before the snoop is marked stale. A fill taken from   |
-|      | snoop of a page with the | the snoop's transfer up to the first cycle of its invalidate may   |
-|      | same hash                | or may not be marked (free). A later fill is not marked.           |
+| M11  | A micro-TLB fill and a   | A fill taken no later than the edge that takes the snoop is marked |
+|      | snoop of a page with the | stale, also when it is written in the cycle in which the snoop     |
+|      | same hash                | marks entries. A fill taken from the next edge up to the first     |
+|      |                          | cycle of the snoop's invalidate may or may not be marked (free). A |
+|      |                          | later fill is not marked.                                          |
 +------+--------------------------+--------------------------------------------------------------------+
 | M12  | Two micro-TLB fills of   | The second replaces the first.                                     |
 |      | one virtual page         |                                                                    |
@@ -470,9 +500,9 @@ that the table allows is correct.
 |      | cycle                    | order taken. How many windows of the previous trace or of a        |
 |      |                          | restart trace come before it is free.                              |
 +------+--------------------------+--------------------------------------------------------------------+
-| M14  | A redirect whose first   | The redirect is issued again. It is never lost and never starts    |
-|      | fetch is dropped by a    | two traces.                                                        |
-|      | hold or re-steer         |                                                                    |
+| M14  | A redirect whose first   | The redirect is issued again from its own queue entry. It is never |
+|      | fetch is dropped by a    | lost and never starts two traces, and a redirect whose first       |
+|      | hold or re-steer         | window was not dropped is not issued again.                        |
 +------+--------------------------+--------------------------------------------------------------------+
 | M15  | A register write and a   | The write wins, and the event is lost.                             |
 |      | counter event in one     |                                                                    |
@@ -497,57 +527,79 @@ that the table allows is correct.
 | M21  | ``window_ready`` low     | The trace buffer fills and the hold stops fetch. No window is      |
 |      |                          | lost, and the latency and throughput figures do not apply.         |
 +------+--------------------------+--------------------------------------------------------------------+
+| M22  | A hold that drops a miss | The outstanding miss is cleared with the record. The window is     |
+|      | record before stage 5    | fetched again and sends the record then, so one miss record leaves |
+|      |                          | for the line.                                                      |
++------+--------------------------+--------------------------------------------------------------------+
+| M23  | A re-steer from stage 7  | The re-steer is kept as the first-priority replay and is issued    |
+|      | and a hold in one cycle  | when the hold falls.                                               |
++------+--------------------------+--------------------------------------------------------------------+
+| M24  | A micro-TLB fill of      | The wait ends and the window is fetched again. If its page is      |
+|      | another page during a    | still missing, a second next-page record for the same page         |
+|      | micro-TLB wait           | follows.                                                           |
++------+--------------------------+--------------------------------------------------------------------+
 
 
 8. Resets at the ports
 ======================
 
-Each ``ready`` and ``valid`` output of the ``clk`` ports is gated by ``rst_n``,
-and ``csr_ack`` by ``reg_rst_n``, so no transfer completes at an edge at which
-the reset pin is low. A transfer completed before the assertion counts as taken
-by the sender even where the reset then discards it. Each reset must be held
-low for at least 80 ns with both clocks running (Restharrow-IFU specification,
-section 7.3). The effect of each reset on each port is listed in the following
-table.
+Each ``ready`` and ``valid`` output of the ``clk`` ports is gated by the
+synchronized ``clk`` reset, and ``csr_ack`` by the synchronized ``reg_rst_n``
+on ``reg_clk``. A reset therefore takes effect at the ports exactly when it
+takes effect inside the unit, at the second rising edge of the port's clock
+after the pin falls, or one edge later when the fall is too close to an edge
+to be sampled. From that edge every ``ready`` and ``valid`` of the domain is
+low until two edges after the release, and after ``rst_n`` the west ports then
+wait for the page-version table clear. A transfer completed at an edge before
+the reset takes effect is a real transfer, which the unit accepts and then
+discards with the rest of its state. Both reset pins are asynchronous inputs
+and need no timing relation to either clock. Each reset must be held low for
+at least 80 ns with both clocks running (Restharrow-IFU specification, section
+7.3). The effect of each reset on each port is listed in the following table.
 
 +------------------+--------------------------------+--------------------------+----------------------------+
-| Port             | ``rst_n`` asserted             | ``reg_rst_n`` asserted   | After the release          |
+| Port             | ``rst_n`` takes effect         | ``reg_rst_n`` takes      | After the release          |
+|                  |                                | effect                   |                            |
 +==================+================================+==========================+============================+
-| ``redirect_*``   | ``redirect_ready`` falls at    | No effect.               | Ready about 131 cycles     |
-|                  | once. Redirects taken and not  |                          | after ``rst_n`` rises,     |
-|                  | yet started are lost.          |                          | once the page-version      |
-|                  |                                |                          | table is clear.            |
+| ``redirect_*``   | ``redirect_ready`` falls.      | No effect.               | Ready about 131 cycles     |
+|                  | Redirects taken and not yet    |                          | after ``rst_n`` rises,     |
+|                  | started are lost, including    |                          | once the page-version      |
+|                  | those taken while the pin was  |                          | table is clear.            |
+|                  | low.                           |                          |                            |
 +------------------+--------------------------------+--------------------------+----------------------------+
-| ``tlb_fill_*``   | ``tlb_fill_ready`` falls at    | No effect.               | As ``redirect_*``.         |
-|                  | once. The micro-TLB is         |                          |                            |
+| ``tlb_fill_*``   | ``tlb_fill_ready`` falls. The  | No effect.               | As ``redirect_*``.         |
+|                  | micro-TLB is emptied, also of  |                          |                            |
+|                  | fills taken while the pin was  |                          |                            |
+|                  | low.                           |                          |                            |
++------------------+--------------------------------+--------------------------+----------------------------+
+| ``fill_*``       | ``fill_ready`` falls. A fill   | No effect.               | As ``redirect_*``.         |
+|                  | taken but not yet written is   |                          |                            |
+|                  | lost, and the outstanding miss |                          |                            |
+|                  | is cleared.                    |                          |                            |
++------------------+--------------------------------+--------------------------+----------------------------+
+| ``snoop_*``      | ``snoop_ready`` falls. A snoop | No effect.               | As ``redirect_*``.         |
+|                  | taken whose invalidate has not |                          |                            |
+|                  | been taken is lost, with its   |                          |                            |
+|                  | invalidate.                    |                          |                            |
++------------------+--------------------------------+--------------------------+----------------------------+
+| ``window_*``     | ``window_valid`` falls, and    | No effect.               | ``window_valid`` stays low |
+|                  | the presented item is          |                          | until the first window or  |
+|                  | withdrawn untaken. Items taken |                          | record of a redirect.      |
+|                  | while the pin was low were     |                          |                            |
+|                  | delivered. The trace buffer is |                          |                            |
 |                  | emptied.                       |                          |                            |
 +------------------+--------------------------------+--------------------------+----------------------------+
-| ``fill_*``       | ``fill_ready`` falls at once.  | No effect.               | As ``redirect_*``.         |
-|                  | A fill taken but not yet       |                          |                            |
-|                  | written is lost, and the       |                          |                            |
-|                  | outstanding miss is cleared.   |                          |                            |
+| ``invalidate_*`` | ``invalidate_valid`` falls,    | No effect.               | Low until the next snoop.  |
+|                  | and the waiting invalidate is  |                          |                            |
+|                  | lost.                          |                          |                            |
 +------------------+--------------------------------+--------------------------+----------------------------+
-| ``snoop_*``      | ``snoop_ready`` falls at once. | No effect.               | As ``redirect_*``.         |
-|                  | A snoop taken whose invalidate |                          |                            |
-|                  | has not been taken is lost,    |                          |                            |
-|                  | with its invalidate.           |                          |                            |
-+------------------+--------------------------------+--------------------------+----------------------------+
-| ``window_*``     | ``window_valid`` falls at      | No effect.               | ``window_valid`` stays low |
-|                  | once, and the presented item   |                          | until the first window of  |
-|                  | is withdrawn untaken. The      |                          | a redirect.                |
-|                  | trace buffer is emptied.       |                          |                            |
-+------------------+--------------------------------+--------------------------+----------------------------+
-| ``invalidate_*`` | ``invalidate_valid`` falls at  | No effect.               | Low until the next snoop.  |
-|                  | once, and the waiting          |                          |                            |
-|                  | invalidate is lost.            |                          |                            |
-+------------------+--------------------------------+--------------------------+----------------------------+
-| ``csr_*``        | An open request ends with      | ``csr_ack`` falls at     | After ``rst_n``, a request |
-|                  | ``csr_ack``, ``csr_error`` at  | once. An access already  | raised within three        |
-|                  | 1 and read data 0, within four | performed stands.        | ``reg_clk`` cycles may be  |
-|                  | ``reg_clk`` cycles, unless     | ``csr_req`` must be low  | refused with ``csr_error`` |
-|                  | ``csr_ack`` has already risen. | at the release, or it is | or performed (free), and a |
-|                  | No new request is started. The | taken as a new request.  | later one is performed.    |
-|                  | registers are cleared.         |                          | After ``reg_rst_n``, a     |
-|                  |                                |                          | request raised in the      |
-|                  |                                |                          | first cycle is performed.  |
+| ``csr_*``        | An open request ends with      | ``csr_ack`` falls. An    | After ``rst_n``, a request |
+|                  | ``csr_ack``, ``csr_error`` at  | acknowledge raised while | raised within three        |
+|                  | 1 and read data 0, within four | the pin was low is a     | ``reg_clk`` cycles may be  |
+|                  | ``reg_clk`` cycles, unless     | real response, and an    | refused with ``csr_error`` |
+|                  | ``csr_ack`` has already risen. | access already performed | or performed (free), and a |
+|                  | No new request is started. The | stands. ``csr_req`` must | later one is performed.    |
+|                  | registers are cleared.         | be low at the release,   | After ``reg_rst_n``, a     |
+|                  |                                | or it is taken as a new  | request raised in the      |
+|                  |                                | request.                 | first cycle is performed.  |
 +------------------+--------------------------------+--------------------------+----------------------------+

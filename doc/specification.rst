@@ -35,7 +35,8 @@ Micro-TLB                   16 entries in flops
 Page-version table          two copies of 1,024 entries of 16 bits
 Macros                      20 (8 ``fakeram_256x64``, 8 ``fakeram7_64x28``,
                             4 ``fakeregfile_128x64``)
-Cells                       about 59,000 planned (section 9)
+Cells                       49,064 at the first synthesis at depth 6
+                            (section 9.1)
 Outline                     about 148 um by 207 um in the first plan
                             (section 5.1)
 Signal pins                 715 west, 418 east, 86 north, 20 south
@@ -60,8 +61,11 @@ over. The window leaves on the east port with its boundary mask, its address
 and the versions of the one or two physical pages it was read from.
 
 A trace begins at a redirect or at a re-steer of the unit itself, and it ends
-when the next one begins. The first window of a trace has entry offset 0 and is
-flagged by ``window_trace_start``. The translator builds its translations from
+when the next one begins. The first window of a trace has entry offset 0. The
+first item that the trace delivers is flagged by ``window_trace_start``, and it
+is either that window or a record that replaced it (section 1.3). Every
+accepted redirect therefore opens exactly one trace on the window port, in the
+order of acceptance. The translator builds its translations from
 traces, and it keeps an instruction only when all of the instruction's bytes
 were delivered in that trace's windows (Restharrow-IFU interface, section 4.5).
 
@@ -86,8 +90,11 @@ The unit requests nothing on its own. When a window misses in the code buffer,
 or its first page misses in the micro-TLB, the window is replaced by a record
 that names what is missing, and fetch waits. The core's fill engine answers a
 miss record on the fill port, and the translator answers a next-page record on
-the micro-TLB fill port. Window kinds and records are defined in the
-Restharrow-IFU interface, section 4.
+the micro-TLB fill port. A record that replaces the first window of a trace
+carries ``window_trace_start`` at 1 and so opens the trace. The window that
+later replays it carries 0, and its boundary marking still starts at entry
+offset 0. Window kinds and records are defined in the Restharrow-IFU
+interface, section 4.
 
 
 2. Units
@@ -104,7 +111,9 @@ register block with its bridge. The top module ``restharrow_ifu`` connects
 Stage 1 selects the next fetch from the following sources, in priority order.
 
 1. A re-steer from stage 7, which restarts fetch after a failed stitch as a new
-   trace with entry offset 0.
+   trace with entry offset 0. The re-steer is stored as the replay and keeps
+   first priority until it issues, so a hold in the cycle of the re-steer
+   only delays it.
 2. A replay: the oldest window dropped by a hold, the window that waited for a
    fill, or the window that waited for a micro-TLB fill.
 3. A queued redirect that has not been issued, which starts a new trace.
@@ -114,13 +123,18 @@ Nothing is issued while the hold is up or while fetch waits. Fetch waits for a
 fill after a miss record, for a micro-TLB fill after a next-page record, and
 for the restart decision of stage 7 after a failed stitch. A queued redirect
 ends the first two waits but not the third, and the window that waited is then
-abandoned.
+abandoned. One exception keeps a trace from being skipped: when the waiting
+window is a redirect's first window that sent no record because another miss
+was outstanding, only a fill ends the wait.
 
 The redirect queue holds eight redirects in flops, with a head pointer (the
 oldest entry not yet committed), an issue pointer and a tail pointer. An entry
 is committed and freed when its first window moves from stage 4 to stage 5, as
-a window or as a record. Any drop of stages 1 to 4 returns the issue pointer to
-the head, so a redirect whose first fetch was dropped is issued again.
+a window or as a record. A drop of stages 1 to 4 returns the issue pointer to
+the entry of the oldest dropped first window, and leaves it unchanged when no
+first window was dropped. A redirect whose first fetch was dropped is
+therefore issued again, and a redirect whose first window survived the drop is
+never issued twice.
 
 Each window carries a descriptor down the pipeline: its address, its trace
 start flag and a 3-bit micro-TLB fill epoch taken at its lookup. When fetch is
@@ -163,8 +177,11 @@ has an enable from the stitch decision.
 The micro-TLB holds 16 entries of {valid, stale, VPN[35:0], PPN[26:0],
 version[11:0]} in flops. Every cycle it looks up the window's page VPN(A) and
 the next page VPN(A)+1. The version is bits 11:0 of the page version under
-which the translator translated the page. Replacement and stale marking are
-defined in the Restharrow-IFU interface, section 5.3.
+which the translator translated the page. A micro-TLB fill that is written
+in the cycle in which a snoop marks entries stale is written stale when its
+page has the snooped hash, so a translation that races a store is never
+taken as current. Replacement and stale marking are defined in the
+Restharrow-IFU interface, section 5.3.
 
 The page-version table keeps a 16-bit version for each of 1,024 hash entries,
 in two copies (section 4.2). Copy 0 is read for the window's first page and
@@ -194,40 +211,57 @@ instruction starts at p and read bytes p to p+14. They take stages 5 and 6.
 Bytes beyond the 46 fetched are never read, because positions from 32 upwards
 are not decoded.
 
-Boundary marking in stage 7 follows the lengths from the entry offset e (0 to
-14). Pointer doubling over the 32 lengths does not depend on e, so only a
-15-to-1 select by e remains in the carry loop, which is the design's second
-one-cycle loop. Stage 7 also handles cut windows and decides the restart
-(Restharrow-IFU interface, section 4.4).
+Boundary marking follows the lengths from the entry offset e (0 to 14). None
+of its work depends on e except a final select, so it is built ahead of the
+carry. For every 8-byte group of the window, and for every byte at which a
+walk can enter the group, stage 6 composes the starts inside the group and
+the exit past it, doubling through groups of 2, 4 and 8 bytes. Stage 7 joins
+the groups into the two 16-byte halves of the window and precomposes the
+window's carry for each of the 15 entry offsets. Only a 15-to-1 select by e
+then remains in the carry loop, which is the design's second one-cycle loop.
+Doubling inside 8-byte groups, with exit tables precomposed, replaced the
+planned doubling over full 32-bit masks and is far smaller (section 9.1).
+Stage 7 also handles cut windows and decides the restart (Restharrow-IFU
+interface, section 4.4).
 
 The trace buffer is a FIFO of ``TRACE_DEPTH`` entries of {data, boundary,
-address, version_first, version_second, kind, trace_start}. Its head entry is
-the window port register. The buffer raises ``buffer_hold``, registered, when at
-most one entry will be free after the cycle's push and pop. This keeps every
+address, version_first, version_second, kind, trace_start}, six in this
+design (section 9.1). Its head entry is the window port register. The buffer
+raises ``buffer_hold``, registered, when at most one entry will be free after
+the cycle's push and pop. This keeps every
 depth from 3 to 6 at one window a cycle. Flow control uses this hold rather
 than credits, because the pipeline is deeper than the buffer.
 
 2.5 Fill and store snoop
 ------------------------
 
-A fill writes its line into all eight banks at row {set, way} and into tag way
-``way`` of both copies, in one cycle. The victim is the lowest invalid way of
-the set, or else the way under the set's round-robin pointer, which advances on
-each fill to the set. The unit keeps one outstanding miss, with its line
-address and a stale flag. A fill of that line clears it and is written with its
-valid bit clear if the miss is stale.
+A fill taken at the edge that ends cycle T is registered, its victim is
+chosen in cycle T+1, and the line is written in cycle T+2 into all eight banks
+at row {set, way} and into tag way ``way`` of both copies. The victim is the
+lowest invalid way of the set, or else the way under the set's round-robin
+pointer, which advances on each fill to the set. The unit keeps one
+outstanding miss, with its line address and a stale flag. It is set in stage 2
+with its miss record, and it is cleared again by any drop that removes that
+record before it reaches stage 5, so that the replayed window can send the
+record anew. A fill of the line clears it and is written with its valid bit
+clear if the miss is stale.
 
-A store snoop for page P, whose hash is h, reads entry h of copy 0, writes the
-incremented version into both copies and presents the invalidate {P, new
-version}. It marks stale every micro-TLB entry whose physical page has hash h,
-and it marks the outstanding miss stale when the miss lies in page P. It then
-sweeps the 64 sets two a cycle, with copy 0 reading the even sets and copy 1
-the odd sets, and clears every way whose tag matches P or has a parity error. A
-parity error counts as a match because the other copy may still hold the stale
-line.
+A store snoop for page P, whose hash is h, runs in numbered steps from the
+cycle after its transfer. In step 0 it reads entry h of copy 0, in step 1 it
+adds one, and in step 2 it writes the new version into both copies. The
+invalidate {P, new version} is presented from the cycle after the write. In
+step 0 the snoop also marks stale every micro-TLB entry whose physical page has
+hash h, and it marks the outstanding miss stale when the miss lies in page P.
+From step 0 to step 31 it sweeps the 64 sets two a cycle, with copy 0 reading
+the even sets and copy 1 the odd sets, and it clears every way whose tag
+matches P or has a parity error. A parity error counts as a match because the
+other copy may still hold the stale line. Step 32 compares the last pair.
 
 Fills and snoops take the macros away from fetch, and they raise
-``macro_hold``, registered, while they use them.
+``macro_hold``, registered, while they use them. A fill holds fetch for its
+write cycle, and a snoop for 32 cycles, in which it reads the version and the
+32 pairs of sets. A snoop taken at the same edge as a fill waits until the fill
+has written the macros.
 
 2.6 Register block and bridge
 -----------------------------
@@ -265,9 +299,10 @@ Cycle  Stage            Work
 4      rotate           bank data, 64 bytes rotated to 46, stitch decision,
                         lane enables
 5      predecode 1      32 length decoders, first half
-6      predecode 2      32 length decoders, second half
-7      boundary         instruction starts, carry, cut handling, restart
-                        decision
+6      predecode 2      32 length decoders, second half, start and exit
+                        tables of the 8-byte groups
+7      boundary         16-byte halves, instruction starts, carry, cut
+                        handling, restart decision
 8      trace buffer     window written into the trace buffer
 9      window port      window presented on the east pins
 =====  ===============  =======================================================
@@ -293,6 +328,12 @@ drop the oldest dropped window, real or record, becomes the replay. A
 redirect's first window is issued again from the queue, and any other window
 is replayed from its descriptor. A wait is kept through a hold only if nothing
 was dropped.
+
+Three further rules keep the drop exact. The issue pointer returns to the
+entry of the oldest dropped first window (section 2.1). An outstanding miss
+whose record is dropped before stage 5 is cleared with it (section 2.5). A
+re-steer from stage 7 that meets a hold is kept as the first-priority replay
+and issues when the hold falls (section 2.1).
 
 
 4. Memories
@@ -477,7 +518,9 @@ grid. M8 and M9 carry power only.
 
 The macros' clock pins are disconnected before clock tree synthesis and joined
 to the register tree afterwards, each on a leaf buffer of its own. A 25 fF
-macro clock pin on a flop leaf would add about 30 ps of skew.
+macro clock pin on a flop leaf would add about 30 ps of skew. Each pin is fed
+from the tree net whose arrival comes closest to 50 ps ahead of the mean
+register arrival, which covers the macros' hold requirement.
 
 
 6. Clocking
@@ -520,14 +563,13 @@ Interface           Edge   Share        Outside         Inside
 ``window_*``        east   40%          519, 500        779, 750
 ``invalidate_*``    east   40%          519, 500        779, 750
 ``csr_*``           north  40%          4,000           6,000
-``rst_n``           south  20%          260, 250        (section 7.1)
-``reg_rst_n``       north  20%          2,000           (section 7.1)
 ==================  =====  ===========  ==============  ==============
 
 The redirect budget is tight because the branch unit is adjacent, and the fill
-budget is loose because L2 is across the core. The reset shares apply to
-assertion, which reaches the handshake outputs through the gating of
-section 7.1. No other path runs from an input pin to an output pin.
+budget is loose because L2 is across the core. ``rst_n`` and ``reg_rst_n`` are
+asynchronous inputs with no budget. They reach only the reset synchronizers,
+and their paths are bounded by a maximum delay of one ``clk`` period. In the
+functional mode no path runs from an input pin to an output pin.
 
 6.3 Margins
 -----------
@@ -547,7 +589,6 @@ register to macro input (tag read, bank read)     60 + 55            1,090   1,0
 macro output to register (tag compare, rotator)   240 + 15           957     912
 ``fill_*`` input pin to register                  15                 505     486
 ``window_*`` register to output pin               60                 648     621
-``rst_n`` to ``fill_ready`` through the gating    none               272     262
 ``csr_*`` input pin to register                   15                 5,414   5,414
 ================================================  =================  ======  ======
 
@@ -560,8 +601,11 @@ data, so that it does not lengthen the bank path, which leaves 912 ps at
 800 MHz after the macro's access.
 
 Every directly driven macro input needs 50 ps of hold at every corner (an
-estimate from the typical view). About 2,000 hold buffers are budgeted for
-them, placed in the bank channel and beside the fetch macros.
+estimate from the typical view). About 2,000 hold buffers were budgeted for
+them. In the first routed trials about 4,900 hold buffers went in, nearly all
+on scan and input-port ends, and the macro inputs needed none once each macro
+clock was set about 50 ps ahead of the mean register arrival (Run 02, hold
+buffers and macro clocks).
 
 6.4 Crossings
 -------------
@@ -581,20 +625,32 @@ synchronized into the other domain (section 7).
 7.1 Synchronization and gating
 ------------------------------
 
-Each reset pin is synchronized by an ``ifu_reset_sync`` into each domain that it
-clears. The synchronizer passes both assertion and release through two flops,
-so no running flop or bridge state sees the reset change near its clock edge.
+Each reset pin is synchronized by an ``ifu_reset_sync`` into both domains. The
+synchronizer passes both assertion and release through two flops, so no
+running flop or bridge state sees the reset change near its clock edge.
 The output is the active-high ``reset`` used inside the modules, and every flop
 resets synchronously. No flop has an asynchronous reset, because the kit has no
 scan flop with one. With ``test_mode`` at 1 the synchronizer is bypassed and the
 pin drives the reset directly.
 
-The raw pins have one use. Every ``ready`` and ``valid`` output of the ``clk``
-ports is ANDed with ``rst_n``, and ``csr_ack`` with ``reg_rst_n``, and the
-unit's own transfer signals are taken from these gated outputs. No transfer
-therefore completes at an edge at which a reset pin is low, including the two
-or three cycles before the synchronized reset takes effect. The assertion of
-``rst_n`` must meet the input budget of section 6.2 at the pin.
+The raw pins reach only the synchronizers. Every ``ready`` and ``valid``
+output of the ``clk`` ports is ANDed with the synchronized ``clk`` reset, and
+``csr_ack`` with the synchronized ``reg_rst_n`` on ``reg_clk``. The unit takes
+its own transfers from these gated outputs. The reset therefore takes effect at
+the ports exactly when it takes effect inside, at the second rising ``clk``
+edge after ``rst_n`` falls, or one edge later when the fall is too close to an
+edge to be sampled. From that edge every ``ready`` and ``valid`` is low until
+two edges after the release, and the west ports then wait for the table clear
+of section 7.4. A transfer completed at an earlier edge, while the pin was
+already low, is a real transfer. The unit accepts it and then discards it with
+the rest of its state.
+
+``reg_rst_n`` acts in the same way on ``csr_ack`` at the second rising
+``reg_clk`` edge after its fall. Each domain sees the other domain's reset
+through a two-flop synchronizer of its own, so four synchronizers are used in
+all. Both reset pins are asynchronous inputs. Their paths to the synchronizers
+are bounded by a maximum delay of one ``clk`` period and need no timing relation
+to either clock.
 
 7.2 Each reset alone and both together
 --------------------------------------
@@ -613,14 +669,16 @@ What each reset does is listed in the following table.
 |               | page-version table is then cleared   |                    | it has first seen low.             |
 |               | (section 7.4).                       |                    |                                    |
 +---------------+--------------------------------------+--------------------+------------------------------------+
-| ``reg_rst_n`` | The ``reg_clk`` half (port           | Registers,         | ``csr_ack`` falls at once. An      |
-| alone         | registers, request and acknowledge   | counters and       | access that the ``clk`` half has   |
-|               | state), and the ``clk`` half of the  | everything else in | already performed stands.          |
-|               | bridge through a synchronizer into   | the ``clk``        |                                    |
+| ``reg_rst_n`` | The ``reg_clk`` half (port           | Registers,         | ``csr_ack`` falls when the reset   |
+| alone         | registers, request and acknowledge   | counters and       | takes effect. An access that the   |
+|               | state), and the ``clk`` half of the  | everything else in | ``clk`` half has already performed |
+|               | bridge through a synchronizer into   | the ``clk``        | stands.                            |
 |               | ``clk``.                             | domain.            |                                    |
 +---------------+--------------------------------------+--------------------+------------------------------------+
-| both          | Everything.                          | Nothing.           | ``csr_ack`` falls at once, and the |
-|               |                                      |                    | port is idle after both releases.  |
+| both          | Everything.                          | Nothing.           | ``csr_ack`` falls when             |
+|               |                                      |                    | ``reg_rst_n`` takes effect, and    |
+|               |                                      |                    | the port is idle after both        |
+|               |                                      |                    | releases.                          |
 +---------------+--------------------------------------+--------------------+------------------------------------+
 
 The outcome at each port is given in the Restharrow-IFU interface, section 8.
@@ -634,9 +692,10 @@ longest chain that a reset must complete runs through the bridge. ``rst_n``
 reaches the ``reg_clk`` half within three ``reg_clk`` cycles, one to catch the
 asynchronous edge and two through the synchronizer, and the ``reg_clk`` half
 needs one more cycle to end an open request. That is 40 ns, and the minimum
-doubles it. The ``clk`` side needs three ``clk`` cycles to synchronize either
-reset and one edge to clear, which is under 6 ns. The page-version table clear
-runs after the release (section 7.4) and needs no reset time.
+doubles it. The ``clk`` side needs two ``clk`` edges to synchronize either
+reset, one more if the fall is not sampled at the first, and one edge to clear,
+which is under 6 ns. The page-version table clear runs after the release
+(section 7.4) and needs no reset time.
 
 A shorter reset can be missed by the ``reg_clk`` synchronizer. The ``clk`` half
 would then wait for a request level that the ``reg_clk`` half never drops, and
@@ -685,32 +744,40 @@ high.
 9.1 Cells
 ---------
 
-The planned cells are listed by unit in the following table. The total is
-corrected at the first synthesis from the measured count.
+The planned cells and the measured counts at ``TRACE_DEPTH`` 6 are listed by
+unit in the following table. The measured counts exclude scan, hold buffers and
+the other cells that layout adds.
 
-===========================================  =============
-Unit                                         Planned cells
-===========================================  =============
-length predecoders                           16,000
-boundary marking                             11,000
-rotator and window path                      7,000
-micro-TLB                                    4,000
-trace buffer (4 entries, about 1,000 each)   4,000
-code buffer control and fill                 4,500
-fetch address and redirect queue             2,500
-registers and bridge                         2,500
-snoop and page check                         1,500
-other pipeline registers                     4,000
-hold buffers at macro inputs                 2,000
-total                                        about 59,000
-===========================================  =============
+==================================================  =======  =====================================
+Unit                                                Planned  Measured at depth 6
+==================================================  =======  =====================================
+length predecoders                                  16,000   12,911
+boundary marking and cut handling                   11,000   5,709 (marking 2,115, cut 3,594)
+rotator, window path, code buffer control, fill     11,500   3,934 (code buffer 3,866, fill 68)
+micro-TLB                                           4,000    5,772
+trace buffer (4 entries planned, 6 measured)        4,000    6,421
+fetch address and redirect queue                    2,500    1,907
+registers and bridge                                2,500    1,241
+snoop and page check                                1,500    602
+other pipeline registers and top level              4,000    10,626
+hold buffers at macro inputs                        2,000    none (added in layout)
+total                                               59,000   49,123
+==================================================  =======  =====================================
 
-``TRACE_DEPTH`` is set after the first synthesis, which is run at depth 4. The
-count at another depth is projected from it at about 1,000 cells an entry. The
-depth is the largest from 3 to 6 whose projected count stays within the
-planned 59,000 cells, or 3 if none does, and the planned total is then
-corrected to the count at that depth. Throughput and latency do not depend on
-the depth (section 2.4). The locked ceiling is 100,000 cells.
+``TRACE_DEPTH`` was set from the first synthesis, which was run at depth 4 and
+counted 46,764 cells, with about 1,040 cells a buffer entry. Depth 6 gives
+49,064 cells, the nearest of depths 3 to 6 to 50,000, and it was chosen. The
+measured column is the count by unit of the current RTL at depth 6, 49,123
+cells in all, 59 more than that first count. Throughput and latency do not
+depend on the depth (section 2.4). The locked ceiling is 100,000 cells. With
+scan, repair and about 4,900 hold buffers, the routed trials have about 59,800
+cells.
+
+Boundary marking came out far smaller than planned, at about 2,100 cells for
+the marking itself and about 5,700 with stage 7's cut handling, against 11,000.
+Doubling inside 8-byte groups with precomposed exit tables (section 2.4)
+replaced the planned doubling over full 32-bit masks. The micro-TLB and the
+stage registers of the back end came out larger than planned.
 
 9.2 Other budgets
 -----------------
@@ -727,7 +794,8 @@ SLVT share                 at most 32% of the cells, and at most 29% in the
                            770 MHz database, so that the ECO's touches cannot
                            pass the limit
 ECO touches                at most 3% of the instances of the routed 770 MHz
-                           database over all rounds (about 1,770 at 59,000)
+                           database over all rounds (about 1,800 at the
+                           59,849 instances of the routed trials)
 static IR drop             3% of the supply on each rail, with the macros at
                            3 mW (``fakeram_256x64``), 1 mW (``fakeram7_64x28``)
                            and 1.5 mW (``fakeregfile_128x64``), 38 mW in all
@@ -776,16 +844,26 @@ Run                             Main cases
                                 register transfer, an access in the first cycle
                                 after each
 ``test=random``, seeds 1, 2     random traffic on every port
+``test=records``                records that open a trace, the issue pointer
+                                after a partial drop, a miss record dropped by
+                                a hold, a re-steer during a hold, a redirect's
+                                first window dropped by snoops, a micro-TLB
+                                fill in the cycle of the wait
+``test=versions``               micro-TLB fills in each cycle around a snoop's
+                                version write at the 12-bit wrap, a filler
+                                behind a store to a shared hash entry
 ==============================  ===============================================
 
 ``checks/throughput_depth.py`` measures the throughput at depths 3, 4 and 6.
 The ordering of fills, snoops, misses and micro-TLB fills is model-checked in
-Murphi before the RTL of those units is written. ``model/murphi/messages.m``
-models the messages, and a message that a state does not expect is an error.
-``model/murphi/pipeline.m`` steps stages 1 to 4 cycle by cycle with the valid
-bits, the outstanding miss and the version table, and with only the holds and
-replays of section 3.2. Both check ownership, data, order and deadlock, and
-each counterexample becomes a directed bench case.
+Murphi. ``model/murphi/messages.m`` models the messages, and a message that a
+state does not expect is an error. ``model/murphi/pipeline.m`` steps the
+pipeline cycle by cycle with the valid bits, the redirect queue, the
+outstanding miss, the micro-TLB and the version table, and with the holds and
+replays of section 3.2. Both check ownership, data, order and deadlock. The
+models found five faults in the specification as written, and each
+counterexample became a rule of this specification and a directed bench case
+(Restharrow-IFU design review, P1 to P5).
 
 
 11. References
