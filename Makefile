@@ -11,6 +11,8 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BUILD        := build/flow
 SYNTH_DIR    := $(BUILD)/synth
 RESULTS      := $(BUILD)/results/asap7/$(TOP)/base
+LOGS         := $(BUILD)/logs/asap7/$(TOP)/base
+FINAL        := $(BUILD)/final
 RUN_TIMES    := $(CURDIR)/$(BUILD)/run_times.txt
 
 empty        :=
@@ -23,10 +25,15 @@ MACROS       := fakeram_256x64 fakeram7_64x28 fakeregfile_128x64
 SLOW_LIBS     = $(foreach flavour,$(VT_FLAVOURS),$(wildcard $(PLATFORM_DIR)/lib/NLDM/*_$(flavour)_SS_nldm_2*.lib*)) \
                 $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
+# The 2025 copy of the fast SIMPLE library repeats the 2021 one
+FAST_LIBS     = $(foreach flavour,$(VT_FLAVOURS),$(wildcard $(PLATFORM_DIR)/lib/NLDM/*_$(flavour)_FF_nldm_2[12]*.lib*)) \
+                $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) THREADS=$(THREADS)
 
-.PHONY: synth floorplan place check-place check-floorplan timing equivalence early FORCE
+.PHONY: synth floorplan place check-place check-floorplan timing equivalence early FORCE \
+        cts global-route route final gds image report-cts report-grt report-final signoff own-checks
 
 # ----------------------------------------------------------------------------
 # Stage keys
@@ -45,8 +52,9 @@ define timed
 	echo "$(2) $$(( $$(date +%s) - start )) s" >> $(RUN_TIMES); exit $$status
 endef
 
-config_before_placement = awk '/^\# Placement$$/ { exit } { print }' flow/config.mk
-config_placement        = awk 'found; /^\# Placement$$/ { found = 1 }' flow/config.mk
+# The settings of the named sections of flow/config.mk, as NAME|NAME
+config_section = awk -v want='$(1)' 'previous ~ /^\# -+$$/ && /^\# [A-Z]/ { section = substr($$0, 3) } \
+                     { previous = $$0 } section ~ "^(" want ")$$"' flow/config.mk
 
 $(BUILD)/synth.key: FORCE
 	$(call write_key, sha256sum $(RTL_FILES) tools/synth.tcl constraints/func.sdc; \
@@ -56,10 +64,23 @@ $(BUILD)/floorplan.key: $(SYNTH_DIR)/$(TOP).v FORCE
 	$(call write_key, sha256sum $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/reset_synchronizers.txt \
 	                  flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl \
 	                  constraints/flow.sdc constraints/func.sdc; \
-	                  $(config_before_placement); $(LAYOUT_VERSION) 2>&1 | head -1)
+	                  $(call config_section,Design|Libraries|Floorplan|Power grid); $(LAYOUT_VERSION) 2>&1 | head -1)
 
 $(BUILD)/place.key: $(RESULTS)/2_floorplan.odb FORCE
-	$(call write_key, cat $(BUILD)/floorplan.key; $(config_placement))
+	$(call write_key, cat $(BUILD)/floorplan.key; $(call config_section,Placement))
+
+$(BUILD)/cts.key: $(RESULTS)/3_place.odb FORCE
+	$(call write_key, cat $(BUILD)/place.key; sha256sum flow/cts.tcl flow/post_cts.tcl; \
+	                  $(call config_section,Timing repair|Clock tree))
+
+$(BUILD)/grt.key: $(RESULTS)/4_cts.odb FORCE
+	$(call write_key, cat $(BUILD)/cts.key; sha256sum flow/global_route.tcl; $(call config_section,Global route))
+
+$(BUILD)/route.key: $(RESULTS)/5_1_grt.odb FORCE
+	$(call write_key, cat $(BUILD)/grt.key; $(call config_section,Detailed route))
+
+$(BUILD)/final.key: $(RESULTS)/5_route.odb FORCE
+	$(call write_key, cat $(BUILD)/route.key; sha256sum flow/final_report.tcl; $(call config_section,Finish))
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -93,6 +114,81 @@ $(RESULTS)/3_place.odb: $(BUILD)/place.key
 
 $(BUILD)/$(TOP).place.def: $(RESULTS)/3_place.odb
 	ODB=$< DEF=$@ $(LAYOUT_CMD) flow/write_def.tcl > $(BUILD)/write_def.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and finish
+# ----------------------------------------------------------------------------
+
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(BUILD)/cts.key
+	$(call timed, $(ORFS) do-cts,cts)
+
+global-route: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(BUILD)/grt.key
+	$(call timed, $(ORFS) do-5_1_grt,global-route)
+	@grep -h "GRT-9010\|GRT-9041\|GRT-9012\|Total   " $(LOGS)/5_1_grt.log | tail -2
+
+# Detailed route with its antenna repair, then fill
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(BUILD)/route.key
+	$(call timed, $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,route)
+	@grep -h "DRT-9910\|DRT-0199\|Violations left" $(LOGS)/5_2_route.log | tail -1
+
+final: $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v
+
+$(RESULTS)/6_final.odb: $(BUILD)/final.key
+	$(call timed, $(ORFS) do-finish,final)
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(call timed, $(ORFS) do-gds,gds)
+
+gds: $(FINAL)/$(TOP).gds
+
+$(FINAL)/$(TOP).def: $(RESULTS)/6_final.odb flow/write_def.tcl
+	@mkdir -p $(@D)
+	ODB=$< DEF=$@ $(LAYOUT_CMD) flow/write_def.tcl > $(FINAL)/write_def.log 2>&1
+
+$(FINAL)/$(TOP).gds: $(RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(FINAL)/$(TOP).v: $(RESULTS)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(RESULTS)/6_final.v $@
+
+# ----------------------------------------------------------------------------
+# Layout reports and picture
+# ----------------------------------------------------------------------------
+
+# Timing at both corners in both modes, the clock at the registers, cells
+# and area: after the tree on placement estimates, on global routes, and
+# extracted from the final layout. They read the stage's database as it
+# stands and build nothing.
+report-cts:   STAGE_ODB = $(RESULTS)/4_cts.odb
+report-cts:   PARASITICS = placement
+report-grt:   STAGE_ODB = $(RESULTS)/5_1_grt.odb
+report-grt:   PARASITICS = global_route
+report-final: STAGE_ODB = $(RESULTS)/6_final.odb
+report-final: PARASITICS = extraction
+
+report-cts report-grt report-final: report-%:
+	@for mode in func shift; do \
+	    ODB=$(STAGE_ODB) STAGE=$* PARASITICS=$(PARASITICS) SDC=constraints/$$mode.sdc \
+	    SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	    SPEF=$(BUILD)/$*.spef REPORT=$(BUILD)/report.$*.$$mode.txt \
+	    $(LAYOUT_CMD) flow/report_layout.tcl > $(BUILD)/report.$*.$$mode.log 2>&1 || exit 1; \
+	    cat $(BUILD)/report.$*.$$mode.txt; \
+	done
+
+# A picture of the routed block for the documents
+image: doc/layout.png
+
+doc/layout.png: $(FINAL)/$(TOP).def flow/layout_image.tcl
+	DEF=$< PNG=$@ PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit flow/layout_image.tcl > $(BUILD)/layout_image.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Checks on the placed design
@@ -148,3 +244,20 @@ equivalence: $(RESULTS)/3_place.odb
 
 early: $(BUILD)/$(TOP).place.def
 	signoff run signoff/$(TOP).toml --early $<
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The project's own checks, beside those of the sign-off command
+OWN_CHECKS :=
+
+own-checks: $(OWN_CHECKS)
+
+# Every level from its sources to GDS, then the sign-off command and the
+# project's own checks; both run, and either failing fails the target
+signoff: $(SYNTH_DIR)/$(TOP).v $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v
+	@status=0; \
+	signoff run signoff/$(TOP).toml || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

@@ -43,8 +43,12 @@ export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # The platform sets its own list later with '='. Scan flops and clock gates
-# stay barred for repair, with every flop that has no scan twin.
-override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*
+# stay barred for repair, with every flop that has no scan twin. The weak
+# cells stay barred too, except the HBnxp67 delay cells, which pad the scan
+# chains and the port inputs for hold with fewer cells than BUFx2.
+override DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* INV*xp*_ASAP7* MAJ*xp*_ASAP7* \
+                          N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* \
+                          SDF* ICG* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*
 export DONT_USE_CELLS
 
 # ----------------------------------------------------------------------------
@@ -87,3 +91,53 @@ export PLACE_DENSITY                 = 0.62
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 export SKIP_REPORT_METRICS           = 1
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# Both corners are repaired after the tree and on global routes. The hold
+# margin covers what extraction takes from the estimates, up to 8 ps at the
+# port inputs.
+export HOLD_SLACK_MARGIN      = 10
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+
+# Repair waits for the constraints that the hook reads again on the tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC_FILE          = $(SDC_FILE)
+
+# The skew bound keeps port registers near the mean arrival
+export CTS_ARGS               = -max_skew 30
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# Repair on global routes runs at both corners with the margins above, and
+# the antenna repair runs after it
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route.tcl
+export GLOBAL_ROUTE_ARGS      = -congestion_iterations 50 -verbose
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+# Fill follows the route, so it takes fill cells without metal and no
+# decaps. The platform adds its list later, hence the override.
+override FILL_CELLS           = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+export FILL_CELLS
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL   = $(FLOW_DIR)/final_report.tcl
+
+# The macros have no layout of their own and stay black boxes in the GDS
+export GDS_ALLOW_EMPTY        = fake.*

@@ -1,6 +1,6 @@
 # ============================================================================
 # floorplan.tcl
-# Outline, macro placement and keep-outs
+# Outline, macro placement, keep-outs and port buffers
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -97,9 +97,49 @@ proc macros_by_index {block master pattern} {
 
 # x on the site grid; place_macro then lifts y by up to one M4 track (0.048 um)
 # to put the pins on tracks, which the positions below leave room for
+#
+# The pins stand on the macro's edge, 0.024 um deep, and the register file's
+# supply pins start 0.024 um behind them on M4, outside its M4 obstruction.
+# Where a track of the layer above ran through the pins' far side, the
+# router dropped its vias there and their M4 landings broke the spacing and
+# end-of-line rules against the supply pins. Each macro is therefore moved
+# by up to seven sites so that the nearest such track runs 6 nm outside the
+# pin edge, which is where the routes of a clean macro stood.
 proc place_on_grid {inst x y orientation origin pitch} {
     set x [expr {$origin + floor(($x - $origin) / $pitch + 1e-6) * $pitch}]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set master [$inst getMaster]
+    set pin_layer ""
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set pin_layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
+        break
+    }
+    set above  [[ord::get_db_tech] findRoutingLayer [expr {[$pin_layer getRoutingLevel] + 1}]]
+    set tracks [[$block findTrackGrid $above] getGridX]
+    set offset [expr {double([lindex $tracks 0]) / $dbu}]
+    set step   [expr {double([lindex $tracks 1] - [lindex $tracks 0]) / $dbu}]
+    set width  [expr {double([$master getWidth]) / $dbu}]
+
+    set best ""
+    for {set sites 0} {$sites < 8} {incr sites} {
+        set at [expr {$x + $sites * $pitch}]
+        if {$orientation eq "MY"} {
+            set edge [expr {$at + $width}]
+            set gap  [expr {$step - fmod($edge - $offset + 1e-6, $step)}]
+        } else {
+            set edge $at
+            set gap  [expr {fmod($edge - $offset + 1e-6, $step)}]
+        }
+        set miss [expr {abs($gap - 0.006)}]
+        if {$best eq "" || $miss < $best_miss - 1e-6} {
+            set best $at
+            set best_miss $miss
+        }
+    }
+    place_macro -macro_name [$inst getName] -location [list $best $y] -orientation $orientation
 }
 set track 0.048
 
@@ -153,3 +193,13 @@ foreach inst [concat $banks $tags $versions] {
     set y1 [expr {min([$box yMax] + $pad, [$core yMax])}]
     odb::dbBlockage_create $block $x0 $y0 $x1 $y1
 }
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Every port keeps a buffer of its own through the later repairs. Repair on
+# global routes had rebuilt the logic behind rst_n onto the port's net,
+# which the sign-off rule on port buffers fails.
+set_opt_config -keep_port_buffers 1
+

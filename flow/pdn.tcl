@@ -26,10 +26,12 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
-# M8 runs along the rails, so a wide strap would cover rails of the other
-# net and block their stacks. Each M8 strap is narrower than a row and lies
-# on a rail of its own net, the VSS strap five rows above the VDD one. Their
-# pitch of 20 rows (5.4 um) puts both nets over every 6 um tag macro.
+# M8 runs along the rails. A strap joined to the rail under it takes vias
+# along its whole length, whose M3 to M7 bars cut every vertical track, so
+# each M8 strap lies in the middle of a row, clear of both rails and of the
+# stacks that rise from them, and joins the M9 straps alone. The VSS strap
+# lies five rows above the VDD one, and their pitch of 20 rows (5.4 um) puts
+# both nets over every 6 um tag macro.
 set block      [ord::get_db_block]
 set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / [$block getDbUnitsPerMicron]}]
 set bottom_row ""
@@ -38,16 +40,14 @@ foreach row [$block getRows] {
 }
 # A row in R0 has VSS at its foot and VDD at its head
 set vdd_rail   [expr {[$bottom_row getOrient] eq "R0" ? $row_height : 2 * $row_height}]
-set m8_width   0.24
+set m8_width   0.10
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch [expr {20 * $row_height}] \
-    -offset $vdd_rail -spacing [expr {5 * $row_height - $m8_width}] \
+    -offset [expr {$vdd_rail + $row_height / 2}] -spacing [expr {5 * $row_height - $m8_width}] \
     -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 2.7
 
-# The rails under an M8 strap of their own net cannot take a stack to M9 and
-# join the strap directly instead
+# Every rail reaches the M9 straps through a stack at each crossing
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M8}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.078 0.078} -max_columns 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 

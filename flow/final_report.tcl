@@ -1,0 +1,9 @@
+# ============================================================================
+# final_report.tcl
+# Straps layer values before the final report
+# ============================================================================
+
+# The platform gives M8 and M9 no resistance, which stops the grid analysis
+# of the final report. The values are the extraction rules' for the straps.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

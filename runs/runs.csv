@@ -1,0 +1,7 @@
+run,date,commit,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc_count,area_um2,cells,notes
+01,2026-12-22,c5ed3eb,global route (stopped),19.7,0.0,20.0,59636,,,58410,"slack on placement estimates after the tree; M2-M8 strap vias cut every vertical track (01_global_route_supply_walls.rst)"
+02,2026-12-22,c5ed3eb,detailed route,30.0,0.0,8.0,1,364,,55363,"slack on placement estimates after the tree; grid fixed; hold margin 5 ps and HBnxp67 freed: 4976 hold buffers against 11224 (02_hold_repair.rst)"
+03,2026-12-22,c5ed3eb,detailed route,33.8,0.0,7.3,4,0,,55241,"slack on placement estimates after the tree; macros moved onto the M5 track phase; router markers 364 to 0 (03_register_file_pin_access.rst)"
+04,2026-12-22,0a1bf3c,global route,33.5,0.0,4.7,1,0,,59829,"slack on global routes; TRACE_DEPTH 6 netlist; M3-M7 at 15% reserve: 23 edges over the derated capacity to 1 (04_global_route_overflow.rst)"
+05,2026-12-22,0a1bf3c,GDS,26.5,0.0,1.8,0,0,8135.7,59777,"repeaters behind the macro clock buffers: register skew 58.6 to 21.4 ps, port registers 42.8 to 11.2 ps from the mean (05_macro_clock_feeds.rst)"
+06,2026-12-22,0a1bf3c,GDS,31.8,0.0,4.9,0,0,8119.9,59796,"hold margin 10 ps, port buffers kept; partial sign-off passed slack (42.5 / 5.3 ps), clocks, electrical (06_routed_database.rst)"
