@@ -33,7 +33,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) THREADS=$(THREADS)
 
 .PHONY: synth floorplan place check-place check-floorplan timing equivalence early FORCE \
-        cts global-route route final gds image report-cts report-grt report-final signoff own-checks
+        cts global-route route final gds image report-cts report-grt report-final signoff own-checks model throughput-depth
 
 # ----------------------------------------------------------------------------
 # Stage keys
@@ -246,13 +246,21 @@ early: $(BUILD)/$(TOP).place.def
 	signoff run signoff/$(TOP).toml --early $<
 
 # ----------------------------------------------------------------------------
+# Protocol models and throughput at each trace buffer depth
+# ----------------------------------------------------------------------------
+
+model:
+	sh model/murphi/run.sh
+
+throughput-depth:
+	python3 checks/throughput_depth.py
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
 # The project's own checks, beside those of the sign-off command
-OWN_CHECKS :=
-
-own-checks: $(OWN_CHECKS)
+include checks/checks.mk
 
 # Every level from its sources to GDS, then the sign-off command and the
 # project's own checks; both run, and either failing fails the target

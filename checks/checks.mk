@@ -21,7 +21,7 @@ CHECK_NETLIST ?= $(if $(filter final,$(CHECK_STAGE)),$(FINAL)/$(TOP).v,$(CHECKS_
 VT_DATABASE   ?= 770
 ECO_ODB       ?= $(RESULTS)/6_final.odb
 
-OWN_CHECK_TARGETS := scan-shift reset-x utilization vt-share eco-forecast
+OWN_CHECK_TARGETS := scan-shift reset-x utilization vt-share eco-forecast throughput-depth
 
 .PHONY: $(OWN_CHECK_TARGETS)
 
