@@ -124,10 +124,10 @@ set_max_delay -ignore_clock_latency $clk_period -from [get_ports {rst_n reg_rst_
 # An asynchronous assertion has no hold requirement
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}] -to [all_registers -data_pins]
 
-# Each reset pin also gates the handshake outputs of its domain directly.
-# Those paths are timed from the clock edge against the output budgets,
-# because a bound of one clk period cannot hold the 4 ns budget of csr_ack.
-# The reset controller's flop drives each pin 100 ps after its edge.
+# Through the bypass each reset pin also gates the handshake outputs of its
+# domain. Those paths are timed from the clock edge against the output
+# budgets, because a bound of one clk period cannot hold the 4 ns budget of
+# csr_ack. The reset controller's flop drives each pin 100 ps after its edge.
 set reset_arrival 100
 set_input_delay {*}$clk_arrival     -max $reset_arrival [get_ports rst_n]
 set_input_delay {*}$clk_arrival     -min 0              [get_ports rst_n]
