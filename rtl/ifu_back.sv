@@ -22,6 +22,7 @@ module ifu_back #(
   input  logic [15:0]  s4_version_first,
   input  logic [15:0]  s4_version_second,
   input  logic         s4_trace_start,
+  input  logic         s4_entry_reset,
 
   // Restart to fetch
   output logic         restart_valid,
@@ -63,6 +64,7 @@ module ifu_back #(
   logic [1:0]   s5_kind;
   logic         s5_cut;
   logic         s5_trace_start;
+  logic         s5_entry_reset;
 
   // Stage 6
   logic         s6_valid;
@@ -74,6 +76,7 @@ module ifu_back #(
   logic [1:0]   s6_kind;
   logic         s6_cut;
   logic         s6_trace_start;
+  logic         s6_entry_reset;
   logic [191:0] s6_instruction_end;
 
   // Stage 7
@@ -85,6 +88,7 @@ module ifu_back #(
   logic [1:0]   s7_kind;
   logic         s7_cut;
   logic         s7_trace_start;
+  logic         s7_entry_reset;
   logic [14:0]  entry_offset;
   logic [31:0]  start_mask;
   logic [14:0]  carry;
@@ -92,6 +96,7 @@ module ifu_back #(
   logic [1:0]   out_kind;
   logic [31:0]  out_boundary;
   logic         out_next_page;
+  logic         out_trace_start;
 
   // Stage 8
   logic             s8_valid;
@@ -158,6 +163,50 @@ module ifu_back #(
     end
   end
 
+  // Kind and trace start are reset, so that the port qualifiers are known
+  // after reset. The wide fields are not reset.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      s5_kind        <= 2'd0;
+      s5_cut         <= 1'b0;
+      s5_trace_start <= 1'b0;
+      s5_entry_reset <= 1'b0;
+      s6_kind        <= 2'd0;
+      s6_cut         <= 1'b0;
+      s6_trace_start <= 1'b0;
+      s6_entry_reset <= 1'b0;
+      s7_kind        <= 2'd0;
+      s7_cut         <= 1'b0;
+      s7_trace_start <= 1'b0;
+      s7_entry_reset <= 1'b0;
+      s8_kind        <= 2'd0;
+      s8_trace_start <= 1'b0;
+    end else begin
+      if (~hold & s4_valid) begin
+        s5_kind        <= s4_kind;
+        s5_cut         <= s4_cut;
+        s5_trace_start <= s4_trace_start;
+        s5_entry_reset <= s4_trace_start | s4_entry_reset;
+      end
+      if (~hold & s5_valid) begin
+        s6_kind        <= s5_kind;
+        s6_cut         <= s5_cut;
+        s6_trace_start <= s5_trace_start;
+        s6_entry_reset <= s5_entry_reset;
+      end
+      if (~hold & s6_valid) begin
+        s7_kind        <= s6_kind;
+        s7_cut         <= s6_cut;
+        s7_trace_start <= s6_trace_start;
+        s7_entry_reset <= s6_entry_reset;
+      end
+      if (~hold & out_valid) begin
+        s8_kind        <= out_kind;
+        s8_trace_start <= out_trace_start;
+      end
+    end
+  end
+
   // ==========================================================================
   // Stage 5: capture
   // ==========================================================================
@@ -168,9 +217,6 @@ module ifu_back #(
     s5_version_first  <= s4_version_first;
     s5_version_second <= s4_version_second;
     s5_page_bytes     <= s4_page_bytes;
-    s5_kind           <= s4_kind;
-    s5_cut            <= s4_cut;
-    s5_trace_start    <= s4_trace_start;
   end
 
   // ==========================================================================
@@ -190,9 +236,6 @@ module ifu_back #(
     s6_version_first  <= s5_version_first;
     s6_version_second <= s5_version_second;
     s6_page_bytes     <= s5_page_bytes;
-    s6_kind           <= s5_kind;
-    s6_cut            <= s5_cut;
-    s6_trace_start    <= s5_trace_start;
   end
 
   // ==========================================================================
@@ -204,9 +247,6 @@ module ifu_back #(
     s7_address        <= s6_address;
     s7_version_first  <= s6_version_first;
     s7_version_second <= s6_version_second;
-    s7_kind           <= s6_kind;
-    s7_cut            <= s6_cut;
-    s7_trace_start    <= s6_trace_start;
   end
 
   ifu_boundary_marker u_boundary_marker (
@@ -230,6 +270,7 @@ module ifu_back #(
     .s7_kind            (s7_kind),
     .s7_cut             (s7_cut),
     .s7_trace_start     (s7_trace_start),
+    .s7_entry_reset     (s7_entry_reset),
     .entry_offset       (entry_offset),
     .start_mask         (start_mask),
     .carry              (carry),
@@ -237,6 +278,7 @@ module ifu_back #(
     .out_kind           (out_kind),
     .out_boundary       (out_boundary),
     .out_next_page      (out_next_page),
+    .out_trace_start    (out_trace_start),
     .s8_valid           (s8_valid),
     .s8_address         (s8_address),
     .s8_boundary        (s8_boundary),
@@ -255,8 +297,6 @@ module ifu_back #(
     s8_address        <= s7_address;
     s8_version_first  <= s7_version_first;
     s8_version_second <= s7_version_second;
-    s8_kind           <= out_kind;
-    s8_trace_start    <= s7_trace_start;
     s8_boundary       <= out_boundary;
     s8_next_page      <= out_next_page;
   end
@@ -271,12 +311,13 @@ module ifu_back #(
     s8_next_page ? 16'd0 : s8_version_first,
     (s8_kind == 2'd1) ? 16'd0 : s8_version_second,
     s8_kind,
-    ~record & s8_trace_start
+    s8_trace_start
   };
 
   ifu_trace_buffer #(
-    .DEPTH (TRACE_DEPTH),
-    .WIDTH (WIDTH)
+    .DEPTH        (TRACE_DEPTH),
+    .WIDTH        (WIDTH),
+    .CONTROL_BITS (3)
   ) u_trace_buffer (
     .clk         (clk),
     .reset       (reset),

@@ -20,6 +20,7 @@ module ifu_cut_control (
   input  logic [1:0]   s7_kind,
   input  logic         s7_cut,
   input  logic         s7_trace_start,
+  input  logic         s7_entry_reset,
   output logic [14:0]  entry_offset,
   input  logic [31:0]  start_mask,
   input  logic [14:0]  carry,
@@ -27,6 +28,7 @@ module ifu_cut_control (
   output logic [1:0]   out_kind,
   output logic [31:0]  out_boundary,
   output logic         out_next_page,
+  output logic         out_trace_start,
 
   // Stage 8
   input  logic         s8_valid,
@@ -97,7 +99,7 @@ module ifu_cut_control (
   assign cut     = window & s7_cut;
 
   // Offsets are one-hot
-  assign entry_offset = s7_trace_start ? 15'd1 : carry_held;
+  assign entry_offset = s7_entry_reset ? 15'd1 : carry_held;
 
   // Only fetched windows carry into the next window
   always_ff @(posedge clk) begin
@@ -151,9 +153,20 @@ module ifu_cut_control (
     end
   end
 
+  // Assertion qualifier only, removed by synthesis. The two-state bit
+  // starts at 0 even from a random start state, so the assertion waits for
+  // the first reset instead of judging an arbitrary pipeline state.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Fetch stops behind a cut window until the restart, so the record never
   // meets a window in stage 7
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) ~(record_pending & s7_valid))
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) ~(record_pending & s7_valid))
     else $error("window behind a pending next-page record");
 
   // ==========================================================================
@@ -180,6 +193,10 @@ module ifu_cut_control (
   end
 
   assign out_next_page = record_pending | (cut & ~first_fits);
+
+  // A record in place of the first window opens the trace. The record that
+  // follows a cut window does not.
+  assign out_trace_start = s7_trace_start & ~record_pending;
 
   always_ff @(posedge stage8_clock) begin
     s8_cut        <= cut;

@@ -57,6 +57,7 @@ module ifu_fetch_control (
   output logic [1:0]  stage4_kind,
   output logic [47:0] stage4_address,
   output logic        stage4_trace_start,
+  output logic        stage4_entry_reset,
   output logic [11:0] stage4_offset,
   output logic        stage4_second_hit,
   output logic        stage4_second_stale,
@@ -85,6 +86,7 @@ module ifu_fetch_control (
   logic        replay_valid;
   logic [47:0] replay_address;
   logic        replay_trace_start;
+  logic        replay_entry_reset;
   logic        replay_queue;
   logic        sequential_valid;
   logic [47:0] sequential_address;
@@ -95,11 +97,13 @@ module ifu_fetch_control (
   logic        replay_valid_next;
   logic [47:0] replay_address_next;
   logic        replay_trace_start_next;
+  logic        replay_entry_reset_next;
   logic        replay_queue_next;
 
   // Stage registers
   logic [47:0] stage2_address;
   logic        stage2_trace_start;
+  logic        stage2_entry_reset;
   logic        stage2_queue_first;
   logic [3:0]  stage2_queue_index;
   logic [2:0]  stage2_epoch;
@@ -108,6 +112,7 @@ module ifu_fetch_control (
   logic [1:0]  stage3_kind;
   logic [47:0] stage3_address;
   logic        stage3_trace_start;
+  logic        stage3_entry_reset;
   logic        stage3_queue_first;
   logic [3:0]  stage3_queue_index;
   logic [2:0]  stage3_epoch;
@@ -119,6 +124,7 @@ module ifu_fetch_control (
   logic [1:0]  stage4_kind_held;
   logic [47:0] stage4_window_address;
   logic        stage4_trace_start_held;
+  logic        stage4_entry_reset_held;
   logic        stage4_queue_first;
   logic [3:0]  stage4_queue_index;
   logic [2:0]  stage4_epoch;
@@ -133,6 +139,7 @@ module ifu_fetch_control (
   logic take_queue;
   logic take_sequential;
   logic fetch_trace_start;
+  logic fetch_entry_reset;
 
   // While the queue restores its issue pointer, neither it nor the sequential
   // address may issue, because a redirect may be waiting to issue again.
@@ -150,14 +157,17 @@ module ifu_fetch_control (
       fetch_address     = replay_address;
       fetch_next_page   = replay_address[47:12] + 36'd1;
       fetch_trace_start = replay_trace_start;
+      fetch_entry_reset = replay_entry_reset;
     end else if (take_queue) begin
       fetch_address     = queue_address;
       fetch_next_page   = queue_address[47:12] + 36'd1;
       fetch_trace_start = 1'b1;
+      fetch_entry_reset = 1'b1;
     end else begin
       fetch_address     = sequential_address;
       fetch_next_page   = sequential_address[47:12] + 36'd1;
       fetch_trace_start = 1'b0;
+      fetch_entry_reset = 1'b0;
     end
   end
 
@@ -204,6 +214,7 @@ module ifu_fetch_control (
   logic        dropped_miss_record;
   logic [47:0] oldest_address;
   logic        oldest_trace_start;
+  logic        oldest_entry_reset;
   logic        oldest_queue_first;
   logic [3:0]  oldest_queue_index;
   logic        epoch_changed;
@@ -225,16 +236,19 @@ module ifu_fetch_control (
     if (stage4_valid) begin
       oldest_address     = stage4_window_address;
       oldest_trace_start = stage4_trace_start_held;
+      oldest_entry_reset = stage4_entry_reset_held;
       oldest_queue_first = stage4_queue_first;
       oldest_queue_index = stage4_queue_index;
     end else if (stage3_valid) begin
       oldest_address     = stage3_address;
       oldest_trace_start = stage3_trace_start;
+      oldest_entry_reset = stage3_entry_reset;
       oldest_queue_first = stage3_queue_first;
       oldest_queue_index = stage3_queue_index;
     end else begin
       oldest_address     = stage2_address;
       oldest_trace_start = stage2_trace_start;
+      oldest_entry_reset = stage2_entry_reset;
       oldest_queue_first = stage2_queue_first;
       oldest_queue_index = stage2_queue_index;
     end
@@ -280,6 +294,7 @@ module ifu_fetch_control (
     replay_valid_next       = replay_valid;
     replay_address_next     = replay_address;
     replay_trace_start_next = replay_trace_start;
+    replay_entry_reset_next = replay_entry_reset;
     replay_queue_next       = replay_queue;
 
     // Issue
@@ -306,6 +321,7 @@ module ifu_fetch_control (
       replay_valid_next       = 1'b1;
       replay_address_next     = restart_address;
       replay_trace_start_next = 1'b1;
+      replay_entry_reset_next = 1'b1;
       replay_queue_next       = 1'b0;
       if (restart_wait && !restart_epoch_changed) begin
         mode_next = MODE_WAIT_TLB;
@@ -314,11 +330,13 @@ module ifu_fetch_control (
       end
     end
 
-    // Stage-2 record or miss
+    // Stage-2 record or miss. A record in place of the first window opens
+    // the trace, so its replay continues it from entry offset 0.
     if (record_page || record_miss) begin
       replay_valid_next       = 1'b1;
       replay_address_next     = stage2_address;
-      replay_trace_start_next = stage2_trace_start;
+      replay_trace_start_next = 1'b0;
+      replay_entry_reset_next = stage2_entry_reset;
       replay_queue_next       = 1'b0;
       if (record_miss) begin
         mode_next = MODE_WAIT_FILL;
@@ -336,6 +354,7 @@ module ifu_fetch_control (
       replay_valid_next       = ~stage2_queue_first;
       replay_address_next     = stage2_address;
       replay_trace_start_next = stage2_trace_start;
+      replay_entry_reset_next = stage2_entry_reset;
       replay_queue_next       = stage2_queue_first;
     end
 
@@ -352,21 +371,26 @@ module ifu_fetch_control (
       replay_valid_next       = ~oldest_queue_first;
       replay_address_next     = oldest_address;
       replay_trace_start_next = oldest_trace_start;
+      replay_entry_reset_next = oldest_entry_reset;
       replay_queue_next       = 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      mode             <= MODE_RUN;
-      replay_valid     <= 1'b0;
-      replay_queue     <= 1'b0;
-      sequential_valid <= 1'b0;
-      tlb_epoch        <= 3'd0;
+      mode               <= MODE_RUN;
+      replay_valid       <= 1'b0;
+      replay_trace_start <= 1'b0;
+      replay_entry_reset <= 1'b0;
+      replay_queue       <= 1'b0;
+      sequential_valid   <= 1'b0;
+      tlb_epoch          <= 3'd0;
     end else begin
-      mode         <= mode_next;
-      replay_valid <= replay_valid_next;
-      replay_queue <= replay_queue_next;
+      mode               <= mode_next;
+      replay_valid       <= replay_valid_next;
+      replay_trace_start <= replay_trace_start_next;
+      replay_entry_reset <= replay_entry_reset_next;
+      replay_queue       <= replay_queue_next;
       if (fetch_valid) begin
         sequential_valid <= 1'b1;
       end
@@ -378,7 +402,6 @@ module ifu_fetch_control (
 
   always_ff @(posedge clk) begin
     replay_address     <= replay_address_next;
-    replay_trace_start <= replay_trace_start_next;
     if (fetch_valid) begin
       sequential_address <= fetch_address + 48'd32;
     end
@@ -421,13 +444,25 @@ module ifu_fetch_control (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      stage2_valid     <= 1'b0;
-      stage3_valid     <= 1'b0;
-      stage3_kind      <= KIND_WINDOW;
-      stage4_valid     <= 1'b0;
-      stage4_kind_held <= KIND_WINDOW;
+      stage2_valid            <= 1'b0;
+      stage2_trace_start      <= 1'b0;
+      stage2_entry_reset      <= 1'b0;
+      stage3_valid            <= 1'b0;
+      stage3_kind             <= KIND_WINDOW;
+      stage3_trace_start      <= 1'b0;
+      stage3_entry_reset      <= 1'b0;
+      stage4_valid            <= 1'b0;
+      stage4_kind_held        <= KIND_WINDOW;
+      stage4_trace_start_held <= 1'b0;
+      stage4_entry_reset_held <= 1'b0;
     end else begin
-      stage2_valid <= fetch_valid & ~cut_event & ~stage2_event;
+      stage2_valid            <= fetch_valid & ~cut_event & ~stage2_event;
+      stage2_trace_start      <= fetch_trace_start;
+      stage2_entry_reset      <= fetch_entry_reset;
+      stage3_trace_start      <= stage2_trace_start;
+      stage3_entry_reset      <= stage2_entry_reset;
+      stage4_trace_start_held <= stage3_trace_start;
+      stage4_entry_reset_held <= stage3_entry_reset;
       stage3_valid <= stage2_valid & ~hold & ~cut_event & ~drop_miss;
       if (tlb_miss) begin
         stage3_kind <= KIND_PAGE;
@@ -443,13 +478,11 @@ module ifu_fetch_control (
 
   always_ff @(posedge clk) begin
     stage2_address     <= fetch_address;
-    stage2_trace_start <= fetch_trace_start;
     stage2_queue_first <= take_queue;
     stage2_queue_index <= queue_pointer;
     stage2_epoch       <= tlb_epoch;
 
     stage3_address        <= stage2_address;
-    stage3_trace_start    <= stage2_trace_start;
     stage3_queue_first    <= stage2_queue_first;
     stage3_queue_index    <= stage2_queue_index;
     stage3_epoch          <= stage2_epoch;
@@ -459,7 +492,6 @@ module ifu_fetch_control (
     stage3_second_version <= tlb_second_version;
 
     stage4_window_address   <= stage3_address;
-    stage4_trace_start_held <= stage3_trace_start;
     stage4_queue_first      <= stage3_queue_first;
     stage4_queue_index      <= stage3_queue_index;
     stage4_epoch            <= stage3_epoch;
@@ -476,7 +508,8 @@ module ifu_fetch_control (
   assign stage4_kind        = stage4_valid ? stage4_kind_held : KIND_WINDOW;
   assign stage4_offset      = stage4_window_address[11:0];
   assign stage4_window      = stage4_valid & (stage4_kind_held == KIND_WINDOW);
-  assign stage4_trace_start = stage4_window & stage4_trace_start_held;
+  assign stage4_trace_start = stage4_valid & stage4_trace_start_held;
+  assign stage4_entry_reset = stage4_window & stage4_entry_reset_held;
 
   always_comb begin
     case (stage4_kind_held)

@@ -64,6 +64,7 @@ module ifu_front (
   output logic [15:0]  s4_version_first,
   output logic [15:0]  s4_version_second,
   output logic         s4_trace_start,
+  output logic         s4_entry_reset,
 
   // Back end
   input  logic         restart_valid,
@@ -214,6 +215,7 @@ module ifu_front (
     .stage4_kind           (s4_kind),
     .stage4_address        (s4_address),
     .stage4_trace_start    (s4_trace_start),
+    .stage4_entry_reset    (s4_entry_reset),
     .stage4_offset         (stage4_offset),
     .stage4_second_hit     (stage4_second_hit),
     .stage4_second_stale   (stage4_second_stale),

@@ -5,7 +5,8 @@
 
 module ifu_trace_buffer #(
   parameter int DEPTH = 4,
-  parameter int WIDTH = 371
+  parameter int WIDTH = 371,
+  parameter int CONTROL_BITS = 3
 ) (
   input  logic             clk,
   input  logic             reset,
@@ -71,24 +72,34 @@ module ifu_trace_buffer #(
   // ==========================================================================
 
   // On a pop every entry takes its successor and the push lands behind the
-  // last survivor; the data select needs no pop, only the clock enables do
+  // last survivor; the data select needs no pop, only the clock enables do.
+  // The low control bits (kind and trace start) are reset, so that the port
+  // qualifiers are known from reset.
   for (genvar k = 0; k < DEPTH; k++) begin : g_entry
-    logic             gated_clock;
-    logic [WIDTH-1:0] data;
+    logic                        gated_clock;
+    logic [WIDTH-1:CONTROL_BITS] data;
+    logic [CONTROL_BITS-1:0]     control;
+    logic [WIDTH-1:0]            next_entry;
 
-    assign entry[k] = data;
+    assign entry[k] = {data, control};
 
     if (k == DEPTH - 1) begin : g_tail
-      assign load[k] = push & (pop ? last[k] : free[k]);
-
-      always_ff @(posedge gated_clock) begin
-        data <= push_data;
-      end
+      assign load[k]    = push & (pop ? last[k] : free[k]);
+      assign next_entry = push_data;
     end else begin : g_inner
-      assign load[k] = pop ? (valid[k+1] | (push & last[k])) : (push & free[k]);
+      assign load[k]    = pop ? (valid[k+1] | (push & last[k])) : (push & free[k]);
+      assign next_entry = valid[k+1] ? entry[k+1] : push_data;
+    end
 
-      always_ff @(posedge gated_clock) begin
-        data <= valid[k+1] ? entry[k+1] : push_data;
+    always_ff @(posedge gated_clock) begin
+      data <= next_entry[WIDTH-1:CONTROL_BITS];
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        control <= '0;
+      end else if (load[k]) begin
+        control <= next_entry[CONTROL_BITS-1:0];
       end
     end
 
@@ -103,8 +114,19 @@ module ifu_trace_buffer #(
   assign head_valid = valid[0];
   assign head_data  = entry[0];
 
+  // Assertion qualifier only, removed by synthesis. The two-state bit
+  // starts at 0 even from a random start state, so the assertion waits for
+  // the first reset instead of judging an arbitrary occupancy.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The hold threshold leaves room for the one window behind it
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) ~(push & ~pop & valid[DEPTH-1]))
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) ~(push & ~pop & valid[DEPTH-1]))
     else $error("trace buffer overflow");
 
 endmodule

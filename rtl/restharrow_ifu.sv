@@ -161,6 +161,7 @@ module restharrow_ifu #(
   logic [15:0]  s4_version_first;
   logic [15:0]  s4_version_second;
   logic         s4_trace_start;
+  logic         s4_entry_reset;
   logic         restart_valid;
   logic [47:0]  restart_address;
   logic         restart_wait;
@@ -217,6 +218,7 @@ module restharrow_ifu #(
     .s4_version_first       (s4_version_first),
     .s4_version_second      (s4_version_second),
     .s4_trace_start         (s4_trace_start),
+    .s4_entry_reset         (s4_entry_reset),
     .restart_valid          (restart_valid),
     .restart_address        (restart_address),
     .restart_wait           (restart_wait),
@@ -251,6 +253,7 @@ module restharrow_ifu #(
     .s4_version_first      (s4_version_first),
     .s4_version_second     (s4_version_second),
     .s4_trace_start        (s4_trace_start),
+    .s4_entry_reset        (s4_entry_reset),
     .restart_valid         (restart_valid),
     .restart_address       (restart_address),
     .restart_wait          (restart_wait),
