@@ -75,7 +75,7 @@
       "tests/cases/guest_length.hex"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 4,
+    "seconds": 8,
     "plusargs": [
       "+test=workload",
       "+test=crossing",
@@ -86,7 +86,9 @@
       "+test=registers",
       "+test=resets",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=records",
+      "+test=versions"
     ]
   },
   "spec": "doc/specification.rst",

@@ -716,6 +716,14 @@ module restharrow_ifu_tb;
       return 1'b0;
     end
 
+    // The first item of a trace, window or record, opens it. A window that
+    // replays a record starts at entry offset 0 but does not open the trace.
+    if (item.trace_start != !state.begun) begin
+      reason = $sformatf("%s: trace_start expected %0d", describe_item(item), !state.begun);
+      return 1'b0;
+    end
+    next.begun = 1'b1;
+
     address     = state.address;
     page_number = address[47:12];
     page1       = page_of_vpn(page_number);
@@ -738,8 +746,8 @@ module restharrow_ifu_tb;
 
     // records
     if (item.kind == KIND_MISS || item.kind == KIND_PAGE) begin
-      if (item.data != '0 || item.boundary != '0 || item.trace_start) begin
-        reason = "record with data, boundary or trace_start set";
+      if (item.data != '0 || item.boundary != '0) begin
+        reason = "record with data or boundary set";
         return 1'b0;
       end
     end
@@ -852,10 +860,6 @@ module restharrow_ifu_tb;
     // fetched or cut window
     if (item.address != address) begin
       reason = $sformatf("window address %h, expected %h", item.address, address);
-      return 1'b0;
-    end
-    if (item.trace_start != !state.begun) begin
-      reason = $sformatf("window %h trace_start %0d, expected %0d", address, item.trace_start, !state.begun);
       return 1'b0;
     end
     possible_versions(page_hash(physical1), lower, versions);
@@ -1111,6 +1115,7 @@ module restharrow_ifu_tb;
   longint reset_release_cycle = -1000;
   longint last_macro_cycle  = 0;
   longint last_take_cycle   = 0;
+  longint last_tlb_take_cycle = 0;
   longint last_ready_low    = 0;
   bit     ports_up          = 1'b0;
   bit     window_stalled    = 1'b0;
@@ -1471,6 +1476,7 @@ module restharrow_ifu_tb;
       if (tlb_fill_valid && tlb_fill_ready === 1'b1) begin
         last_take_cycle = cycle;
         apply_tlb_fill(tlb_fill_virtual_page, tlb_fill_physical_page, tlb_fill_version);
+        last_tlb_take_cycle = cycle;
         void'(tlb_queue.pop_front());
         tlb_fill_valid <= 1'b0;
       end
@@ -2050,6 +2056,8 @@ module restharrow_ifu_tb;
       "registers":    run_registers();
       "resets":       run_resets();
       "random":       run_random();
+      "records":      run_records();
+      "versions":     run_versions();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -119,6 +119,14 @@
     end
   endtask
 
+  task automatic expect_opening(input logic [1:0] kind, input logic [47:0] address, input bit trace_start,
+                                input string what);
+    expect_item(kind, address, what);
+    if (last_item.trace_start != trace_start) begin
+      fail($sformatf("%s: %s, expected trace_start %0d", what, describe_item(last_item), trace_start));
+    end
+  endtask
+
   function automatic logic [47:0] line_record(input int page, input int set);
     return {9'h000, PHYSICAL_PAGE[page], 6'(set), 6'h00};
   endfunction
@@ -361,6 +369,10 @@
     mark_events();
     cross_at(3, 4060, 3000);
     wait_page_record(VPN_BASE + 36'd4, item, 4000);
+    if (item.version_second != table_version[page_hash(PHYSICAL_PAGE[4])]) begin
+      fail($sformatf("record after the wrap carries version %h, the table holds %h", item.version_second,
+                     table_version[page_hash(PHYSICAL_PAGE[4])]));
+    end
     park();
 
     // an instruction carried from a stitched window into a window that fails
@@ -495,7 +507,7 @@
     start = chain_start_after(8, 20 * 64);
     if (start > 8 * PAGE_BYTES + 20 * 64 + 12) fail("no instruction start early in line 20 of page 8");
     send_redirect(image_address(start));
-    expect_item(KIND_MISS, line_record(8, 20), "first miss of the line");
+    expect_opening(KIND_MISS, line_record(8, 20), 1'b1, "first miss of the line");
     old_data = line_content({PHYSICAL_PAGE[8], 6'd20});
     snoops   = count_snoops;
     store_bytes(physical_address(8, 20 * 64 + 3), 4, 0);
@@ -506,11 +518,11 @@
     request.has_data = 1'b1;
     request.data     = old_data;
     fill_queue.push_back(request);
-    expect_item(KIND_MISS, line_record(8, 20), "miss again after the fill of a stale miss");
+    expect_opening(KIND_MISS, line_record(8, 20), 1'b0, "miss again after the fill of a stale miss");
     auto_fill = 1'b1;
     request_fill({PHYSICAL_PAGE[8], 6'd20}, 0);
     wait_next_item(4000, item);
-    if (item.kind != KIND_FETCHED || item.address != image_address(start) || !item.trace_start) begin
+    if (item.kind != KIND_FETCHED || item.address != image_address(start) || item.trace_start) begin
       fail($sformatf("after the refill: %s", describe_item(item)));
     end
     if (item.version_first != table_version[page_hash(PHYSICAL_PAGE[8])]) fail("window after the refill has an old version");
@@ -1041,4 +1053,401 @@
     invalidate_percent = 100;
     park();
     check_counters("random end");
+  endtask
+
+  // ==========================================================================
+  // records: record and replay cases from the protocol model check
+  // ==========================================================================
+
+  item_t watched [$];
+
+  // Items taken at the port over the next cycles
+  task automatic watch_items(input int cycles);
+    longint seen;
+    seen = items_popped;
+    watched.delete();
+    repeat (cycles) begin
+      @(negedge clk);
+      if (items_popped != seen) begin
+        if (items_popped != seen + 1) fail("sample missed a window");
+        seen = items_popped;
+        watched.push_back(last_item);
+      end
+    end
+  endtask
+
+  function automatic int watched_count(input logic [1:0] kind, input logic [47:0] address, input int trace_start);
+    int count;
+    count = 0;
+    foreach (watched[i]) begin
+      if (watched[i].kind == kind && watched[i].address == address
+          && (trace_start < 0 || int'(watched[i].trace_start) == trace_start)) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic int watched_starts();
+    int count;
+    count = 0;
+    foreach (watched[i]) count += int'(watched[i].trace_start);
+    return count;
+  endfunction
+
+  task automatic reset_unit();
+    assert_rst_n(80.0);
+    wait_ready(600);
+  endtask
+
+  task automatic wait_accepted(input int redirects);
+    for (int w = 0; redirect_log.size() == redirects; w++) begin
+      @(negedge clk);
+      if (w > 2000) fail("redirect not accepted");
+    end
+  endtask
+
+  // Start near the page end of an instruction that crosses it
+  function automatic int crossing_start(input int page);
+    int length;
+    bit invalid;
+    for (int x = page * PAGE_BYTES + 4095; x >= page * PAGE_BYTES + 4051; x--) begin
+      length_at(x, length, invalid);
+      if (x + length > (page + 1) * PAGE_BYTES) return x;
+    end
+    return -1;
+  endfunction
+
+  // Start near the page end whose window keeps an instruction and then meets
+  // one that crosses the page end; returns that crossing start
+  function automatic int kept_then_crossing(input int page, output int first);
+    int length;
+    bit invalid;
+    int position;
+    int kept;
+    for (int x = page * PAGE_BYTES + 4064; x <= page * PAGE_BYTES + 4090; x++) begin
+      position = x;
+      kept     = 0;
+      forever begin
+        length_at(position, length, invalid);
+        if (position + length > (page + 1) * PAGE_BYTES) break;
+        position += length;
+        kept++;
+      end
+      if (kept > 0 && position < (page + 1) * PAGE_BYTES) begin
+        first = x;
+        return position;
+      end
+    end
+    first = -1;
+    return -1;
+  endfunction
+
+  // Start near the page end whose instructions end exactly at the page end
+  function automatic int ending_start(input int page);
+    int length;
+    bit invalid;
+    int position;
+    for (int x = page * PAGE_BYTES + 4064; x <= page * PAGE_BYTES + 4090; x++) begin
+      position = x;
+      while (position < (page + 1) * PAGE_BYTES) begin
+        length_at(position, length, invalid);
+        position += length;
+      end
+      if (position == (page + 1) * PAGE_BYTES) return x;
+    end
+    return -1;
+  endfunction
+
+  task automatic run_records();
+    localparam int V = 2;
+    logic [47:0] end_window;
+    logic [47:0] crossing;
+    logic [47:0] second;
+    logic [31:0] status;
+    item_t       item;
+    int          redirects;
+    int          first;
+    int          restart;
+    int          cross_page;
+    longint      taken;
+
+    end_window = image_address(V * PAGE_BYTES + 12'hFC0);
+
+    // record opens the trace: a micro-TLB miss record, then a miss record
+    auto_fill = 1'b0;
+    send_redirect(end_window);
+    expect_opening(KIND_PAGE, {VPN_BASE + 36'(V), 12'h000}, 1'b1, "micro-TLB miss record of a redirect");
+    expect_opening(KIND_MISS, line_record(V, 63), 1'b0, "miss record of the replayed window");
+    send_redirect(end_window);
+    wait_cycles(40);
+    request_fill({PHYSICAL_PAGE[V], 6'd63}, 0);
+    expect_opening(KIND_FETCHED, end_window, 1'b1, "first window of the second redirect");
+    auto_fill = 1'b1;
+    park();
+
+    // record opens the trace: a next-page record for a crossing instruction
+    first = -1;
+    for (int k = 0; k < PAGES - 1 && first < 0; k++) begin
+      if (k != V && k != V + 1 && page_mapped(k) && page_mapped(k + 1) && crossing_start(k) >= 0) first = k;
+    end
+    if (first < 0) fail("no instruction crossing a page end");
+    cross_page = first;
+    crossing   = image_address(crossing_start(cross_page));
+    fill_tlb_now(cross_page);
+    request_fill({PHYSICAL_PAGE[cross_page], 6'd63}, 0);
+    request_fill({PHYSICAL_PAGE[cross_page + 1], 6'd0}, 0);
+    wait_quiet(10, 2000);
+    send_redirect(crossing);
+    expect_opening(KIND_PAGE, {VPN_BASE + 36'(cross_page + 1), 12'h000}, 1'b1, "next-page record of a crossing instruction");
+    expect_opening(KIND_FETCHED, crossing, 1'b1, "restarted window after the next-page record");
+    park();
+
+    // a cut first window at the page end opens the trace, and its next-page record does not
+    first = -1;
+    for (int k = 0; k < PAGES - 1 && first < 0; k++) begin
+      if (page_mapped(k) && page_mapped(k + 1) && ending_start(k) >= 0) first = k;
+    end
+    if (first < 0) fail("no instruction ending at a page end");
+    reset_unit();
+    fill_tlb_now(first);
+    request_fill({PHYSICAL_PAGE[first], 6'd63}, 0);
+    request_fill({PHYSICAL_PAGE[first + 1], 6'd0}, 0);
+    wait_quiet(10, 2000);
+    send_redirect(image_address(ending_start(first)));
+    expect_opening(KIND_CUT, image_address(ending_start(first)), 1'b1, "cut first window ending at the page end");
+    expect_opening(KIND_PAGE, {VPN_BASE + 36'(first + 1), 12'h000}, 1'b0, "next-page record after the cut window");
+    expect_opening(KIND_FETCHED, image_address((first + 1) * PAGE_BYTES), 1'b1, "window restarted at the page start");
+    park();
+
+    // issue pointer after a partial drop: the second window misses while a miss is outstanding
+    reset_unit();
+    fill_tlb_now(V);
+    fill_tlb_now(V + 1);
+    request_fill({PHYSICAL_PAGE[V], 6'd63}, 0);
+    wait_quiet(10, 2000);
+    auto_fill = 1'b0;
+    send_redirect(image_address((V + 1) * PAGE_BYTES));
+    expect_opening(KIND_MISS, line_record(V + 1, 0), 1'b1, "miss left outstanding");
+    redirects = redirect_log.size();
+    send_redirect(end_window);
+    wait_accepted(redirects);
+    watch_items(60);
+    if (watched.size() != 1 || watched_count(KIND_FETCHED, end_window, 1) != 1) begin
+      fail($sformatf("partial drop: %0d items before the fill, expected the first window alone", watched.size()));
+    end
+    auto_fill = 1'b1;
+    request_fill({PHYSICAL_PAGE[V + 1], 6'd0}, 0);
+    watch_items(200);
+    if (watched.size() == 0 || watched[0].address != end_window + 48'd32 || watched_starts() != 0) begin
+      fail("partial drop: the trace did not continue in order after the fill");
+    end
+    park();
+
+    // miss record dropped by a hold, a snoop accepted in each cycle
+    for (int d = 0; d <= 7; d++) begin
+      store_bytes(physical_address(V, 100), 1, 0);
+      wait_quiet(10, 2000);
+      redirects = redirect_log.size();
+      send_redirect(end_window);
+      fork
+        watch_items(120);
+        begin
+          wait_accepted(redirects);
+          wait_cycles(d);
+          store_bytes({hash_alias(9), 12'h040}, 1, 0);
+        end
+      join
+      if (watched_count(KIND_MISS, line_record(V, 63), -1) != 1 || watched_count(KIND_FETCHED, end_window, -1) != 1) begin
+        fail($sformatf("hold %0d cycles after the redirect: %0d miss records and %0d windows for line 63", d,
+                       watched_count(KIND_MISS, line_record(V, 63), -1), watched_count(KIND_FETCHED, end_window, -1)));
+      end
+      park();
+      csr_read(CSR_STATUS, status);
+      if (status[1]) fail($sformatf("STATUS.miss_outstanding set after the dropped miss record (%0d cycles)", d));
+    end
+
+    // the same for the miss record that opens a restarted trace
+    tlb_delay_low  = 2;
+    tlb_delay_high = 2;
+    for (int d = 0; d <= 8; d++) begin
+      reset_unit();
+      fill_tlb_now(cross_page);
+      request_fill({PHYSICAL_PAGE[cross_page], 6'd63}, 0);
+      wait_quiet(10, 2000);
+      taken = last_tlb_take_cycle;
+      send_redirect(crossing);
+      fork
+        watch_items(200);
+        begin
+          while (last_tlb_take_cycle == taken) @(negedge clk);
+          wait_cycles(d);
+          store_bytes({hash_alias(9), 12'h100}, 1, 0);
+        end
+      join
+      if (watched_count(KIND_MISS, line_record(cross_page + 1, 0), 1) != 1
+          || watched_count(KIND_FETCHED, crossing, 0) != 1) begin
+        fail($sformatf("hold %0d cycles after the micro-TLB fill: the restarted trace did not open once with its miss record", d));
+      end
+      park();
+    end
+    reset_knobs();
+
+    // re-steer during a hold, raised by a snoop and by the trace buffer
+    restart = kept_then_crossing(4, first);
+    if (restart < 0) fail("no cut window with a kept instruction before a crossing one in page 4");
+    for (int d = 0; d <= 23; d++) begin
+      reset_unit();
+      fill_tlb_now(3);
+      fill_tlb_now(4);
+      request_fill({PHYSICAL_PAGE[4], 6'd63}, 0);
+      request_fill({PHYSICAL_PAGE[5], 6'd0}, 0);
+      for (int s = 50; s <= 62; s++) request_fill({PHYSICAL_PAGE[3], 6'(s)}, 0);
+      wait_quiet(10, 3000);
+      redirects = redirect_log.size();
+      fork
+        watch_items(300);
+        if (d < 12) begin
+          send_redirect(image_address(first));
+          wait_accepted(redirects);
+          wait_cycles(d);
+          store_bytes({hash_alias(9), 12'h080}, 1, 0);
+        end else begin
+          ready_block_until = cycle + 1_000;
+          send_redirect(image_address(3 * PAGE_BYTES + 3200));
+          wait_accepted(redirects);
+          wait_cycles(d - 12);
+          send_redirect(image_address(first));
+          wait_cycles(30);
+          ready_block_until = cycle + random_range(0, 3);
+        end
+      join
+      if (watched_count(KIND_CUT, image_address(first), -1) != 1 || watched_count(KIND_FETCHED, image_address(restart), 1) < 1) begin
+        fail($sformatf("re-steer during a hold (%0d): the cut window or the re-steered window is missing", d));
+      end
+      park();
+    end
+
+    // redirect whose first window and record are dropped by snoops
+    for (int d = 0; d <= 7; d++) begin
+      reset_unit();
+      fill_tlb_now(0);
+      wait_quiet(10, 2000);
+      second = image_address(chain_start_after(0, 200));
+      redirects = redirect_log.size();
+      send_redirect(end_window);
+      fork
+        watch_items(200);
+        begin
+          wait_accepted(redirects);
+          send_redirect(second);
+          wait_cycles(d);
+          store_bytes({hash_alias(9), 12'h0C0}, 1, 0);
+        end
+      join
+      if (watched.size() < 2 || watched[0].kind != KIND_PAGE || !watched[0].trace_start
+          || watched_count(KIND_PAGE, {VPN_BASE + 36'(V), 12'h000}, 1) != 1) begin
+        fail($sformatf("dropped first window (%0d): the redirect's trace did not open once with its record", d));
+      end
+      park();
+    end
+
+    // micro-TLB fill accepted with a second redirect or up to five cycles later
+    for (int d = 0; d <= 5; d++) begin
+      reset_unit();
+      auto_tlb = 1'b0;
+      request_fill({PHYSICAL_PAGE[V], 6'd63}, 0);
+      wait_quiet(10, 2000);
+      send_redirect(end_window);
+      expect_opening(KIND_PAGE, {VPN_BASE + 36'(V), 12'h000}, 1'b1, "record of the first redirect");
+      wait_cycles(10);
+      send_redirect(end_window);
+      request_tlb(V, table_version[page_hash(PHYSICAL_PAGE[V])][11:0], d);
+      watch_items(100);
+      if (watched_count(KIND_FETCHED, end_window, -1) != 1) begin
+        fail($sformatf("micro-TLB fill %0d cycles after the redirect: fetch waited for a second fill", d));
+      end
+      auto_tlb = 1'b1;
+      park();
+    end
+
+    require_event(EVENT_CUT, 1, "cut window before a re-steer");
+  endtask
+
+  // ==========================================================================
+  // versions: micro-TLB fills against snoops to a shared hash entry
+  // ==========================================================================
+
+  // Pages 3 and 4 are V and V+1; page 12 shares the version entry of page 4
+  task automatic prepare_crossing_pages();
+    reset_unit();
+    fill_tlb_now(3);
+    request_fill({PHYSICAL_PAGE[3], 6'd63}, 0);
+    request_fill({PHYSICAL_PAGE[4], 6'd0}, 0);
+    wait_quiet(10, 2000);
+  endtask
+
+  task automatic run_versions();
+    localparam logic [47:0] END_WINDOW = {VPN_BASE + 36'd3, 12'hFE0};
+    logic [9:0]  hash;
+    logic [15:0] version;
+    item_t       item;
+    longint      snoop_cycle;
+    longint      fill_cycle;
+    int          due;
+
+    hash = page_hash(PHYSICAL_PAGE[4]);
+
+    // micro-TLB fill of V+1 at version 0x000 in each cycle around the version
+    // write that takes the entry from 0x0FFF to 0x1000
+    for (int k = -1; k <= 1; k++) begin
+      prepare_crossing_pages();
+      for (int i = 0; i < 4095; i++) begin
+        store_bytes({PHYSICAL_PAGE[12], 12'(random_range(0, 4095))}, 1, 0);
+        while (store_queue.size() > 8) @(negedge clk);
+      end
+      wait_quiet(10, 400000);
+      if (table_version[hash] != 16'h0FFF) fail("bench version bookkeeping before the wrap");
+      request_tlb(4, 12'h000, 0);
+      wait_quiet(10, 2000);
+      due = 4;
+      store_bytes({PHYSICAL_PAGE[12], 12'h123}, 1, due);
+      request_tlb(4, 12'h000, due + k);
+      wait_quiet(10, 2000);
+      snoop_cycle = page_snoop_time[PHYSICAL_PAGE[12]];
+      fill_cycle  = last_tlb_take_cycle;
+      send_redirect(END_WINDOW);
+      wait_items(1, 4000);
+      if (fill_cycle <= snoop_cycle) begin
+        wait_page_record(VPN_BASE + 36'd4, item, 4000);
+        if (item.version_second != 16'h1000) begin
+          fail($sformatf("fill %0d cycles after the snoop: next-page record version %h, expected 1000",
+                         fill_cycle - snoop_cycle, item.version_second));
+        end
+      end
+      $display("INFO micro-TLB fill %0d cycles after the snoop", fill_cycle - snoop_cycle);
+      wait_cycles(100);
+      park();
+    end
+
+    // a filler that answers with a version older than a store to the shared entry
+    prepare_crossing_pages();
+    auto_tlb = 1'b0;
+    store_bytes({PHYSICAL_PAGE[12], 12'h200}, 1, 0);
+    wait_quiet(10, 2000);
+    version = table_version[hash];
+    if (crossing_start(3) < 0) fail("no instruction crossing the end of page 3");
+    send_redirect(image_address(crossing_start(3)));
+    wait_page_record(VPN_BASE + 36'd4, item, 4000);
+    if (item.version_second != 16'h0000) fail("next-page record for an absent page carries a version");
+    request_tlb(4, 12'h000, 0);
+    wait_page_record(VPN_BASE + 36'd4, item, 4000);
+    if (item.version_second != version) begin
+      fail($sformatf("second next-page record version %h, the table holds %h", item.version_second, version));
+    end
+    mark_events();
+    request_tlb(4, version[11:0], 0);
+    wait_event(EVENT_STITCHED, 4000, "stitch after the refill at the record's version");
+    auto_tlb = 1'b1;
+    park();
   endtask
