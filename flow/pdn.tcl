@@ -29,9 +29,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # M8 runs along the rails. A strap joined to the rail under it takes vias
 # along its whole length, whose M3 to M7 bars cut every vertical track, so
 # each M8 strap lies in the middle of a row, clear of both rails and of the
-# stacks that rise from them, and joins the M9 straps alone. The VSS strap
-# lies five rows above the VDD one, and their pitch of 20 rows (5.4 um) puts
-# both nets over every 6 um tag macro.
+# stacks that rise from them, and joins the M9 straps alone. At 0.12 um wide
+# it keeps 0.055 um from the M8 landings of those stacks.
+#
+# M8 feeds only the macros, each through single-cut stacks from its M5
+# straps. At a pitch of 20 rows a 6 um tag macro got one strap of each net
+# and dropped 4.8% of the supply. At 4 rows, with VSS two rows above VDD,
+# every tag macro gets five or six straps of each net.
 set block      [ord::get_db_block]
 set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / [$block getDbUnitsPerMicron]}]
 set bottom_row ""
@@ -40,9 +44,9 @@ foreach row [$block getRows] {
 }
 # A row in R0 has VSS at its foot and VDD at its head
 set vdd_rail   [expr {[$bottom_row getOrient] eq "R0" ? $row_height : 2 * $row_height}]
-set m8_width   0.10
-add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch [expr {20 * $row_height}] \
-    -offset [expr {$vdd_rail + $row_height / 2}] -spacing [expr {5 * $row_height - $m8_width}] \
+set m8_width   0.12
+add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch [expr {4 * $row_height}] \
+    -offset [expr {$vdd_rail + $row_height / 2}] -spacing [expr {2 * $row_height - $m8_width}] \
     -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 2.7
 

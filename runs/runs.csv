@@ -5,3 +5,5 @@ run,date,commit,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc_count,area_
 04,2026-12-22,0a1bf3c,global route,33.5,0.0,4.7,1,0,,59829,"slack on global routes; TRACE_DEPTH 6 netlist; M3-M7 at 15% reserve: 23 edges over the derated capacity to 1 (04_global_route_overflow.rst)"
 05,2026-12-22,0a1bf3c,GDS,26.5,0.0,1.8,0,0,8135.7,59777,"repeaters behind the macro clock buffers: register skew 58.6 to 21.4 ps, port registers 42.8 to 11.2 ps from the mean (05_macro_clock_feeds.rst)"
 06,2026-12-22,0a1bf3c,GDS,31.8,0.0,4.9,0,0,8119.9,59796,"hold margin 10 ps, port buffers kept; partial sign-off passed slack (42.5 / 5.3 ps), clocks, electrical (06_routed_database.rst)"
+07,2026-12-23,e0c9cb1,GDS,31.8,0.0,4.9,0,0,8119.9,59796,"M8 straps at 20 rows: static drop 4.76% VDD and 4.68% VSS at the tag macros, over the 3% limit (07_macro_supply_drop.rst)"
+07,2026-12-23,e0c9cb1,GDS,76.9,0.0,7.3,0,0,8194.9,60634,"M8 straps at 4 rows, 0.12 um: drop 1.20% VDD, 1.35% VSS; die 152.334 x 211.680 um from 46% (07_macro_supply_drop.rst)"
