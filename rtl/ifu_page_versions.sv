@@ -101,12 +101,12 @@ module ifu_page_versions (
   assign write_address = clearing ? clear_row : bump_hash_held[8:2];
   assign write_data    = clearing ? 64'd0 : {4{bump_version}};
 
+  // Decode the lane mask at constant offsets. Yosys reads a variable-offset
+  // part-select on the left as a shift by a negative amount, and that shift
+  // has no effect in Verilator, so lanes 1 to 3 would stay unwritten.
   always_comb begin
-    write_mask = 64'd0;
-    if (clearing) begin
-      write_mask = {64{1'b1}};
-    end else begin
-      write_mask[16*bump_hash_held[1:0] +: 16] = 16'hffff;
+    for (int lane = 0; lane < 4; lane++) begin
+      write_mask[16*lane +: 16] = {16{clearing | (bump_hash_held[1:0] == 2'(lane))}};
     end
   end
 
