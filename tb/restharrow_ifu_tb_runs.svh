@@ -239,6 +239,8 @@
   endtask
 
   task automatic run_crossing();
+    int          fillers [9] = '{0, 1, 2, 3, 7, 8, 9, 10, 12};
+    int          carried;
     item_t       item;
     logic [15:0] version;
     logic [11:0] future;
@@ -394,6 +396,45 @@
       park();
     end
     require_new_events(EVENT_CARRIED_AFTER_STITCH, 1, "instruction carried from a stitched window into a failed stitch");
+
+    // the same with the carried instruction at every offset of its window
+    carried = -1;
+    for (int x = 4 * PAGE_BYTES + 4051; x < 5 * PAGE_BYTES; x++) begin
+      if (chain_start[x]) carried = x;
+    end
+    warm_lines(4, 0, 63);
+    for (int position = 0; position < 32; position++) begin
+      start = trace_start_for(carried - position);
+      if (start < 4 * PAGE_BYTES + 2048 || start == trace_start_for(4 * PAGE_BYTES + 4061)) continue;
+      for (int d = (carried - position - start) / 32; d <= (carried - position - start) / 32 + 24; d++) begin
+        fill_tlb_now(4);
+        fill_tlb_now(5);
+        wait_quiet(10, 3000);
+        send_redirect(image_address(start));
+        while (redirect_queue.size() != 0 || redirect_valid) @(negedge clk);
+        wait_cycles(d);
+        store_bytes({alias_page, 12'h000}, 1, 0);
+        wait_cycles(120);
+        park();
+      end
+    end
+
+    // stale marking in a high micro-TLB entry whose 12 recorded bits match again
+    // After a reset the entries fill from the lowest, so page 4 takes entry 9 and page 5 entry 10.
+    reset_unit();
+    foreach (fillers[i]) fill_tlb_now(fillers[i]);
+    fill_tlb_now(4);
+    version = table_version[page_hash(PHYSICAL_PAGE[5])];
+    future  = version[11:0] + 12'd1;
+    request_tlb(5, future, 0);
+    wait_quiet(10, 2000);
+    store_bytes(physical_address(5, 1500), 1, 0);
+    wait_quiet(10, 2000);
+    if (table_version[page_hash(PHYSICAL_PAGE[5])][11:0] != future) fail("bench version bookkeeping");
+    cross_at(4, 4061, 3000);
+    wait_page_record(VPN_BASE + 36'd5, item, 4000);
+    wait_event(EVENT_STITCHED, 4000, "stitch after the stale entry 10 was refilled");
+    park();
   endtask
 
   // ==========================================================================
@@ -678,6 +719,17 @@
 
     csr_expect(CSR_CONTROL, 32'd0, "control after the parity test");
     check_counters("parity");
+
+    // count through the top of the range
+    csr_write_checked(CSR_PARITY_ERRORS, 32'hFFFF_FFFE);
+    count_parity = 64'hFFFF_FFFE;
+    inject_fill(0, 12, 2'b01);
+    fetch_expecting_miss(0, 12 * 64, 12);
+    csr_expect(CSR_PARITY_ERRORS, 32'hFFFF_FFFF, "count to all ones");
+    inject_fill(0, 15, 2'b01);
+    fetch_expecting_miss(0, 15 * 64, 15);
+    csr_expect(CSR_PARITY_ERRORS, 32'h0, "count wraps");
+    check_counters("parity wrap");
   endtask
 
   // ==========================================================================
@@ -1395,6 +1447,9 @@
     longint      snoop_cycle;
     longint      fill_cycle;
     int          due;
+    logic [9:0]  lane_hash;
+    logic [26:0] lane_page;
+    logic [15:0] version_base [2][4];
 
     hash = page_hash(PHYSICAL_PAGE[4]);
 
@@ -1450,4 +1505,30 @@
     wait_event(EVENT_STITCHED, 4000, "stitch after the refill at the record's version");
     auto_tlb = 1'b1;
     park();
+
+    // every lane of a row in both halves
+    // Lane l takes l + 1 stores a round, so a write that spills into another
+    // lane shows in the version of the next invalidate from that lane.
+    for (int half = 0; half < 2; half++) begin
+      for (int lane = 0; lane < 4; lane++) version_base[half][lane] = table_version[{1'(half), hash[8:2], 2'(lane)}];
+    end
+    for (int half = 0; half < 2; half++) begin
+      for (int round = 0; round < 3; round++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          lane_hash = {1'(half), hash[8:2], 2'(lane)};
+          lane_page = PHYSICAL_PAGE[0] ^ 27'(page_hash(PHYSICAL_PAGE[0]) ^ lane_hash);
+          if (page_hash(lane_page) != lane_hash) fail("bench lane page choice");
+          for (int n = 0; n <= lane; n++) begin
+            store_bytes({lane_page, 12'(64 * n)}, 1, 0);
+            wait_quiet(4, 2000);
+          end
+        end
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        lane_hash = {1'(half), hash[8:2], 2'(lane)};
+        if (table_version[lane_hash] != version_base[half][lane] + 16'(3 * (lane + 1))) begin
+          fail($sformatf("bench version bookkeeping in lane %0d", lane));
+        end
+      end
+    end
   endtask
