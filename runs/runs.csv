@@ -7,3 +7,4 @@ run,date,commit,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc_count,area_
 06,2026-12-22,0a1bf3c,GDS,31.8,0.0,4.9,0,0,8119.9,59796,"hold margin 10 ps, port buffers kept; partial sign-off passed slack (42.5 / 5.3 ps), clocks, electrical (06_routed_database.rst)"
 07,2026-12-23,e0c9cb1,GDS,31.8,0.0,4.9,0,0,8119.9,59796,"M8 straps at 20 rows: static drop 4.76% VDD and 4.68% VSS at the tag macros, over the 3% limit (07_macro_supply_drop.rst)"
 07,2026-12-23,e0c9cb1,GDS,76.9,0.0,7.3,0,0,8194.9,60634,"M8 straps at 4 rows, 0.12 um: drop 1.20% VDD, 1.35% VSS; die 152.334 x 211.680 um from 46% (07_macro_supply_drop.rst)"
+08,2026-12-23,5df03de,GDS and whole sign-off,32.7,0.0,8.0,0,0,8155.4,59743,"RTL freeze; whole sign-off in func and shift: 25 checks pass, slack +32.7 / +8.0 ps, IR passes; open: mutants 83.3%, coverage run error, record (08_first_full_pass.rst)"
