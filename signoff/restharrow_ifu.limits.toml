@@ -119,3 +119,18 @@ min    = 100
 [[goal]]
 figure = "bench_redirect_latency_cycles"   # worst redirect to first window
 max    = 10
+
+# ----------------------------------------------------------------------------
+# Outline, fixed at RTL freeze from 46% starting utilization
+# ----------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"                    # 152.388 x 211.680 um
+min    = 32250
+max    = 32265
+
+[[goal]]
+figure = "die_aspect"                      # height over width
+value  = "die_height_um / die_width_um"
+min    = 1.38
+max    = 1.42
