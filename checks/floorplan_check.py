@@ -15,6 +15,10 @@ from collections import defaultdict
 # Targets
 # ----------------------------------------------------------------------------
 
+# Outline fixed at RTL freeze, in um
+FROZEN_DIE = (0.0, 0.0, 152.388, 211.680)
+FROZEN_CORE = (2.16, 2.16, 150.228, 209.520)
+
 UTILIZATION = 0.46
 UTILIZATION_TOLERANCE = 0.005
 HEIGHT_TO_WIDTH = 1.4
@@ -157,6 +161,12 @@ def check_outline(report, design, masters, netlist):
     x1 = max(row[0] + row[2] * row[3] for row in design["rows"])
     y1 = max(row[1] for row in design["rows"]) + round(0.27 * dbu)
     width, height = (x1 - x0) / dbu, (y1 - y0) / dbu
+    die = tuple(value / dbu for value in design["die"])
+    core = (x0 / dbu, y0 / dbu, x1 / dbu, y1 / dbu)
+    report.check(all(abs(a - b) < 0.0005 for a, b in zip(die, FROZEN_DIE)),
+                 "die (%.3f %.3f %.3f %.3f) um, frozen (%.3f %.3f %.3f %.3f)" % (die + FROZEN_DIE))
+    report.check(all(abs(a - b) < 0.0005 for a, b in zip(core, FROZEN_CORE)),
+                 "core rows (%.3f %.3f %.3f %.3f) um, frozen (%.3f %.3f %.3f %.3f)" % (core + FROZEN_CORE))
     utilization = netlist_area(netlist, masters) / (width * height)
     report.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
                  f"utilization at the floorplan {100 * utilization:.2f}% (target {100 * UTILIZATION:.0f}%)")

@@ -10,7 +10,9 @@ set dbu   [$block getDbUnitsPerMicron]
 # Outline
 # ----------------------------------------------------------------------------
 
-# Synthesized area, before scan and repair
+# The outline was fixed at RTL freeze and comes from the flow settings. The
+# report below shows what 46% starting utilization of this netlist would give,
+# so that a change of synthesis that moves it is seen.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -25,20 +27,9 @@ foreach inst [$block getInsts] {
 
 set utilization [expr {$::env(CORE_UTILIZATION_TARGET) / 100.0}]
 set ratio       $::env(CORE_HEIGHT_TO_WIDTH)
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_width  [expr {sqrt($core_area / $ratio)}]
+set derived_w   [expr {sqrt(($cell_area + $macro_area) / $utilization / $ratio)}]
 
-foreach lib [[ord::get_db] getLibs] {
-    set site [$lib findSite $::env(PLACE_SITE)]
-    if {$site ne "NULL"} break
-}
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set row_height [expr {double([$site getHeight]) / $dbu}]
-set sites      [expr {int(ceil($core_width / $site_width))}]
-set rows       [expr {int(ceil($core_width * $ratio / $row_height))}]
-set margin     $::env(CORE_MARGIN_UM)
-
-initialize_floorplan -sites $sites -rows $rows -core_space $margin -site $::env(PLACE_SITE)
+initialize_floorplan -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA) -site $::env(PLACE_SITE)
 source $::env(MAKE_TRACKS)
 
 set core [$block getCoreArea]
@@ -52,16 +43,21 @@ set die_y1  [expr {double([$die yMax]) / $dbu}]
 set core_w  [expr {$core_x1 - $core_x0}]
 set core_h  [expr {$core_y1 - $core_y0}]
 
+foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $::env(PLACE_SITE)]
+    if {$site ne "NULL"} break
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+
 puts [format "Floorplan: synthesized area %.1f um2 (cells %.1f, macros %.1f)" \
           [expr {$cell_area + $macro_area}] $cell_area $macro_area]
+puts [format "Floorplan: %.0f%% of it at height/width %.2f gives a core of %.3f x %.3f um" \
+          [expr {100 * $utilization}] $ratio $derived_w [expr {$derived_w * $ratio}]]
 puts [format "Floorplan: core %.3f x %.3f um (%d sites, %d rows), height/width %.3f, utilization %.2f%%" \
-          $core_w $core_h $sites $rows [expr {$core_h / $core_w}] \
-          [expr {100.0 * ($cell_area + $macro_area) / ($core_w * $core_h)}]]
+          $core_w $core_h [expr {round($core_w / $site_width)}] [expr {round($core_h / $row_height)}] \
+          [expr {$core_h / $core_w}] [expr {100.0 * ($cell_area + $macro_area) / ($core_w * $core_h)}]]
 puts [format "Floorplan: die %.3f x %.3f um" $die_x1 $die_y1]
-
-# The flow initialises the rows again from these, so it must get this outline
-set ::env(DIE_AREA)  "0 0 $die_x1 $die_y1"
-set ::env(CORE_AREA) "$core_x0 $core_y0 $core_x1 $core_y1"
 
 # ----------------------------------------------------------------------------
 # Regions, west to east
