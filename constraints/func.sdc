@@ -18,6 +18,9 @@ set reg_clk_period 10000.0
 create_clock -name clk     -period $clk_period     [get_ports clk]
 create_clock -name reg_clk -period $reg_clk_period [get_ports reg_clk]
 
+# Setup uncertainty is 3% of the 770 MHz period. It stays at 39 ps after the
+# 800 MHz ECO, where 3% would be 37.5 ps, because the same limits sign off
+# both databases and the larger figure is the safe one.
 set_clock_uncertainty -setup 39  [get_clocks clk]
 set_clock_uncertainty -hold  8   [get_clocks clk]
 set_clock_uncertainty -setup 300 [get_clocks reg_clk]
@@ -52,7 +55,11 @@ if {![info exists scan_controls] || $scan_controls ne "free"} {
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# Timing views for the core are written without a driver, which the core's
+# own timing supplies
+if {![info exists ::env(TIMING_VIEW)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Port delays count from the mean clock arrival at the registers
