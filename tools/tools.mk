@@ -20,3 +20,12 @@ EQUIV_REF_CMD   = gatesyn ref
 EQUIV_CMD       = eqcheck --config
 EQUIV_JOB       = tools/eqcheck.yaml
 EQUIV_VERSION   = eqcheck --version
+
+# Installed machine tools, which no package manager provides
+TOOL_COMMANDS   = gatesyn $(LAYOUT_EXE) eqcheck poppy
+
+.PHONY: check-tools
+check-tools:
+	@for command in $(TOOL_COMMANDS); do \
+	    command -v $$command > /dev/null || { echo "missing tool: $$command"; exit 1; }; \
+	done
