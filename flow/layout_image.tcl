@@ -1,6 +1,6 @@
 # ============================================================================
 # layout_image.tcl
-# Picture of the routed block
+# Picture of the macros, placed cells and pins
 # ============================================================================
 
 set lef_dir $::env(PLATFORM_DIR)/lef
@@ -13,21 +13,143 @@ foreach macro $::env(MACROS) {
 }
 read_def $::env(DEF)
 
-# Cells, macros and the signal wires on M5 to M7; the supply grid and the
-# lower layers would hide the rest
-proc draw {} {
-    gui::fit
-    gui::set_display_controls "*" visible false
-    foreach layer {M5 M6 M7} {
-        gui::set_display_controls "Layers/$layer" visible true
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set die   [$block getDieArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_x1 [expr {double([$core xMax]) / $dbu}]
+set die_x1  [expr {double([$die xMax]) / $dbu}]
+set die_y1  [expr {double([$die yMax]) / $dbu}]
+
+# ----------------------------------------------------------------------------
+# Units
+# ----------------------------------------------------------------------------
+
+# Name pattern, highlight group, legend colour and legend text. The first
+# matching pattern wins. The legend colours of the dark groups are lighter
+# than their fill so that the text can be read on black.
+set units {
+    u_front.u_code_buffer.*    2 cyan    u_front.u_code_buffer
+    u_front.*                  1 yellow  u_front
+    u_back.u_predecode.*       0 green   u_back.u_predecode
+    u_back.u_boundary_marker.* 3 magenta u_back.u_boundary_marker
+    u_back.u_trace_buffer.*    4 red     u_back.u_trace_buffer
+    u_back.u_cut_control.*     4 red     u_back.u_cut_control
+    u_back.*                   5 #00a000 u_back
+    *                          6 #a040a0 "top level and buffers"
+}
+set macro_group 7
+
+# ----------------------------------------------------------------------------
+# Regions
+# ----------------------------------------------------------------------------
+
+# Bank columns from the code buffer banks on either side of the middle
+set west_x0 $die_x1
+set west_x1 0.0
+set east_x0 $die_x1
+set east_x1 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+    set box [$inst getBBox]
+    set x0 [expr {double([$box xMin]) / $dbu}]
+    set x1 [expr {double([$box xMax]) / $dbu}]
+    if {$x1 < $die_x1 / 2} {
+        set west_x0 [expr {min($west_x0, $x0)}]
+        set west_x1 [expr {max($west_x1, $x1)}]
+    } else {
+        set east_x0 [expr {min($east_x0, $x0)}]
+        set east_x1 [expr {max($east_x1, $x1)}]
     }
+}
+set regions [list \
+    fetch   $core_x0 $west_x0 \
+    banks   $west_x0 $west_x1 \
+    channel $west_x1 $east_x0 \
+    banks   $east_x0 $east_x1 \
+    decode  $east_x1 $core_x1]
+
+# Layers of the signal pins
+set pin_layers {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {$layer ni $pin_layers} {
+                lappend pin_layers $layer
+            }
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+proc draw {} {
+    global block units macro_group regions pin_layers die_x1 die_y1
+
+    gui::set_display_controls "*" visible false
     gui::set_display_controls "Instances/*" visible true
     gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Misc/Labels" visible true
+
+    # Standard cells are drawn through their highlight groups alone. Their
+    # grey outlines would make the file about half as large again.
+    gui::set_display_controls "Instances/StdCells/*" visible false
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+        set name [$inst getName]
+        if {[$master isBlock]} {
+            gui::highlight_inst $name $macro_group
+            continue
+        }
+        foreach {pattern group color text} $units {
+            if {[string match $pattern $name]} {
+                gui::highlight_inst $name $group
+                break
+            }
+        }
+    }
+
+    # Pin markers are drawn with the pin names, in the colour of the pin
+    # layer, and only for nets that are shown. The wires stay hidden.
     gui::set_display_controls "Nets/*" visible true
     gui::set_display_controls "Nets/Power" visible false
     gui::set_display_controls "Nets/Ground" visible false
-    gui::set_display_controls "Shape Types/*" visible true
-    gui::set_display_controls "Misc/Scale bar" visible true
-    save_image -resolution 0.45 $::env(PNG)
+    gui::set_display_controls "Shape Types/Pins" visible true
+    gui::set_display_controls "Shape Types/Pin Names" visible true
+    foreach layer $pin_layers {
+        gui::set_display_controls "Layers/$layer" visible true
+        gui::set_display_controls "Layers/$layer" color white
+    }
+
+    # Region names above the north pins
+    foreach {text x0 x1} $regions {
+        add_label -position [list [expr {($x0 + $x1) / 2}] [expr {$die_y1 + 9}]] \
+            -color white -size 9 $text
+    }
+
+    # Legend east of the die
+    set x [expr {$die_x1 + 14}]
+    set y [expr {$die_y1 - 4}]
+    add_label -position [list $x $y] -anchor "left center" -color white -size 9 [$block getName]
+    set legend {}
+    foreach {pattern group color text} $units {
+        lappend legend $color $text
+    }
+    lappend legend #6060ff macros white "signal pins"
+    foreach {color text} $legend {
+        set y [expr {$y - 8}]
+        add_label -position [list $x $y] -anchor "left center" -color $color -size 9 $text
+    }
+
+    # At 0.32 um a pixel the file stays under 400 KB. At finer steps the
+    # texture of the placement does not compress.
+    save_image -resolution 0.32 -area [list -12 -12 [expr {$die_x1 + 88}] [expr {$die_y1 + 16}]] \
+        $::env(PNG)
 }
 gui::show draw false
