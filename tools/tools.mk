@@ -29,3 +29,6 @@ check-tools:
 	@for command in $(TOOL_COMMANDS); do \
 	    command -v $$command > /dev/null || { echo "missing tool: $$command"; exit 1; }; \
 	done
+
+# Placement and routing of ECO edits
+ECO_EDITS_TCL   = tools/eco_edits.tcl
