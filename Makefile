@@ -259,13 +259,20 @@ throughput-depth:
 # Sign-off
 # ----------------------------------------------------------------------------
 
+# The 800 MHz timing ECO on the routed database
+include eco/eco.mk
+
 # The project's own checks, beside those of the sign-off command
 include checks/checks.mk
 
-# Every level from its sources to GDS, then the sign-off command and the
-# project's own checks; both run, and either failing fails the target
-signoff: $(SYNTH_DIR)/$(TOP).v $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v
+# Every level from its sources to GDS, the ECO and the hand-off views, then
+# the sign-off command on both databases and the project's own checks; all
+# run, and any failing fails the target
+signoff: $(SYNTH_DIR)/$(TOP).v $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v \
+         $(ECO_FINAL)/$(TOP).odb
 	@status=0; \
 	signoff run signoff/$(TOP).toml || status=1; \
+	signoff run signoff/$(TOP)-eco800.toml || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks-eco || status=1; \
 	exit $$status

@@ -23,7 +23,7 @@ ECO_ODB       ?= $(RESULTS)/6_final.odb
 
 OWN_CHECK_TARGETS := scan-shift reset-x utilization vt-share eco-forecast throughput-depth
 
-.PHONY: $(OWN_CHECK_TARGETS)
+.PHONY: $(OWN_CHECK_TARGETS) own-checks own-checks-eco
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain
@@ -50,7 +50,9 @@ reset-x: $(SYNTH_DIR)/$(TOP).v
 # Utilization and threshold voltages
 # ----------------------------------------------------------------------------
 
-utilization: $(BUILD)/$(TOP).place.def $(SYNTH_DIR)/$(TOP).v
+UTILIZATION_DEF ?= $(BUILD)/$(TOP).place.def
+
+utilization: $(UTILIZATION_DEF) $(SYNTH_DIR)/$(TOP).v
 	python3 checks/utilization.py --def $< --netlist $(SYNTH_DIR)/$(TOP).v --platform $(PLATFORM_DIR)
 
 vt-share: $(CHECK_DEF)
@@ -82,5 +84,17 @@ own-checks:
 	@status=0; \
 	for target in $(OWN_CHECK_TARGETS); do \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
+	done; \
+	exit $$status
+
+# The 800 MHz database: scan shift on its netlist, utilization, SLVT share
+ECO_CHECK_TARGETS := scan-shift utilization vt-share
+
+own-checks-eco: $(ECO_FINAL)/$(TOP).odb
+	@status=0; \
+	for target in $(ECO_CHECK_TARGETS); do \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target CHECK_STAGE=eco \
+	        CHECK_DEF=$(ECO_FINAL)/$(TOP).def CHECK_NETLIST=$(ECO_FINAL)/$(TOP).v \
+	        UTILIZATION_DEF=$(ECO_FINAL)/$(TOP).def VT_DATABASE=800 || status=1; \
 	done; \
 	exit $$status

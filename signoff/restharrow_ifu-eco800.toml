@@ -1,0 +1,62 @@
+# ============================================================================
+# restharrow_ifu-eco800.toml
+# Sign-off configuration of the 800 MHz ECO database
+# ============================================================================
+
+include = ["signoff/restharrow_ifu.limits.toml", "signoff/restharrow_ifu.common.toml"]
+design  = "design.json"
+patience = 3
+
+# The ECO netlist is proved against the frozen 770 MHz one, scan included
+[files]
+synth = "build/flow/final/restharrow_ifu.v"
+def   = "build/eco/final/restharrow_ifu.def"
+gds   = "build/eco/final/restharrow_ifu.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+# clk at 1.25 ns; reg_clk and the shift clocks keep their periods
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+vars = { CLK_PERIOD = "1250" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+vars = { CLK_PERIOD = "1250" }
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "synthesis"
+reason = "scan flops and chains come with the frozen 770 MHz netlist"
+
+# ----------------------------------------------------------------------------
+# Frozen against the routed 770 MHz database
+# ----------------------------------------------------------------------------
+
+[frozen]
+start  = "build/flow/final/restharrow_ifu.def"
+keep   = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+reason = "the ECO may only size, swap threshold voltages, buffer and move cells"
+
+# ----------------------------------------------------------------------------
+# Targets of the change
+# ----------------------------------------------------------------------------
+
+[[goal]]
+figure = "period_ns"
+max    = 1.25
+
+# 3% of the 59,763 placed instances of the 770 MHz database, without fill and taps
+[[goal]]
+figure = "eco_touched_cells"
+value  = "cells_added + cells_removed + cells_resized + cells_moved"
+max    = 1792
