@@ -160,4 +160,32 @@ figure utilization        [format "%.2f%% of the core (cells, taps and macros)" 
 figure die                [format "%.3f x %.3f um" [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
 figure die_area           [format "%.1f um2" [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]]
 
+# ----------------------------------------------------------------------------
+# Hold buffers by the ends that they serve
+# ----------------------------------------------------------------------------
+
+# Buffers of hold repair keep the name that the repair gives them. Each is
+# counted once: at a macro input, at a scan input, on a path from an input
+# port, or between registers.
+set hold [dict create macro 0 scan 0 input 0 register 0]
+foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]]} continue
+    set output [lindex [lmap iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
+    set pin [get_pins "[$inst getName]/[[$output getMTerm] getName]"]
+    set kind register
+    foreach end [get_fanout -from $pin -endpoints_only -flat] {
+        if {[get_property $end is_port]} continue
+        if {[string match fake* [get_property [get_property $end instance] ref_name]]} { set kind macro; break }
+        if {[get_property $end name] eq "SI"} { set kind scan; break }
+    }
+    if {$kind eq "register"} {
+        foreach start [get_fanin -to $pin -startpoints_only -flat] {
+            if {[get_property $start is_port]} { set kind input; break }
+        }
+    }
+    dict incr hold $kind
+}
+figure hold_buffers [format "%d (macro inputs %d, scan inputs %d, from input ports %d, between registers %d)" \
+                         [tcl::mathop::+ {*}[dict values $hold]] {*}[dict values $hold]]
+
 close $report
