@@ -85,9 +85,9 @@ checks and run records that cover it.
 | R9   | The ECO reserve was counted in     | serious  | The 770 MHz database stays at or   | ``checks/eco_forecast.tcl``      |
 |      | SLVT share, but touches bind. 3%   |          | below 29% SLVT. From the first     | (touch forecast at 1.25 ns,      |
 |      | of about 55,000 instances is about |          | full pass the failing endpoints at | limit 3% of the instances),      |
-|      | 1,700 touches. At about 16% per    |          | 1.25 ns and their touches are      | ``checks/vt_share.py``           |
-|      | LVT to SLVT swap, recovering 48.7  |          | forecast, and an excess is fixed   |                                  |
-|      | ps takes about ten swaps a path,   |          | in the RTL or floorplan before     |                                  |
+|      | 1,700 touches. At about 16% per    |          | 1.25 ns and their touches are      | ``checks/vt_share.py``, run 10   |
+|      | LVT to SLVT swap, recovering 48.7  |          | forecast, and an excess is fixed   | (the ECO: 21 touches against the |
+|      | ps takes about ten swaps a path,   |          | in the RTL or floorplan before     | limit of 1,792)                  |
 |      | so only about 150 failing paths    |          | freeze.                            |                                  |
 |      | can be closed.                     |          |                                    |                                  |
 +------+------------------------------------+----------+------------------------------------+----------------------------------+
@@ -101,9 +101,12 @@ checks and run records that cover it.
 +------+------------------------------------+----------+------------------------------------+----------------------------------+
 | R11  | A 25 fF macro clock pin on a flop  | minor    | Each macro clock pin gets a leaf   | Run 02, hold buffers and macro   |
 |      | leaf adds about 30 ps of skew, and |          | buffer of its own, set about 50 ps | clocks (no macro input misses    |
-|      | the typical-only 50 ps macro hold  |          | ahead of the mean register         | hold, about 4,900 hold buffers   |
-|      | needs buffers on about 736         |          | arrival, and hold buffers are      | in all)                          |
-|      | directly driven macro inputs.      |          | budgeted.                          |                                  |
+|      | the typical-only 50 ps macro hold  |          | ahead of the mean register         | hold). Outcome in run 09: 5,937  |
+|      | needs buffers on about 736         |          | arrival, and hold buffers are      | hold buffers against about 2,000 |
+|      | directly driven macro inputs.      |          | budgeted.                          | planned, of which 142 at macro   |
+|      |                                    |          |                                    | inputs, 4,366 at scan inputs,    |
+|      |                                    |          |                                    | 1,043 behind input ports and 386 |
+|      |                                    |          |                                    | between registers (H4)           |
 +------+------------------------------------+----------+------------------------------------+----------------------------------+
 | R12  | The window port was counted as 372 | minor    | Corrected. The east edge carries   | Pin placement of the first full  |
 |      | pins. It has 373.                  |          | 418 pins.                          | pass                             |
@@ -195,6 +198,57 @@ checks and run records that cover it.
 |      | so a window is stitched on a       |          |                                    |                                  |
 |      | translation older than the store.  |          |                                    |                                  |
 +------+------------------------------------+----------+------------------------------------+----------------------------------+
+
+A reading of the first full pass found H1 to H5 in what had landed. They are
+listed in the following table in the same form.
+
++------+------------------------------------+----------+------------------------------------+----------------------------------+
+| ID   | Failing case                       | Severity | Fix, or reason for none            | Covered by                       |
++======+====================================+==========+====================================+==================================+
+| H1   | The layout picture showed only the | minor    | The picture draws the macros       | ``make image``, the picture of   |
+|      | routing, so the macros, the        |          | filled, the cells coloured by unit | the run 09 database              |
+|      | regions and the port sides could   |          | and the pin markers on each edge,  |                                  |
+|      | not be read from it.               |          | with routing and grid off.         |                                  |
++------+------------------------------------+----------+------------------------------------+----------------------------------+
+| H2   | No run record listed the worst     | minor    | The ECO's first round lists the    | Run 09 (ten worst paths at both  |
+|      | setup paths of the routed 770 MHz  |          | ten worst paths at the slow corner | periods), run 10                 |
+|      | database, so the ECO had no        |          | with their units, and the closing  |                                  |
+|      | starting list.                     |          | record gives them at 1.2987 and    |                                  |
+|      |                                    |          | 1.25 ns.                           |                                  |
++------+------------------------------------+----------+------------------------------------+----------------------------------+
+| H3   | The ``clk`` setup uncertainty was  | minor    | None. It stays at 39 ps, 3% of     | ``sdc`` check of both sign-off   |
+|      | a fixed 39 ps where the            |          | 1.2987 ns, in both databases,      | configurations (runs 09 and 10)  |
+|      | specification asks for 3% of the   |          | because one set of limits signs    |                                  |
+|      | period. At 1.25 ns that is 37.5    |          | off both and the larger figure is  |                                  |
+|      | ps.                                |          | the safe one. The constraints and  |                                  |
+|      |                                    |          | the specification give the reason. |                                  |
++------+------------------------------------+----------+------------------------------------+----------------------------------+
+| H4   | About 5,900 hold buffers stand     | minor    | None in this release. Scan inputs  | ``make report-final``            |
+|      | against the 2,000 planned in R11.  |          | take 4,366. A shift path is a      | (``hold_buffers``), run 09       |
+|      |                                    |          | short wire from one flop to the    |                                  |
+|      |                                    |          | next, and the flow pads each to    |                                  |
+|      |                                    |          | the 10 ps margin at the fast       |                                  |
+|      |                                    |          | corner. Paths from inputs with a   |                                  |
+|      |                                    |          | minimum delay of 0 take 1,043.     |                                  |
+|      |                                    |          | Ordering chains by clock leaf may  |                                  |
+|      |                                    |          | cut the first kind, but it would   |                                  |
+|      |                                    |          | change the signed database that    |                                  |
+|      |                                    |          | the ECO starts from, and the       |                                  |
+|      |                                    |          | margin is what sign-off's +8 ps of |                                  |
+|      |                                    |          | hold rests on.                     |                                  |
++------+------------------------------------+----------+------------------------------------+----------------------------------+
+| H5   | Continuous integration installed   | minor    | It installs ``make``, ``python3``  | Continuous integration on a      |
+|      | nothing and stopped when a tool    |          | and ``verilator`` with the         | clean clone with an empty home   |
+|      | was missing.                       |          | distribution's package manager     | folder                           |
+|      |                                    |          | where they are missing, and checks |                                  |
+|      |                                    |          | the installed machine tools by     |                                  |
+|      |                                    |          | name. The scripts import only the  |                                  |
+|      |                                    |          | Python standard library.           |                                  |
++------+------------------------------------+----------+------------------------------------+----------------------------------+
+
+The 800 MHz ECO and the hand-off views change no part of the architecture:
+the ECO sizes, swaps and buffers cells of the frozen netlist under the
+limits of R9, so no further review was needed.
 
 The bench runs are those of the Restharrow-IFU specification, section 10, and
 the named run records are kept with the runs. A model entry means that the

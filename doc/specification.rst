@@ -425,6 +425,20 @@ whole placement sites and the height to whole rows, and the die adds a margin
 of 2.16 um on each side. The first plan took an estimated 6,700 um\ :sup:`2` of
 cells, which gives a core of 30,750 um\ :sup:`2`, 148 um wide and 207 um tall.
 
+The frozen netlist has 6,674 um\ :sup:`2` of cells, and the outline fixed from
+it at RTL freeze is given in the following table. The flow takes these figures
+as settings, and the floorplan reports what the formula gives beside them, so
+that a change of synthesis cannot move the outline.
+
+======  ==============================  ========================================
+Item    Size (um)                       Extent (um)
+======  ==============================  ========================================
+core    148.068 x 207.360               2.16 to 150.228, 2.16 to 209.520
+        (2,742 sites, 768 rows)
+die     152.388 x 211.680               0 to 152.388, 0 to 211.680
+        (32,257.5 um\ :sup:`2`)
+======  ==============================  ========================================
+
 5.2 Regions
 -----------
 
@@ -530,12 +544,14 @@ register arrival, which covers the macros' hold requirement.
 ----------
 
 The clocks are listed in the following table. Setup uncertainty is 3% of the
-period.
+period. For ``clk`` it is 39 ps, 3% of 1.2987 ns, and it stays at 39 ps after
+the ECO, where 3% would be 37.5 ps, because the same limits sign off both
+databases and the larger figure is the safe one.
 
 ===========  =====  ===============================  =============  ============
 Clock        Mode   Period                           Setup uncert.  Hold uncert.
 ===========  =====  ===============================  =============  ============
-``clk``      func   1.2987 ns, 1.25 ns after ECO     39, 37.5 ps    8 ps
+``clk``      func   1.2987 ns, 1.25 ns after ECO     39 ps          8 ps
 ``reg_clk``  func   10 ns, asynchronous to ``clk``   300 ps         8 ps
 both         shift  10 ns each, from their ports     300 ps         8 ps
 ===========  =====  ===============================  =============  ============
@@ -794,8 +810,8 @@ SLVT share                 at most 32% of the cells, and at most 29% in the
                            770 MHz database, so that the ECO's touches cannot
                            pass the limit
 ECO touches                at most 3% of the instances of the routed 770 MHz
-                           database over all rounds (about 1,800 at the
-                           59,849 instances of the routed trials)
+                           database over all rounds: 1,792 of its 59,763
+                           instances
 static IR drop             3% of the supply on each rail, with the macros at
                            3 mW (``fakeram_256x64``), 1 mW (``fakeram7_64x28``)
                            and 1.5 mW (``fakeregfile_128x64``), 38 mW in all
@@ -812,6 +828,16 @@ instance total. From the first full pass on, the failing endpoints at 1.25 ns
 and the touches that each needs are counted as a forecast, which must stay
 under the limit. A forecast over the limit is fixed in the RTL or the floorplan
 before RTL freeze.
+
+The ECO works in rounds on a copy of the routed 770 MHz database, which the
+frozen RTL and scripts rebuild. Each round extracts the layout, times it at
+1.25 ns, changes cells, places and routes the changed cells incrementally and
+lays the fill again. Round 1 sizes cells and swaps threshold voltages on the
+failing paths. Round 2 repairs hold at both corners. Buffering is allowed but
+is used only where sizing cannot close a path. No logic is rebuilt, copied or
+removed, and the cells and nets of the clock tree are held. The final database
+is proved equivalent to the frozen 770 MHz netlist and signed off against the
+same limits, with ``clk`` at 1.25 ns.
 
 
 10. Verification
