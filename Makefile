@@ -265,11 +265,14 @@ include eco/eco.mk
 # The project's own checks, beside those of the sign-off command
 include checks/checks.mk
 
+# Hand-off views of both databases
+include flow/handoff.mk
+
 # Every level from its sources to GDS, the ECO and the hand-off views, then
 # the sign-off command on both databases and the project's own checks; all
 # run, and any failing fails the target
 signoff: $(SYNTH_DIR)/$(TOP).v $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v \
-         $(ECO_FINAL)/$(TOP).odb
+         $(ECO_FINAL)/$(TOP).odb handoff
 	@status=0; \
 	signoff run signoff/$(TOP).toml || status=1; \
 	signoff run signoff/$(TOP)-eco800.toml || status=1; \
