@@ -15,6 +15,13 @@ pins on the south edge. These notes give what the core must provide and what it
 must do at the ports. The ports and transfer rules are defined in the
 Restharrow-IFU interface.
 
+Two databases are delivered, the A-stepping database at 770 MHz and the
+B-stepping database at 800 MHz. They hold the same logic, pins and clock tree,
+because the 800 MHz database is a timing ECO of the 770 MHz one. Figures in
+these notes that were measured on a layout name their database and the command
+that produced them. The 770 MHz figures are those of the database of Run 08,
+and the figures of the 800 MHz database are given in section 9.
+
 
 1. Clocks
 =========
@@ -28,9 +35,40 @@ Clock        Edge   Period                                          Relation
 ``reg_clk``  north  10 ns                                           asynchronous
 ===========  =====  ==============================================  ===========
 
-The block builds its own clock tree from each pin, and the insertion delay is
-given in the timing views. ``reg_clk`` needs no phase relation to ``clk``. In
-shift mode both clocks run at 10 ns from their own pins.
+``reg_clk`` needs no phase relation to ``clk``. In shift mode both clocks run
+at 10 ns from their own pins. The block builds its own clock tree from each
+pin, so the core's tree ends at the block's clock pins.
+
+The block's constraints apply the uncertainties listed in the following table.
+The setup uncertainty of ``clk`` is 3% of the 770 MHz period, and it is kept at
+39 ps for the 800 MHz database, where 3% would be 37.5 ps.
+
+=====================  =============  ============
+Clock and mode         Setup (ps)     Hold (ps)
+=====================  =============  ============
+``clk``, func          39             8
+``reg_clk``, func      300            8
+both, shift            300            8
+=====================  =============  ============
+
+Setup and hold are also derated for on-chip variation, by 5% on cells and nets
+and by 10% on the macros, whose timing views are typical only.
+
+The insertion delays below are the mean clock arrival at the block's
+registers, as read by the sign-off command on the 770 MHz database (Run 08).
+The registers on port paths are within 13.1 ps of the mean, and the skew over
+all registers is 25.5 ps.
+
+=============  ===========  ===========  ===========
+Clock          SS (ps)      TT (ps)      FF (ps)
+=============  ===========  ===========  ===========
+``clk``        334          243          190
+``reg_clk``    101          71           54
+=============  ===========  ===========  ===========
+
+The timing views (section 8) hold these delays inside their arcs, so a top
+level that reads the views needs no latency of its own for the block's clock
+pins.
 
 
 2. Resets
@@ -41,7 +79,8 @@ are active low and asynchronous. Either may be asserted at any time, with no
 timing relation to either clock, and the block synchronizes the assertion and
 release of each into both domains through two flops. The block's constraints
 bound each pin's path to the synchronizers by a maximum delay of one ``clk``
-period.
+period, with the reset controller's flop taken as driving the pin 100 ps after
+its clock edge.
 
 The port handshakes are gated by the synchronized resets, not by the pins. A
 reset therefore takes effect at the ports when it takes effect inside, at the
@@ -51,12 +90,27 @@ and then discards with the rest of its state. The core must count them as
 taken. From that edge every ``ready`` and ``valid`` of the domain, and
 ``csr_ack`` on ``reg_clk``, is low until two edges after the release.
 
-The reset sequence is as follows.
+Each reset must be held low for at least the time listed in the following
+table, with both clocks running. The ``reg_clk`` side is the longer chain. It
+takes up to three ``reg_clk`` cycles to see a reset of the ``clk`` domain (one
+to sample the asynchronous edge, two through the synchronizer) and one more to
+end an open register request, which is 40 ns. The minimum doubles that. The
+``clk`` side needs at most four ``clk`` edges, under 6 ns.
+
+=================  ===========  ========================  ========================
+Reset              Minimum      ``clk`` cycles            ``reg_clk`` cycles
+=================  ===========  ========================  ========================
+``rst_n``          80 ns        62 at 770 MHz, 64 at      8
+                                800 MHz
+``reg_rst_n``      80 ns        62 at 770 MHz, 64 at      8
+                                800 MHz
+=================  ===========  ========================  ========================
+
+A shorter reset can be missed by the ``reg_clk`` synchronizer, and the register
+port can then hang. The reset sequence is as follows.
 
 1. Assert both resets with both clocks running.
-2. Hold each reset low for at least 80 ns (8 ``reg_clk`` cycles, 62 ``clk``
-   cycles at 770 MHz or 64 at 800 MHz). A shorter reset can hang the register
-   port.
+2. Hold each reset low for at least 80 ns.
 3. Release the resets in either order. ``csr_req`` must be low when
    ``reg_rst_n`` is released.
 4. Wait for ``redirect_ready``. The block clears its page-version table in the
@@ -64,25 +118,51 @@ The reset sequence is as follows.
    ``clk`` cycles after the release.
 
 A reset of one domain alone may be applied in the same way at any time. The
-outcome at each port, for transfers open when a reset takes effect, is given in the
-Restharrow-IFU interface, section 8. After ``rst_n`` every page version restarts
-at 0 and the code buffer and micro-TLB are empty. The translator must then
-discard every translation and recorded version, because later versions repeat
-earlier numbers.
+outcome at each port, for transfers open when a reset takes effect, is given in
+the Restharrow-IFU interface, section 8. After ``rst_n`` every page version
+restarts at 0 and the code buffer and micro-TLB are empty. The translator must
+then discard every translation and recorded version, because later versions
+repeat earlier numbers.
 
 With ``test_mode`` at 1 the synchronizers are bypassed and the reset pins act
-directly.
+directly (section 7).
 
 
 3. Port timing
 ==============
 
-The port budgets are given in the Restharrow-IFU specification, section 6.2,
-as the share of the period that the outside may use. They count from the mean
-clock arrival at the block's port registers. The block's timing assumes a
-``BUFx2_ASAP7_75t_L`` driving each input and a load of 5 fF on each output. The
-reset pins have no budget (section 2). In the functional mode no path runs
-from an input pin to an output pin, and no ``ready`` or ``valid`` output
+A port budget is the share of the period that the outside may use. It applies
+to every port of the interface in both directions. An input budget is the
+latest arrival of the data after the clock edge, and an output budget is the
+time that the outside needs after the data leaves. Both count from the mean
+clock arrival at the block's registers (section 1). The minimum delays are 0 on
+both sides. The budgets at the two ``clk`` periods are listed in the following
+table.
+
+===========================  ===========  =====  ===============  ===============
+Ports                        Clock        Share  At 1.2987 ns     At 1.25 ns
+===========================  ===========  =====  ===============  ===============
+``redirect_*``               ``clk``      45%    584.4 ps         562.5 ps
+``tlb_fill_*``               ``clk``      50%    649.4 ps         625.0 ps
+``fill_*``                   ``clk``      55%    714.3 ps         687.5 ps
+``snoop_*``                  ``clk``      50%    649.4 ps         625.0 ps
+``window_*``                 ``clk``      40%    519.5 ps         500.0 ps
+``invalidate_*``             ``clk``      40%    519.5 ps         500.0 ps
+``scan_in[6:0]``,            ``clk``      50%    649.4 ps         625.0 ps
+``scan_out[6:0]``
+``scan_in[7]``,              ``reg_clk``  50%    5,000 ps         5,000 ps
+``scan_out[7]``
+``csr_*``                    ``reg_clk``  40%    4,000 ps         4,000 ps
+===========================  ===========  =====  ===============  ===============
+
+The scan pins carry a budget in the functional mode only so that no path is
+left untimed. In shift mode every port has 40% of the 10 ns shift period. The
+reset pins have no budget (section 2).
+
+The block's own timing assumes a ``BUFx2_ASAP7_75t_L`` driving each input and
+a load of 5 fF on each output. The timing views leave the driver out, so that
+the core's real drivers are not counted twice. In the functional mode no path
+runs from an input pin to an output pin, and no ``ready`` or ``valid`` output
 depends on an input of the same cycle, so the core's side of each handshake may
 also be registered.
 
@@ -129,16 +209,123 @@ and the core must answer them. The duties are listed below.
    each other.
 
 A fill or micro-TLB fill that the block did not ask for is accepted and used.
+``snoop_address[11:0]`` are not read, because a snoop acts on the whole page.
 
 
-5. Scan
+5. Pins
 =======
 
-The block has full scan on eight chains. Chains 0 to 6 are clocked by ``clk``
-and chain 7 by ``reg_clk``, through ``scan_in[7:0]`` and ``scan_out[7:0]`` on
-the south edge. The reset synchronizers are the only flops outside the chains.
-The chain order is that of the hand-off netlist. The modes are listed in the
-following table.
+The block is 152.388 um wide and 211.680 um tall. Its signal pins lie on the die
+edge, each a shape of 0.024 um by 0.084 um, and their places are listed in the
+following table. Positions run along the edge from the die origin at the
+south-west corner, and were read from the abstract of the 770 MHz database
+(``make handoff``).
+
+===================================  =====  =====  =====  ======================
+Pins                                 Edge   Count  Layer  Position (um)
+===================================  =====  =====  =====  ======================
+``redirect_*``, ``tlb_fill_*``       west   127    M4     y 141.13 to 153.23
+``fill_*``                           west   547    M4     y 70.57 to 141.04
+``snoop_*``                          west   41     M4     y 0.78 to 70.48
+``window_*``, ``invalidate_*``       east   418    M4     y 7.31 to 128.46
+``csr_*``                            north  84     M5     x 70.57 to 84.97
+``reg_clk``                          north  1      M5     x 76.72
+``reg_rst_n``                        north  1      M5     x 84.88
+``clk``                              south  1      M5     x 39.18
+``rst_n``, ``test_mode``             south  2      M5     x 84.88, 84.97
+``scan_en``                          south  1      M5     x 75.66
+``scan_in``, ``scan_out``            south  16     M5     x 7.88 to 147.66
+===================================  =====  =====  =====  ======================
+
+Signals route on M1 to M7 and the power grid uses M8 and M9. The abstract
+blocks every layer from M1 to M9 over the whole die, so the core's signals
+must route around the block. The pin order within each edge is that of the
+abstract, and it does not change in the 800 MHz database.
+
+
+6. Power
+========
+
+The block has one supply pair, VDD and VSS. Its pins are the M9 straps listed
+in the following table, which run the height of the block. They were read from
+the abstract of the 770 MHz database.
+
+======  ======  ======  =========  =========  ==============  ================
+Net     Layer   Straps  Width      Pitch      First strap     Extent in y
+======  ======  ======  =========  =========  ==============  ================
+VSS     M9      14      1.6 um     10.8 um    x 4.06 um       2.12 to 209.56 um
+VDD     M9      14      1.6 um     10.8 um    x 7.66 um       2.151 to
+                                                              209.529 um
+======  ======  ======  =========  =========  ==============  ================
+
+Inside the block the M9 straps reach the cells' M1 and M2 rails through via
+stacks at each crossing. They reach the macros through M8 straps every four
+rows and M5 straps over each macro's M4 supply pins. A top
+level joins the block at its M9 straps, either with M9 straps of its own laid
+over the block's on the same x positions, or from above through V9. Every
+strap must be joined, because the block's drop was analysed with each of the
+28 straps held at the supply.
+
+Static IR drop is limited to 3% of the supply on each rail. In a hierarchy
+the drops of the levels add, so this limit is shared between the block and the
+core's grid. The block's drop was measured by the sign-off command with the
+supply applied on the M9 straps, as listed in the following table.
+
+=========================================  ===========  ===========
+Run                                        VDD          VSS
+=========================================  ===========  ===========
+Run 07, power and IR checks                1.20%        1.35%
+Run 08, whole sign-off (770 MHz database)  1.18%        1.52%
+=========================================  ===========  ===========
+
+Both runs used the present grid. Taking the larger figure of each rail, the
+core's grid may drop at most 1.80% on VDD and 1.48% on VSS down to the block's
+straps, if the chip holds 3% per rail from its bumps to the cells.
+
+The power figures are estimates, because the macros have no power data. The
+specification takes 3 mW for each ``fakeram_256x64``, 1 mW for each
+``fakeram7_64x28`` and 1.5 mW for each ``fakeregfile_128x64``, 38 mW for the
+twenty, and the IR drop above rests on them. The sign-off command read
+the power listed in the following table at TT, with the activity of the
+sustained workload at 770 MHz (Run 08).
+
+=====================================  ==========
+Part                                   Power (mW)
+=====================================  ==========
+standard cells (clock 2.3, registers   8.7
+3.5, logic 2.8)
+macros, the specification's estimates  38.0
+macros, from their Liberty views       52.6
+total                                  99.3
+=====================================  ==========
+
+The macro figures from the Liberty views come from the kit's generated macro
+models and are not a measurement. Leakage is 2.6 mW of the total at TT.
+
+
+7. Scan and test controls
+=========================
+
+The block has full scan on eight chains. Every flop is a scan flop except the
+two stages of each reset synchronizer, and the clock gates take their test
+enable from ``scan_en``, so every flop shifts. The chains are listed in the
+following table, as stitched in the 770 MHz database and checked by
+``make scan-shift``.
+
+=======  ===========  =====  =========================================
+Chain    Clock        Flops  At ``scan_out`` after shifting
+=======  ===========  =====  =========================================
+0 to 6   ``clk``      1,247  ``scan_in`` inverted, 1,247 cycles later
+7        ``reg_clk``  91     ``scan_in`` inverted, 91 cycles later
+=======  ===========  =====  =========================================
+
+The 8,820 scan flops load in 1,247 shift cycles, 12.5 us at 10 ns. The kit's
+scan flop has only an inverted output, so each flop passes its state on
+inverted, and every chain delivers its input inverted. The chain order is that
+of the hand-off netlist, and the ECO keeps it.
+
+The test controls and the two constrained modes are listed in the following
+table.
 
 =====  ===========  =============  ================  =======================
 Mode   ``scan_en``  ``test_mode``  Clocks            Reset pins
@@ -147,52 +334,110 @@ func   0            0              func periods      as section 2
 shift  1            1              10 ns each        held high
 =====  ===========  =============  ================  =======================
 
-The clock gates take their test enable from ``scan_en``, so every flop shifts.
-
-
-6. Power
-========
-
-The macros are estimated at 3 mW for each ``fakeram_256x64``, 1 mW for each
-``fakeram7_64x28`` and 1.5 mW for each ``fakeregfile_128x64``, 38 mW for the
-twenty. These are estimates, since the macros have no power data. The power of
-the logic is measured on the routed netlist with the activity of the sustained
-workload and is recorded with the runs.
-
-The supplies enter on the block's M9 straps. The block holds its own static IR
-drop to 3% of the supply on each rail, measured from those straps. The drop in
-the core's grid down to the straps adds to it and must be budgeted at the core
-level.
-
-
-7. Pins
-=======
-
-Redirect, micro-TLB fill, fill and snoop pins are on the west edge (715 pins),
-window and invalidate pins on the east edge (418), the register port with
-``reg_clk`` and ``reg_rst_n`` on the north edge (86), and ``clk``, ``rst_n`` and
-the scan pins on the south edge (20). Their places along each edge are given
-in the Restharrow-IFU specification, section 5.4. Signals use M1 to M7 and the
-power straps use M8 and M9, so the core's signals must route around the block.
+``scan_en`` and ``test_mode`` are static in each mode and have no timing arcs
+in the views. With ``test_mode`` at 1 the reset pins reach the flops past their
+synchronizers, so they must stay high while shifting. Capture with ``scan_en``
+at 0 and ``test_mode`` at 1 is not one of the signed-off modes, and its timing
+is not checked.
 
 
 8. Hand-off views
 =================
 
-Two signed-off databases are delivered, the A-stepping database at 770 MHz and
-the B-stepping database at 800 MHz, with the records of the ECO rounds between
-them. The views listed in the following table are built for each.
+The views listed in the following table are built for each database by
+``make handoff``, into ``build/handoff/770/`` and ``build/handoff/800/``. Every
+view but the GDS copy is written from the routed database in a layout session
+of its own.
 
-=============  ===============================================================
-View           Contents
-=============  ===============================================================
-GDS            the merged layout
-LEF            the abstract, with pins and obstructions
-Liberty        timing views at the slow (SS) and fast (FF) corners
-netlist        the final Verilog netlist with scan connected
-SPEF           the extracted parasitics
-SDC            the constraints for the func and shift modes
-=============  ===============================================================
+================================  ==============================================
+File                              Contents
+================================  ==============================================
+``restharrow_ifu.gds``            the merged layout, a copy of the flow's GDS
+``restharrow_ifu.lef``            the abstract: outline, signal and supply
+                                  pins, obstructions on every used layer
+``restharrow_ifu_ss.lib``,        timing views at SS (0.63 V, 100 C), TT
+``_tt.lib``, ``_ff.lib``          (0.70 V, 25 C) and FF (0.77 V, 0 C)
+``restharrow_ifu_ss.spef``,       extracted parasitics with coupling
+``_tt.spef``, ``_ff.spef``        capacitances
+``restharrow_ifu.v``              the netlist with scan connected, without taps
+                                  and fill
+``restharrow_ifu_func.sdc``,      each mode's constraints as applied to the
+``_shift.sdc``                    database, at its own ``clk`` period
+================================  ==============================================
 
-The timing views are written from constraints without a driving cell on the
-inputs, so that the core's own drivers are not counted twice.
+Each timing view is written in a session that holds only its corner's
+libraries (the LVT, RVT and SLVT cells of the corner, and the macros' single
+view) and its corner's parasitics. A session with several corners loaded can
+give the fast view the slow corner's clock-to-output, which hides hold faults
+at the top level. The views are written from the functional constraints without the
+driving cell on the inputs (section 3). They hold the delays of their corner
+without the on-chip variation derates of section 1, so the top level applies
+its own. The reset pins' maximum delay and their released hold check are path
+exceptions that a view cannot carry, so in the views both reset pins have
+ordinary setup and hold checks against ``clk`` and ``reg_clk``. These are
+stricter than the block's constraints, and a top level may treat the reset
+pins as asynchronous, as section 2 does. The area attribute of the views
+(15,362 um\ :sup:`2`) is not the outline, which the abstract gives.
+
+The macros (``fakeram_256x64``, ``fakeram7_64x28``, ``fakeregfile_128x64``)
+have only one Liberty view, a typical one, which every corner reads. Every
+figure that passes through a macro is therefore an estimate. The macros have
+no layout of their own, and the GDS holds them as empty cells, which the chip's
+GDS merge must fill.
+
+ASAP7 has one set of extraction rules, so the three SPEF files are equal. The
+constraints of each mode are those of ``constraints/`` as read with the
+database's period. Their port delays refer to the register whose clock arrival
+lies nearest the mean at both SS and FF.
+
+``make handoff`` checks every view that it writes, and fails when a view is
+missing or a session printed an error. The following table lists the checks
+and the figures that ``make handoff`` read on the 770 MHz database.
+
+====================  ==========================================================
+Check                 Result on the 770 MHz database
+====================  ==========================================================
+files                 all eleven views present and not empty
+GDS                   identical to the flow's GDS
+LEF                   152.388 x 211.680 um, 1,239 signal pins named as the
+                      database's ports, each on one die edge, VDD and VSS on M9
+Liberty               one cell per view, ``clk`` and ``reg_clk`` as clock pins,
+                      2,458 timing groups, setup and hold on every read input
+                      and a clock-to-output arc on every output
+corner order          clock-to-output falls from SS to TT to FF on all 462
+                      outputs
+SPEF                  61,664 nets, the 61,652 routed nets and the 12 unread
+                      inputs of the database, the three files identical
+netlist               59,763 instances, as in the database without taps and fill
+SDC                   both clocks at their periods, input and output delays on
+                      all 462 outputs and on the 761 read inputs other than
+                      clocks and test controls, the test controls held, a
+                      driving cell on all 777 inputs
+====================  ==========================================================
+
+The following table gives the first entry of a few arcs of the 770 MHz views
+(the smallest input slew and load), to show how the three corners differ.
+
+======================  ===============  ===========  ===========  ===========
+Pin                     Arc              SS (ps)      TT (ps)      FF (ps)
+======================  ===============  ===========  ===========  ===========
+``window_valid``        clock to output  618.0        444.8        344.8
+``invalidate_valid``    clock to output  594.8        432.2        335.3
+``redirect_ready``      clock to output  708.3        494.0        372.8
+``csr_ack``             clock to output  340.9        233.5        172.1
+``window_ready``        setup            271.6        181.8        132.9
+``redirect_valid``      setup            173.7        106.7        75.4
+``fill_data[0]``        setup            -29.1        -45.3        -51.2
+``csr_req``             setup            57.3         32.8         21.4
+``window_ready``        hold             135.1        115.5        98.8
+``redirect_valid``      hold             170.0        134.5        113.3
+``fill_data[0]``        hold             136.8        116.5        106.0
+======================  ===============  ===========  ===========  ===========
+
+The minimum ``clk`` period in the SS view is 1,276.1 ps. It comes from the
+views' own extraction, and the sign-off command, which extracts on its own,
+read 32.7 ps of setup slack at 1,298.7 ps (Run 08).
+
+
+9. 800 MHz database
+===================
