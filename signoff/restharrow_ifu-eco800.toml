@@ -39,6 +39,14 @@ stage  = "synthesis"
 reason = "scan flops and chains come with the frozen 770 MHz netlist"
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The workload runs clk at the ECO's period
+[power]
+workload = "test=workload +period_ns=1.25"
+
+# ----------------------------------------------------------------------------
 # Frozen against the routed 770 MHz database
 # ----------------------------------------------------------------------------
 

@@ -85,10 +85,3 @@ reason = "address, write data and response are held stable while the request or 
 what   = "unread_input"
 names  = ["snoop_address[0]", "snoop_address[1]", "snoop_address[2]", "snoop_address[3]", "snoop_address[4]", "snoop_address[5]", "snoop_address[6]", "snoop_address[7]", "snoop_address[8]", "snoop_address[9]", "snoop_address[10]", "snoop_address[11]"]
 reason = "a snoop acts on the whole 4 KB page, so the byte offset of the store is not used"
-
-# ----------------------------------------------------------------------------
-# Power
-# ----------------------------------------------------------------------------
-
-[power]
-workload = "test=workload"
