@@ -75,7 +75,7 @@
       "tests/cases/guest_length.hex"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 8,
+    "seconds": 12,
     "plusargs": [
       "+test=workload",
       "+test=crossing",

@@ -854,9 +854,12 @@ Run                             Main cases
 ``test=workload``               sustained stream, throughput and latency
                                 figures, activity for power
 ``test=crossing``               page crossings, stitch failures and restarts,
-                                hash-sharing pages, the 12-bit version wrap
-``test=straddle``               instructions starting at offsets 18 to 31, and
-                                instructions carried into cut windows
+                                hash-sharing pages, the 12-bit version wrap,
+                                a snoop's stale mark in each micro-TLB entry
+``test=straddle``               instructions starting at offsets 18 to 31,
+                                instructions carried into cut windows, and a
+                                table of every opcode, prefix, VEX and ModRM
+                                form fetched from all 32 start offsets
 ``test=misses``                 code buffer misses, the outstanding miss, a
                                 snoop between a miss record and its fill
 ``test=backpressure``           ``window_ready`` and ``invalidate_ready`` low,
@@ -868,7 +871,8 @@ Run                             Main cases
 ``test=resets``                 each reset alone and both, at the minimum
                                 length, in mid-traffic and in each cycle of a
                                 register transfer, an access in the first cycle
-                                after each
+                                after each, a reset while a window and an
+                                invalidate wait on ``ready``
 ``test=random``, seeds 1, 2     random traffic on every port
 ``test=records``                records that open a trace, the issue pointer
                                 after a partial drop, a miss record dropped by

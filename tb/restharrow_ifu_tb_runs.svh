@@ -238,8 +238,27 @@
     end
   endtask
 
+  // A fetched window in the page, after its next-page record was answered
+  task automatic wait_window_in(input logic [35:0] page_number, input int limit);
+    longint seen;
+    seen = items_popped;
+    for (int w = 0; ; w++) begin
+      @(negedge clk);
+      if (w > limit) fail($sformatf("no window fetched in page %h", page_number));
+      if (items_popped != seen) begin
+        seen = items_popped;
+        if (last_item.kind == KIND_FETCHED && last_item.address[47:12] == page_number) return;
+      end
+    end
+  endtask
+
   task automatic run_crossing();
-    int          fillers [9] = '{0, 1, 2, 3, 7, 8, 9, 10, 12};
+    int          fill_order [2][16]  = '{'{1, 0, 2, 3, 4, 5, 7, 8, 9, 10, 12, 13, 32, 33, 34, 35},
+                                         '{0, 1, 2, 3, 4, 5, 8, 7, 9, 10, 13, 12, 33, 32, 34, 35}};
+    bit          fill_target [2][16] = '{'{1, 0, 1, 1, 1, 1, 0, 1, 1, 1, 0, 1, 0, 1, 1, 1},
+                                         '{0, 1, 0, 0, 0, 0, 1, 0, 0, 0, 1, 0, 1, 0, 0, 0}};
+    int          page;
+    int          target;
     int          carried;
     item_t       item;
     logic [15:0] version;
@@ -419,22 +438,39 @@
       end
     end
 
-    // stale marking in a high micro-TLB entry whose 12 recorded bits match again
-    // After a reset the entries fill from the lowest, so page 4 takes entry 9 and page 5 entry 10.
-    reset_unit();
-    foreach (fillers[i]) fill_tlb_now(fillers[i]);
-    fill_tlb_now(4);
-    version = table_version[page_hash(PHYSICAL_PAGE[5])];
-    future  = version[11:0] + 12'd1;
-    request_tlb(5, future, 0);
-    wait_quiet(10, 2000);
-    store_bytes(physical_address(5, 1500), 1, 0);
-    wait_quiet(10, 2000);
-    if (table_version[page_hash(PHYSICAL_PAGE[5])][11:0] != future) fail("bench version bookkeeping");
-    cross_at(4, 4061, 3000);
-    wait_page_record(VPN_BASE + 36'd5, item, 4000);
-    wait_event(EVENT_STITCHED, 4000, "stitch after the stale entry 10 was refilled");
-    park();
+    // stale marking in every micro-TLB entry whose 12 recorded bits match again
+    // After a reset the entries fill from the lowest, in the listed order. A target page is filled
+    // at the version that the following store writes, and it is crossed into once the page before
+    // it is held. The two orders place a target in each of the 16 entries.
+    for (int order = 0; order < 2; order++) begin
+      reset_unit();
+      target = -1;
+      for (int entry = 0; entry < 16; entry++) begin
+        page = fill_order[order][entry];
+        if (fill_target[order][entry]) begin
+          version = table_version[page_hash(physical_of(page))];
+          future  = version[11:0] + 12'd1;
+          request_tlb(page, future, 0);
+          wait_quiet(10, 2000);
+          store_bytes({hash_alias(image_page(page)), 12'(random_range(0, 4095))}, 1, 0);
+          wait_quiet(10, 2000);
+          if (table_version[page_hash(physical_of(page))][11:0] != future) fail("bench version bookkeeping");
+          target = page;
+        end else begin
+          fill_tlb_now(page);
+          wait_quiet(10, 2000);
+        end
+        if (target >= 0 && tlb_current(target - 1).present) begin
+          start = trace_start_for(image_page(target - 1) * PAGE_BYTES + 4061);
+          if (start < image_page(target - 1) * PAGE_BYTES) fail($sformatf("no trace start for page %0d", target - 1));
+          send_redirect(image_address(start) + ((target >= ALIAS_BASE) ? 48'(ALIAS_BASE * PAGE_BYTES) : 48'h0));
+          wait_page_record(VPN_BASE + 36'(target), item, 4000);
+          wait_window_in(VPN_BASE + 36'(target), 4000);
+          park();
+          target = -1;
+        end
+      end
+    end
   endtask
 
   // ==========================================================================
@@ -489,6 +525,225 @@
     end
     park();
     if (cut_with_carry == 0) fail("no cut window with a carried instruction");
+
+    run_decode_table();
+  endtask
+
+  // ==========================================================================
+  // Decode table: every opcode of each map at every window offset
+  // ==========================================================================
+
+  logic [7:0] decode_table [$];
+  int         decode_starts [$];
+  logic [7:0] decode_pattern [$];
+
+  // Completes the pattern with zero bytes to the end of the instruction that
+  // holds its last byte, so that the next pattern starts an instruction
+  function automatic void add_pattern();
+    logic [7:0] slice [15];
+    int         length;
+    bit         invalid;
+    int         position;
+    position = 0;
+    while (position < decode_pattern.size()) begin
+      for (int k = 0; k < 15; k++) begin
+        slice[k] = (position + k < decode_pattern.size()) ? decode_pattern[position + k] : 8'h00;
+      end
+      instruction_length(slice, length, invalid);
+      position += length;
+    end
+    decode_starts.push_back(decode_table.size());
+    for (int k = 0; k < position; k++) begin
+      decode_table.push_back((k < decode_pattern.size()) ? decode_pattern[k] : 8'h00);
+    end
+    decode_pattern.delete();
+  endfunction
+
+  // Segment prefixes, which change no length and allow VEX
+  function automatic void add_prefixes(input int count);
+    logic [7:0] segments [6] = '{8'h2E, 8'h3E, 8'h26, 8'h36, 8'h64, 8'h65};
+    for (int k = 0; k < count; k++) decode_pattern.push_back(segments[k % 6]);
+  endfunction
+
+  function automatic void add_modrm_forms(input logic [7:0] modrm);
+    logic [7:0] heads [4][4] = '{'{8'h0F, 8'h10, 8'h00, 8'h00}, '{8'h0F, 8'h38, 8'h00, 8'h00},
+                                 '{8'hC5, 8'hF9, 8'h10, 8'h00}, '{8'hC4, 8'hE1, 8'h79, 8'h10}};
+    int         sizes [4] = '{2, 3, 3, 4};
+    for (int form = 0; form < 4; form++) begin
+      for (int sib = 0; sib < ((modrm[2:0] == 3'd4 && modrm[7:6] != 2'd3) ? 2 : 1); sib++) begin
+        for (int k = 0; k < sizes[form]; k++) decode_pattern.push_back(heads[form][k]);
+        decode_pattern.push_back(modrm);
+        if (sib == 1) decode_pattern.push_back(8'h25);
+        add_pattern();
+      end
+    end
+  endfunction
+
+  function automatic void build_decode_table();
+    logic [7:0] sized_opcodes [14] = '{8'h05, 8'h68, 8'h69, 8'h6B, 8'h81, 8'hA9, 8'hC7, 8'hF7, 8'hB8, 8'hBF,
+                                       8'hA0, 8'hA3, 8'hC2, 8'hE8};
+    // 90 marks an empty prefix slot
+    logic [7:0] prefix_sets [10][2] = '{'{8'h90, 8'h90}, '{8'h66, 8'h90}, '{8'h67, 8'h90}, '{8'h48, 8'h90},
+                                        '{8'h40, 8'h90}, '{8'h66, 8'h48}, '{8'h48, 8'h66}, '{8'h66, 8'h67},
+                                        '{8'hF3, 8'h48}, '{8'h4F, 8'h26}};
+    logic [7:0] vex_blocking [9] = '{8'h66, 8'hF2, 8'hF3, 8'hF0, 8'h40, 8'h48, 8'h26, 8'h3E, 8'h67};
+    decode_table.delete();
+    decode_starts.delete();
+
+    // one-byte map, bare and behind five prefixes
+    for (int prefixes = 0; prefixes <= 5; prefixes += 5) begin
+      for (int value = 0; value < 256; value++) begin
+        if (is_legacy_prefix(8'(value)) || value / 16 == 4 || value == 'h0F || value == 'hC4 || value == 'hC5) continue;
+        add_prefixes(prefixes);
+        decode_pattern.push_back(8'(value));
+        add_pattern();
+      end
+    end
+    for (int value = 'hF6; value <= 'hF7; value++) begin
+      for (int field = 0; field < 8; field++) begin
+        decode_pattern.push_back(8'(value));
+        decode_pattern.push_back(8'hC0 | 8'(field << 3));
+        add_pattern();
+      end
+    end
+
+    // two-byte map, bare and behind seven prefixes
+    for (int prefixes = 0; prefixes <= 7; prefixes += 7) begin
+      for (int value = 0; value < 256; value++) begin
+        add_prefixes(prefixes);
+        decode_pattern.push_back(8'h0F);
+        decode_pattern.push_back(8'(value));
+        add_pattern();
+      end
+    end
+
+    // VEX map 1, the two-byte form bare and the three-byte form behind five
+    // prefixes, which carries the opcode into the 14 bytes after the window
+    for (int value = 0; value < 256; value++) begin
+      decode_pattern = '{8'hC5, 8'hF9, 8'(value)};
+      add_pattern();
+    end
+    for (int value = 0; value < 256; value++) begin
+      add_prefixes(5);
+      decode_pattern.push_back(8'hC4);
+      decode_pattern.push_back(8'hE1);
+      decode_pattern.push_back(8'h79);
+      decode_pattern.push_back(8'(value));
+      add_pattern();
+    end
+
+    // VEX map field and the prefixes that make VEX invalid
+    for (int map = 0; map < 32; map++) begin
+      decode_pattern = '{8'hC4, 8'hE0 | 8'(map), 8'h79, 8'h10};
+      add_pattern();
+    end
+    foreach (vex_blocking[i]) begin
+      decode_pattern = '{vex_blocking[i], 8'hC5, 8'hF9, 8'h58};
+      add_pattern();
+      decode_pattern = '{vex_blocking[i], 8'hC4, 8'hE1, 8'h79, 8'h58};
+      add_pattern();
+    end
+
+    // ModRM and SIB, every value after a one-byte opcode, every mode and
+    // register field after the other opcode forms
+    for (int modrm = 0; modrm < 256; modrm++) begin
+      decode_pattern = '{8'h8B, 8'(modrm)};
+      add_pattern();
+      if (modrm % 8 == 4 && modrm < 'hC0) begin
+        decode_pattern = '{8'h8B, 8'(modrm), 8'h25};
+        add_pattern();
+      end
+    end
+    for (int modrm = 0; modrm < 256; modrm += 9) add_modrm_forms(8'(modrm));
+
+    // operand size, address size and REX.W on the sized opcodes
+    foreach (prefix_sets[i]) begin
+      foreach (sized_opcodes[j]) begin
+        for (int k = 0; k < 2; k++) begin
+          if (prefix_sets[i][k] != 8'h90) decode_pattern.push_back(prefix_sets[i][k]);
+        end
+        decode_pattern.push_back(sized_opcodes[j]);
+        add_pattern();
+      end
+    end
+  endfunction
+
+  // Code written on pages that the unit has never fetched, as if memory had
+  // always held it: 32 one-byte NOPs, the decode table, then NOPs to the end
+  // of the last page
+  task automatic place_table(input int page, input int pages);
+    int          base;
+    int          index;
+    int          length;
+    bit          invalid;
+    logic [26:0] physical;
+    base = page * PAGE_BYTES;
+    for (int k = page; k < page + pages; k++) begin
+      physical = physical_of(k);
+      for (int set = 0; set < 64; set++) begin
+        for (int w = 0; w < 4; w++) begin
+          if (buffer_valid[set][w] != 2'd0 && buffer_tag[set][w] == physical) fail($sformatf("page %0d is cached", k));
+        end
+      end
+    end
+    for (int i = 0; i < pages * PAGE_BYTES; i++) begin
+      index = base + i;
+      if (byte_history.exists(index)) fail($sformatf("page %0d has been stored to", index / PAGE_BYTES));
+      image_now[index]   = (i >= 32 && i < 32 + decode_table.size()) ? decode_table[i - 32] : 8'h90;
+      image_epoch[index] = image_now[index];
+    end
+
+    // chain starts of the whole image, and the patterns in step with them
+    for (int i = 0; i < IMAGE_BYTES; i++) chain_start[i] = 1'b0;
+    index = 0;
+    while (index < IMAGE_BYTES) begin
+      chain_start[index] = 1'b1;
+      length_at(index, length, invalid);
+      index += length;
+    end
+    foreach (decode_starts[i]) begin
+      if (!chain_start[base + 32 + decode_starts[i]]) begin
+        fail($sformatf("decode table pattern %0d is out of step", i));
+      end
+    end
+  endtask
+
+  // Each pattern is fetched at every window offset: one trace from each of
+  // the first 32 bytes of page 7, through the NOPs into the table
+  task automatic run_decode_table();
+    localparam int FIRST_PAGE = 7;
+    localparam int TABLE_PAGES = 3;
+    longint      seen;
+    logic [47:0] end_address;
+
+    build_decode_table();
+    if (decode_table.size() > TABLE_PAGES * PAGE_BYTES - 128) begin
+      fail($sformatf("decode table of %0d bytes does not fit", decode_table.size()));
+    end
+    place_table(FIRST_PAGE, TABLE_PAGES);
+    fill_delay_low  = 1;
+    fill_delay_high = 3;
+    for (int k = FIRST_PAGE; k <= FIRST_PAGE + TABLE_PAGES; k++) fill_tlb_now(k);
+    for (int k = FIRST_PAGE; k < FIRST_PAGE + TABLE_PAGES; k++) warm_lines(k, 0, 63);
+    wait_quiet(10, 6000);
+
+    end_address = image_address(FIRST_PAGE * PAGE_BYTES + 32 + decode_table.size());
+    for (int shift = 0; shift < 32; shift++) begin
+      send_redirect(image_address(FIRST_PAGE * PAGE_BYTES + shift));
+      seen = items_popped;
+      for (int w = 0; ; w++) begin
+        @(negedge clk);
+        if (w > 20000) fail($sformatf("decode table trace from byte %0d did not reach its end", shift));
+        if (items_popped != seen) begin
+          seen = items_popped;
+          if (last_item.kind == KIND_FETCHED && last_item.address >= end_address) break;
+        end
+      end
+      park();
+    end
+    $display("INFO decode table of %0d bytes in %0d patterns fetched at every window offset", decode_table.size(),
+             decode_starts.size());
+    reset_knobs();
   endtask
 
   // ==========================================================================
@@ -986,6 +1241,24 @@
       send_redirect(image_address(chain_start_after(random_range(0, 2), random_range(0, 3000))));
       if (random_percent(50)) random_store();
       assert_rst_n(80.0);
+      wait_ready(600);
+    end
+
+    // rst_n while a window and an invalidate are presented and not taken
+    for (int i = 0; i < 3; i++) begin
+      for (int k = 0; k <= 2; k++) fill_tlb_now(k);
+      ready_block_until  = cycle + 1_000_000;
+      invalidate_percent = 0;
+      send_redirect(image_address(chain_start_after(random_range(0, 2), random_range(0, 3000))));
+      store_bytes({hash_alias(random_mapped_page(0, PAGES - 1)), 12'(random_range(0, 4095))}, 1, 0);
+      for (int w = 0; !(window_valid === 1'b1 && invalidate_valid === 1'b1); w++) begin
+        @(negedge clk);
+        if (w > 3000) fail("no window and invalidate presented together before rst_n");
+      end
+      wait_cycles(random_range(0, 3));
+      assert_rst_n(80.0);
+      ready_block_until  = 0;
+      invalidate_percent = 100;
       wait_ready(600);
     end
     $display("INFO taken before rst_n took effect: redirect %0d tlb_fill %0d fill %0d snoop %0d window %0d invalidate %0d",
