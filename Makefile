@@ -270,12 +270,15 @@ include flow/handoff.mk
 
 # Every level from its sources to GDS, the ECO and the hand-off views, then
 # the sign-off command on both databases and the project's own checks; all
-# run, and any failing fails the target
+# run, and any failing fails the target. SIGNOFF_ARGS passes options to the
+# sign-off command, such as --record or --release.
+SIGNOFF_ARGS ?=
+
 signoff: $(SYNTH_DIR)/$(TOP).v $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v \
          $(ECO_FINAL)/$(TOP).odb handoff
 	@status=0; \
-	signoff run signoff/$(TOP).toml || status=1; \
-	signoff run signoff/$(TOP)-eco800.toml || status=1; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(TOP)-eco800.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-eco || status=1; \
 	exit $$status

@@ -73,21 +73,41 @@ proc slack_figures {label} {
     }
 }
 
-# The unit of a cell or pin: its first two levels of hierarchy
+# The unit of a cell or pin: the first two levels of its instance's hierarchy
 proc unit_of {name} {
-    set parts [split [string map {\\ {}} $name] /]
-    if {[llength $parts] < 2} { return top }
-    join [lrange $parts 0 [expr {min(1, [llength $parts] - 2)}]] /
+    set levels [lrange [split [lindex [split [string map {\\ {}} $name] /] 0] .] 0 end-1]
+    if {![llength $levels]} { return top }
+    join [lrange $levels 0 1] .
 }
 
+# Slack at 1.2987 ns beside each path: between registers the period alone
+# moves, so it is the slack plus the difference of the periods
 proc worst_paths {label count} {
     set index 0
     foreach path [sorted_paths max slow $count] {
         incr index
-        set start [get_full_name [get_property $path startpoint]]
-        set end   [get_full_name [get_property $path endpoint]]
-        line [format "%-7s path %2d  slack %7.1f ps  %s (%s) -> %s (%s)" $label $index \
-                  [get_property $path slack] $start [unit_of $start] $end [unit_of $end]]
+        set start [get_property $path startpoint]
+        set end   [get_property $path endpoint]
+        set slack [get_property $path slack]
+        set base  [expr {[get_property $start is_port] || [get_property $end is_port] ? "port" :
+                         [format "%7.1f" [expr {$slack + 1298.7 - $::env(CLK_PERIOD)}]]}]
+        line [format "%-7s path %2d  slack %7.1f ps (%s ps at 1298.7)  %s -> %s  %s" $label $index \
+                  $slack $base [unit_of [get_full_name $start]] [unit_of [get_full_name $end]] \
+                  "[get_full_name $start] -> [get_full_name $end]"]
+    }
+}
+
+# Failing endpoints by the units that their worst paths join
+proc failing_classes {label} {
+    set classes {}
+    foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000000 \
+                      -endpoint_path_count 1 -slack_max 0] {
+        set class "[unit_of [get_full_name [get_property $path startpoint]]] -> [unit_of [get_full_name [get_property $path endpoint]]]"
+        dict lappend classes $class [get_property $path slack]
+    }
+    dict for {class slacks} $classes {
+        line [format "%-7s class %-60s %3d endpoints, worst %7.1f ps" $label $class [llength $slacks] \
+                  [lindex [lsort -real $slacks] 0]]
     }
 }
 
@@ -154,6 +174,7 @@ proc slvt_share {cells} {
 line "round $round, moves: $moves"
 slack_figures before
 worst_paths before 10
+failing_classes before
 
 set before [counted_cells]
 
@@ -238,11 +259,19 @@ extract
 # ----------------------------------------------------------------------------
 
 set after [counted_cells]
+dict for {name entry} $after {
+    if {![dict exists $before $name]} {
+        line "changed $name: added as [lindex $entry 0]"
+    } elseif {[dict get $before $name] ne $entry} {
+        line "changed $name: [lindex [dict get $before $name] 0] -> [lindex $entry 0]"
+    }
+}
 lassign [touches $before $after] sized swapped added moved removed
 set round_total [expr {$sized + $swapped + $added + $moved + $removed}]
 
 slack_figures after
 worst_paths after 10
+failing_classes after
 line [format "touched in round %s: %d (sized %d, Vt swapped %d, added %d, moved %d, removed %d)" \
           $round $round_total $sized $swapped $added $moved $removed]
 lassign [touches $start $after] sized swapped added moved removed
