@@ -45,6 +45,20 @@ $(ECO_DIR)/eco_0.odb: $(ECO_DIR)/eco.key
 # Rounds
 # ----------------------------------------------------------------------------
 
+# Slack of the start and of each round by mode, at the ECO's period
+define eco_mode_reports
+	@for mode in func shift; do \
+	    ODB=$(1) STAGE=$(2) PARASITICS=extraction SDC=constraints/$$mode.sdc CLK_PERIOD=$(ECO_PERIOD) \
+	    SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	    SPEF=$(ECO_DIR)/$(2).spef REPORT=$(ECO_DIR)/$(2).$$mode.txt \
+	    $(LAYOUT_CMD) flow/report_layout.tcl > $(ECO_DIR)/$(2).$$mode.log 2>&1 || exit 1; \
+	    grep -h "setup_\|hold_" $(ECO_DIR)/$(2).$$mode.txt | sed "s/^/$$mode /"; \
+	done
+endef
+
+$(ECO_DIR)/eco_0.func.txt: $(ECO_DIR)/eco_0.odb
+	$(call eco_mode_reports,$<,eco_0)
+
 define eco_round
 $(ECO_DIR)/eco_$(1).odb: $(ECO_DIR)/eco_$(2).odb
 	$$(call timed, $$(ORFS_ECO) run RUN_SCRIPT=$$(CURDIR)/eco/round.tcl RUN_LOG_NAME_STEM=eco_$(1) \
@@ -56,13 +70,7 @@ $(ECO_DIR)/eco_$(1).odb: $(ECO_DIR)/eco_$(2).odb
 	    ECO_EDITS_TCL=$$(CURDIR)/$$(ECO_EDITS_TCL) \
 	    > $(ECO_DIR)/eco_$(1).log 2>&1 || { tail -5 $(ECO_DIR)/eco_$(1).log; false; },eco-round-$(1))
 	@grep -h "WNS\|touched\|SLVT" $(ECO_DIR)/eco_$(1).txt
-	@for mode in func shift; do \
-	    ODB=$$@.new STAGE=eco_$(1) PARASITICS=extraction SDC=constraints/$$$$mode.sdc CLK_PERIOD=$(ECO_PERIOD) \
-	    SLOW_LIBS="$$(SLOW_LIBS)" FAST_LIBS="$$(FAST_LIBS)" PLATFORM_DIR=$$(PLATFORM_DIR) \
-	    SPEF=$(ECO_DIR)/eco_$(1).spef REPORT=$(ECO_DIR)/eco_$(1).$$$$mode.txt \
-	    $$(LAYOUT_CMD) flow/report_layout.tcl > $(ECO_DIR)/eco_$(1).$$$$mode.log 2>&1 || exit 1; \
-	    grep -h "setup_\|hold_" $(ECO_DIR)/eco_$(1).$$$$mode.txt | sed "s/^/$$$$mode /"; \
-	done
+	$$(call eco_mode_reports,$$@.new,eco_$(1))
 	mv $$@.new $$@
 endef
 $(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(round),$(shell expr $(round) - 1))))
@@ -87,4 +95,4 @@ $(ECO_FINAL)/$(TOP).odb: $(ECO_RESULTS)/6_final.odb
 	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL)/$(TOP).v
 	ODB=$< DEF=$(ECO_FINAL)/$(TOP).def $(LAYOUT_CMD) flow/write_def.tcl > $(ECO_FINAL)/write_def.log 2>&1
 
-eco eco-final: $(ECO_FINAL)/$(TOP).odb
+eco eco-final: $(ECO_FINAL)/$(TOP).odb $(ECO_DIR)/eco_0.func.txt
