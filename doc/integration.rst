@@ -19,7 +19,7 @@ Two databases are delivered, the A-stepping database at 770 MHz and the
 B-stepping database at 800 MHz. They hold the same logic, pins and clock tree,
 because the 800 MHz database is a timing ECO of the 770 MHz one. Figures in
 these notes that were measured on a layout name their database and the command
-that produced them. The 770 MHz figures are those of the database of Run 08,
+that produced them. The 770 MHz figures are those of the database of Run 09,
 and the figures of the 800 MHz database are given in section 9.
 
 
@@ -55,7 +55,7 @@ Setup and hold are also derated for on-chip variation, by 5% on cells and nets
 and by 10% on the macros, whose timing views are typical only.
 
 The insertion delays below are the mean clock arrival at the block's
-registers, as read by the sign-off command on the 770 MHz database (Run 08).
+registers, as read by the sign-off command on the 770 MHz database (Run 09).
 The registers on port paths are within 13.1 ps of the mean, and the skew over
 all registers is 25.5 ps.
 
@@ -274,20 +274,20 @@ supply applied on the M9 straps, as listed in the following table.
 =========================================  ===========  ===========
 Run                                        VDD          VSS
 =========================================  ===========  ===========
-Run 07, power and IR checks                1.20%        1.35%
-Run 08, whole sign-off (770 MHz database)  1.18%        1.52%
+Run 09, 770 MHz database at 1.2987 ns       1.18%        1.52%
+Run 10, 800 MHz database at 1.25 ns         1.21%        1.58%
 =========================================  ===========  ===========
 
-Both runs used the present grid. Taking the larger figure of each rail, the
-core's grid may drop at most 1.80% on VDD and 1.48% on VSS down to the block's
-straps, if the chip holds 3% per rail from its bumps to the cells.
+Taking the larger figure of each rail, the core's grid may drop at most 1.79%
+on VDD and 1.42% on VSS down to the block's straps, if the chip holds 3% per
+rail from its bumps to the cells.
 
 The power figures are estimates, because the macros have no power data. The
 specification takes 3 mW for each ``fakeram_256x64``, 1 mW for each
 ``fakeram7_64x28`` and 1.5 mW for each ``fakeregfile_128x64``, 38 mW for the
 twenty, and the IR drop above rests on them. The sign-off command read
 the power listed in the following table at TT, with the activity of the
-sustained workload at 770 MHz (Run 08).
+sustained workload at 770 MHz (Run 09).
 
 =====================================  ==========
 Part                                   Power (mW)
@@ -436,8 +436,33 @@ Pin                     Arc              SS (ps)      TT (ps)      FF (ps)
 
 The minimum ``clk`` period in the SS view is 1,276.1 ps. It comes from the
 views' own extraction, and the sign-off command, which extracts on its own,
-read 32.7 ps of setup slack at 1,298.7 ps (Run 08).
+read 32.7 ps of setup slack at 1,298.7 ps (Run 09).
 
 
 9. 800 MHz database
 ===================
+
+The 800 MHz database is the 770 MHz one after the timing ECO of Run 10. Its
+netlist, pins, pin order, outline, power grid and clock tree are those of the
+770 MHz database, as the sign-off command's frozen check holds them. The
+differences are listed in the following table.
+
+==================================  ======================  ======================
+Item                                770 MHz database        800 MHz database
+==================================  ======================  ======================
+``clk`` period                      1.2987 ns               1.25 ns
+Port budgets                        section 3, at 1.2987    section 3, at 1.25 ns
+                                    ns
+Cells changed                       none                    21 (18 threshold
+                                                            swaps, 3 resizes)
+Setup WNS, func, SS (sign-off)      32.7 ps                 11.2 ps
+Hold WNS, FF (sign-off)             8.0 ps                  8.4 ps
+Power of the workload, TT           99.3 mW                 101.5 mW
+Static IR drop, VDD / VSS           1.18% / 1.52%           1.21% / 1.58%
+==================================  ======================  ======================
+
+The changed cells are logic gates of the boundary marker and the cut control
+in the decode region, so the port timing arcs of the views are those of the
+770 MHz database, apart from the clock period in the constraints. A core that
+integrates the 800 MHz database needs no change of wiring, placement or
+supply from the 770 MHz one.

@@ -8,3 +8,5 @@ run,date,commit,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc_count,area_
 07,2026-12-23,e0c9cb1,GDS,31.8,0.0,4.9,0,0,8119.9,59796,"M8 straps at 20 rows: static drop 4.76% VDD and 4.68% VSS at the tag macros, over the 3% limit (07_macro_supply_drop.rst)"
 07,2026-12-23,e0c9cb1,GDS,76.9,0.0,7.3,0,0,8194.9,60634,"M8 straps at 4 rows, 0.12 um: drop 1.20% VDD, 1.35% VSS; die 152.334 x 211.680 um from 46% (07_macro_supply_drop.rst)"
 08,2026-12-23,5df03de,GDS and whole sign-off,32.7,0.0,8.0,0,0,8155.4,59743,"RTL freeze; whole sign-off in func and shift: 25 checks pass, slack +32.7 / +8.0 ps, IR passes; open: mutants 83.3%, coverage run error, record (08_first_full_pass.rst)"
+09,2026-12-23,93d112e,clean make signoff and whole sign-off,32.7,0.0,8.0,0,0,8155.4,59743,"closing run of the 770 MHz database: SIGNOFF PASS, 28 checks, own checks pass, runs/signoff.csv written; mutants 93.3% and 100%, IR 1.18% / 1.52% (09_closing_run.rst)"
+10,2026-12-23,93d112e,ECO rounds and whole sign-off at 1.25 ns,11.2,0.0,8.4,0,0,8155.3,59743,"800 MHz timing ECO: 14 failing endpoints closed by 21 cells (18 threshold swaps, 3 resizes) of the 1,792 allowed; SIGNOFF PASS, 29 checks (10_eco_800.rst)"

@@ -1,0 +1,4 @@
+round,date,commit,moves,setup_wns_func_ss_ps,setup_tns_func_ss_ps,failing_endpoints,setup_wns_func_ff_ps,setup_wns_shift_ss_ps,setup_wns_shift_ff_ps,hold_wns_ss_ps,hold_wns_ff_ps,sized,vt_swapped,added,moved,removed,touched_round,touched_total,touch_limit,slvt_share_pct,notes
+0,2026-12-23,93d112e,start,-26.1,-258.5,14,272.3,102.3,570.7,21.4,8.8,0,0,0,0,0,0,0,1792,1.44,"routed 770 MHz database of run 09 at 1.25 ns; three classes of failing paths in the decode region (10_eco_800.rst)"
+1,2026-12-23,93d112e,sizing and threshold swaps,5.1,0.0,0,272.3,102.3,570.7,21.4,8.8,3,18,0,0,0,21,21,1792,1.44,"15 RVT to LVT and 3 to SLVT on the octet-code and record_pending paths, 1 size up, 2 loads sized down; sign-off +11.2 ps (10_eco_800.rst)"
+2,2026-12-23,93d112e,hold repair,5.1,0.0,0,272.3,102.3,570.7,21.4,8.8,0,0,0,0,0,0,21,1792,1.44,"no endpoint missed hold at SS or FF; nothing changed"
