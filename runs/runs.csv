@@ -10,3 +10,4 @@ run,date,commit,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc_count,area_
 08,2026-12-23,5df03de,GDS and whole sign-off,32.7,0.0,8.0,0,0,8155.4,59743,"RTL freeze; whole sign-off in func and shift: 25 checks pass, slack +32.7 / +8.0 ps, IR passes; open: mutants 83.3%, coverage run error, record (08_first_full_pass.rst)"
 09,2026-12-23,93d112e,clean make signoff and whole sign-off,32.7,0.0,8.0,0,0,8155.4,59743,"closing run of the 770 MHz database: SIGNOFF PASS, 28 checks, own checks pass, runs/signoff.csv written; mutants 93.3% and 100%, IR 1.18% / 1.52% (09_closing_run.rst)"
 10,2026-12-23,93d112e,ECO rounds and whole sign-off at 1.25 ns,11.2,0.0,8.4,0,0,8155.3,59743,"800 MHz timing ECO: 14 failing endpoints closed by 21 cells (18 threshold swaps, 3 resizes) of the 1,792 allowed; SIGNOFF PASS, 29 checks (10_eco_800.rst)"
+11,2026-12-23,90467c5,clean make signoff and release runs of both databases,32.7 / 11.2,0.0,8.0 / 8.4,0,0,8155.4,59743,"release 1.0 (tag v1.0): make signoff and signoff run --release pass for restharrow_ifu (29 checks) and restharrow_ifu-eco800 (30 checks); record equal to run 09 (11_release.rst)"
