@@ -33,7 +33,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) THREADS=$(THREADS)
 
 .PHONY: synth floorplan place check-place check-floorplan timing equivalence early FORCE \
-        cts global-route route final gds image report-cts report-grt report-final signoff own-checks model throughput-depth
+        cts global-route route final gds image report-cts report-grt report-final scan-hold signoff own-checks model throughput-depth
 
 # ----------------------------------------------------------------------------
 # Stage keys
@@ -181,6 +181,25 @@ report-cts report-grt report-final: report-%:
 	    SPEF=$(BUILD)/$*.spef REPORT=$(BUILD)/report.$*.$$mode.txt \
 	    $(LAYOUT_CMD) flow/report_layout.tcl > $(BUILD)/report.$*.$$mode.log 2>&1 || exit 1; \
 	    cat $(BUILD)/report.$*.$$mode.txt; \
+	done
+
+# Hold of each scan chain link at the fast corner in shift mode, split into
+# skew, data delay and hold time, with the link's own hold buffers taken out:
+# on the tree before hold repair (placement estimates) and on the routed
+# layout (extracted). Tables in $(BUILD)/scan_hold.*.csv, summaries after
+# them; the margin of the summary is the flow's hold margin.
+SCAN_HOLD_MARGIN = $(shell awk '$$2 == "HOLD_SLACK_MARGIN" { print $$4 }' flow/config.mk)
+
+scan-hold: $(RESULTS)/6_final.odb
+	@for stage in tree final; do \
+	    if [ $$stage = tree ]; then odb=$(RESULTS)/4_1_cts_tree.odb; parasitics=placement; \
+	    else odb=$(RESULTS)/6_final.odb; parasitics=extraction; fi; \
+	    ODB=$$odb PARASITICS=$$parasitics SPEF=$(BUILD)/scan_hold.$$stage.spef SDC=constraints/shift.sdc \
+	    FAST_LIBS="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) OUT=$(BUILD)/scan_hold.$$stage.csv \
+	    $(LAYOUT_CMD) flow/scan_hold.tcl > $(BUILD)/scan_hold.$$stage.log 2>&1 \
+	        || { tail -5 $(BUILD)/scan_hold.$$stage.log; exit 1; }; \
+	    echo "Scan hold at FF, shift mode, $$stage ($$parasitics):"; \
+	    python3 flow/scan_hold_summary.py $(BUILD)/scan_hold.$$stage.csv $(SCAN_HOLD_MARGIN) || exit 1; \
 	done
 
 # A picture of the routed block for the documents

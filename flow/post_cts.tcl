@@ -313,6 +313,9 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
+# Tree before repair, kept for the hold measurement
+write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
+
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
