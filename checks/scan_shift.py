@@ -119,6 +119,62 @@ def trace_chains(ports, instances):
 
 
 # ----------------------------------------------------------------------------
+# Stitch
+# ----------------------------------------------------------------------------
+
+# Chains 0 to 6 share the clk flops, chain 7 takes the reg_clk flops
+CLK_CHAINS = 7
+BALANCE = 0.05
+
+
+def clock_ports(ports, instances):
+    """The clock port behind each flop's CLK pin, through buffers, inverters and clock gates."""
+    drivers = {}
+    for master, name, pins, _ in instances:
+        for pin in ("Y", "GCLK"):
+            if pins.get(pin):
+                drivers[pins[pin][0]] = (master, pins)
+    names = {name for _, name, _ in ports}
+    found = {}
+    for master, name, pins, _ in instances:
+        if not master.startswith("SDF"):
+            continue
+        net = pins["CLK"][0]
+        for _ in range(64):
+            if net in names or net not in drivers:
+                break
+            cell, cell_pins = drivers[net]
+            source = "CLK" if cell.startswith("ICG") else "A"
+            if not re.match(r"(BUF|HB|INV|CKINV|ICG)", cell) or not cell_pins.get(source):
+                break
+            net = cell_pins[source][0]
+        found[name] = net
+    return found
+
+
+def stitch_faults(chains, clocks):
+    """Balance of chains 0 to 6, the clock of chain 7, and the last flop of every chain."""
+    faults = []
+    lengths = [chain["length"] for chain in chains[:CLK_CHAINS]]
+    mean = sum(lengths) / len(lengths)
+    over = max(lengths) / mean - 1
+    summary = f"chains 0 to 6 hold {min(lengths)} to {max(lengths)} flops, longest {100 * over:.1f} % over their mean"
+    if over > BALANCE:
+        faults.append(f"longest of chains 0 to 6 is {100 * over:.1f} % over their mean (limit {100 * BALANCE:g} %)")
+    if len(chains) > CLK_CHAINS:
+        registers = sorted(name for name, port in clocks.items() if port == "reg_clk")
+        chain7 = chains[CLK_CHAINS]["flops"]
+        summary += f"; chain 7 holds {len(chain7)} flops, {len(registers)} on reg_clk"
+        if sorted(chain7) != registers:
+            faults.append(f"chain 7 holds {len(chain7)} flops and reg_clk clocks {len(registers)}, "
+                          f"{len(set(chain7) ^ set(registers))} differ")
+    for index, chain in enumerate(chains):
+        if chain["flops"] and "first_stage" in chain["flops"][-1]:
+            faults.append(f"chain {index} ends on the synchronizer stage {chain['flops'][-1]}")
+    return summary, faults
+
+
+# ----------------------------------------------------------------------------
 # Testbench
 # ----------------------------------------------------------------------------
 
@@ -203,6 +259,7 @@ def main():
         print(f"CHECK scan_shift FAIL could not read the netlist ({error})")
         return 1
     on_chains = sum(chain["length"] for chain in chains)
+    stitch, stitch_problems = stitch_faults(chains, clock_ports(ports, instances))
 
     # Cell models
     models = cell_models.modules_in(arguments.models)
@@ -265,10 +322,14 @@ def main():
     off_chains = len(flops) - on_chains
     if off_chains:
         print(f"{off_chains} of {len(flops)} scan flops are on no chain")
-    failures = broken + (off_chains != 0)
+    print(f"Stitch: {stitch}")
+    for problem in stitch_problems:
+        print(f"Stitch: {problem}")
+    failures = broken + (off_chains != 0) + len(stitch_problems)
 
     print(f"CHECK scan_shift {'FAIL' if failures else 'PASS'} {len(chains) - broken} of {len(chains)} chains "
-          f"deliver the pattern ({on_chains} flops, longest {longest}, {cycles} cycles)")
+          f"deliver the pattern ({on_chains} flops, longest {longest}, {cycles} cycles)"
+          f"{'' if not stitch_problems else '; ' + '; '.join(stitch_problems)}")
     return 1 if failures else 0
 
 
