@@ -70,7 +70,7 @@ $(BUILD)/place.key: $(RESULTS)/2_floorplan.odb FORCE
 	$(call write_key, cat $(BUILD)/floorplan.key; $(call config_section,Placement))
 
 $(BUILD)/cts.key: $(RESULTS)/3_place.odb FORCE
-	$(call write_key, cat $(BUILD)/place.key; sha256sum flow/cts.tcl flow/post_cts.tcl; \
+	$(call write_key, cat $(BUILD)/place.key; sha256sum flow/cts.tcl flow/post_cts.tcl flow/restitch.tcl; \
 	                  $(call config_section,Timing repair|Clock tree))
 
 $(BUILD)/grt.key: $(RESULTS)/4_cts.odb FORCE
