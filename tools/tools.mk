@@ -32,3 +32,8 @@ check-tools:
 
 # Placement and routing of ECO edits
 ECO_EDITS_TCL   = tools/eco_edits.tcl
+
+# The first line of each file that the layout tool writes names the tool and
+# its version; the committed hand-off views carry a header of the project's
+# in its place (flow/handoff.mk)
+LAYOUT_STAMP    = generated-by: laypnr
