@@ -83,12 +83,21 @@ define handoff_session
 	@echo "$@"
 endef
 
+# The layout tool's stamp on the first line of a view gives way to a header
+# that names the make target, the command and the script: the comment's
+# opening and closing, then the command and script
+define handoff_header
+	@{ printf '%s\n' '$(1) Written by make handoff-$*: $(3), on the $* MHz database$(if $(2), $(2))'; \
+	   sed '1{/$(LAYOUT_STAMP)/d}' $@; } > $@.header && mv $@.header $@
+endef
+
 $(HANDOFF)/%/$(TOP).gds:
 	@mkdir -p $(@D)
 	cp $(HANDOFF_$*_GDS) $@
 
 $(HANDOFF)/%/$(TOP).lef: flow/handoff_lef.tcl
 	$(call handoff_session,flow/handoff_lef.tcl,$(handoff_database) LEF=$@)
+	$(call handoff_header,#,,write_abstract_lef in flow/handoff_lef.tcl)
 
 $(HANDOFF)/%/$(TOP).v: flow/handoff_netlist.tcl
 	$(call handoff_session,flow/handoff_netlist.tcl,$(handoff_database) NETLIST=$@)
@@ -108,14 +117,17 @@ $(HANDOFF)/%/$(TOP)_ff.spef: flow/handoff_spef.tcl
 $(HANDOFF)/%/$(TOP)_ss.lib: $(HANDOFF)/%/$(TOP)_ss.spef flow/handoff_liberty.tcl constraints/func.sdc $(HANDOFF_LIBS_ss)
 	$(call handoff_session,flow/handoff_liberty.tcl,$(handoff_database) LIBS="$(HANDOFF_LIBS_ss)" \
 	    SPEF=$(HANDOFF)/$*/$(TOP)_ss.spef SDC=constraints/func.sdc TIMING_VIEW=1 LIBRARY=$(TOP)_ss LIBERTY=$@)
+	$(call handoff_header,/*,*/,write_timing_model in flow/handoff_liberty.tcl at SS from constraints/func.sdc)
 
 $(HANDOFF)/%/$(TOP)_tt.lib: $(HANDOFF)/%/$(TOP)_tt.spef flow/handoff_liberty.tcl constraints/func.sdc $(HANDOFF_LIBS_tt)
 	$(call handoff_session,flow/handoff_liberty.tcl,$(handoff_database) LIBS="$(HANDOFF_LIBS_tt)" \
 	    SPEF=$(HANDOFF)/$*/$(TOP)_tt.spef SDC=constraints/func.sdc TIMING_VIEW=1 LIBRARY=$(TOP)_tt LIBERTY=$@)
+	$(call handoff_header,/*,*/,write_timing_model in flow/handoff_liberty.tcl at TT from constraints/func.sdc)
 
 $(HANDOFF)/%/$(TOP)_ff.lib: $(HANDOFF)/%/$(TOP)_ff.spef flow/handoff_liberty.tcl constraints/func.sdc $(HANDOFF_LIBS_ff)
 	$(call handoff_session,flow/handoff_liberty.tcl,$(handoff_database) LIBS="$(HANDOFF_LIBS_ff)" \
 	    SPEF=$(HANDOFF)/$*/$(TOP)_ff.spef SDC=constraints/func.sdc TIMING_VIEW=1 LIBRARY=$(TOP)_ff LIBERTY=$@)
+	$(call handoff_header,/*,*/,write_timing_model in flow/handoff_liberty.tcl at FF from constraints/func.sdc)
 
 # Each mode's constraints as the database reads them, at its own clk period
 handoff_corners = SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
@@ -123,9 +135,11 @@ handoff_corners = SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
 
 $(HANDOFF)/%/$(TOP)_func.sdc: $(HANDOFF)/%/$(TOP)_ss.spef $(HANDOFF)/%/$(TOP)_ff.spef flow/handoff_sdc.tcl constraints/func.sdc
 	$(call handoff_session,flow/handoff_sdc.tcl,$(handoff_database) $(handoff_corners) SDC=constraints/func.sdc OUT_SDC=$@)
+	$(call handoff_header,#,,write_sdc in flow/handoff_sdc.tcl from constraints/func.sdc)
 
 $(HANDOFF)/%/$(TOP)_shift.sdc: $(HANDOFF)/%/$(TOP)_ss.spef $(HANDOFF)/%/$(TOP)_ff.spef flow/handoff_sdc.tcl constraints/shift.sdc
 	$(call handoff_session,flow/handoff_sdc.tcl,$(handoff_database) $(handoff_corners) SDC=constraints/shift.sdc OUT_SDC=$@)
+	$(call handoff_header,#,,write_sdc in flow/handoff_sdc.tcl from constraints/shift.sdc)
 
 # A failed check keeps its report beside the views, and make tries it again
 $(HANDOFF)/%/check.txt: $(addprefix $(HANDOFF)/%/,$(HANDOFF_VIEWS)) flow/handoff_check.tcl
@@ -138,3 +152,22 @@ $(HANDOFF)/%/check.txt: $(addprefix $(HANDOFF)/%/,$(HANDOFF_VIEWS)) flow/handoff
 	    mv -f $(@D)/check.new $(@D)/check.failed.txt 2>/dev/null; exit 1; \
 	fi
 	@mv $(@D)/check.new $@
+
+# ----------------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------------
+
+# The abstract views that a top level reads are committed in views/, and the
+# sign-off command compares them with the ones just built ([[rebuilt]]).
+# GDS, netlist and parasitics stay in the build.
+COMMITTED_VIEWS = $(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib) \
+                  $(TOP)_func.sdc $(TOP)_shift.sdc
+
+.PHONY: views
+
+views: handoff
+	@for database in $(HANDOFF_DATABASES); do \
+	    mkdir -p views/$$database; \
+	    for view in $(COMMITTED_VIEWS); do cp $(HANDOFF)/$$database/$$view views/$$database/$$view; done; \
+	done
+	@git status --short views

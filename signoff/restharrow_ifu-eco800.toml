@@ -63,8 +63,27 @@ reason = "the ECO may only size, swap threshold voltages, buffer and move cells"
 figure = "period_ns"
 max    = 1.25
 
-# 3% of the 59,763 placed instances of the 770 MHz database, without fill and taps
+# 3% of the 56,453 placed instances of the 770 MHz database, without fill and taps
 [[goal]]
 figure = "eco_touched_cells"
 value  = "cells_added + cells_removed + cells_resized + cells_moved"
-max    = 1792
+max    = 1693
+
+# ----------------------------------------------------------------------------
+# Committed hand-off views
+# ----------------------------------------------------------------------------
+
+# The abstract views of the 800 MHz database that a top level reads, written
+# by make handoff and committed by make views; GDS, netlist and parasitics
+# stay in the build
+[[rebuilt]]
+committed = "views/800/*.lef"
+built     = "build/handoff/800/*.lef"
+
+[[rebuilt]]
+committed = "views/800/*.lib"
+built     = "build/handoff/800/*.lib"
+
+[[rebuilt]]
+committed = "views/800/*.sdc"
+built     = "build/handoff/800/*.sdc"

@@ -40,3 +40,22 @@ reason = "scan flops and chains are put in by the layout flow after the floorpla
 
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Committed hand-off views
+# ----------------------------------------------------------------------------
+
+# The abstract views of the 770 MHz database that a top level reads, written
+# by make handoff and committed by make views; GDS, netlist and parasitics
+# stay in the build
+[[rebuilt]]
+committed = "views/770/*.lef"
+built     = "build/handoff/770/*.lef"
+
+[[rebuilt]]
+committed = "views/770/*.lib"
+built     = "build/handoff/770/*.lib"
+
+[[rebuilt]]
+committed = "views/770/*.sdc"
+built     = "build/handoff/770/*.sdc"
