@@ -50,10 +50,12 @@ reset-x: $(SYNTH_DIR)/$(TOP).v
 # Utilization and threshold voltages
 # ----------------------------------------------------------------------------
 
-UTILIZATION_DEF ?= $(BUILD)/$(TOP).place.def
+UTILIZATION_DEF ?= $(CHECK_DEF)
+UTILIZATION_PLACE_DEF ?= $(BUILD)/$(TOP).place.def
 
-utilization: $(UTILIZATION_DEF) $(SYNTH_DIR)/$(TOP).v
-	python3 checks/utilization.py --def $< --netlist $(SYNTH_DIR)/$(TOP).v --platform $(PLATFORM_DIR)
+utilization: $(UTILIZATION_DEF) $(UTILIZATION_PLACE_DEF) $(SYNTH_DIR)/$(TOP).v
+	python3 checks/utilization.py --def $< --place-def $(UTILIZATION_PLACE_DEF) \
+	    --netlist $(SYNTH_DIR)/$(TOP).v --platform $(PLATFORM_DIR)
 
 vt-share: $(CHECK_DEF)
 	python3 checks/vt_share.py --def $< --platform $(PLATFORM_DIR) --database $(VT_DATABASE)
