@@ -2,3 +2,6 @@ round,date,commit,moves,setup_wns_func_ss_ps,setup_tns_func_ss_ps,failing_endpoi
 0,2026-12-23,93d112e,start,-26.1,-258.5,14,272.3,102.3,570.7,21.4,8.8,0,0,0,0,0,0,0,1792,1.44,"routed 770 MHz database of run 09 at 1.25 ns; three classes of failing paths in the decode region (10_eco_800.rst)"
 1,2026-12-23,93d112e,sizing and threshold swaps,5.1,0.0,0,272.3,102.3,570.7,21.4,8.8,3,18,0,0,0,21,21,1792,1.44,"15 RVT to LVT and 3 to SLVT on the octet-code and record_pending paths, 1 size up, 2 loads sized down; sign-off +11.2 ps (10_eco_800.rst)"
 2,2026-12-23,93d112e,hold repair,5.1,0.0,0,272.3,102.3,570.7,21.4,8.8,0,0,0,0,0,0,21,1792,1.44,"no endpoint missed hold at SS or FF; nothing changed"
+0,2026-12-23,30f504b,start,4.2,0.0,0,282.9,107.4,581.5,34.8,9.2,0,0,0,0,0,0,0,1693,1.39,"release 1.1: routed 770 MHz database of run 13 at 1.25 ns; no endpoint fails, worst octet_code_held[58] to record_pending (15_eco_800.rst)"
+1,2026-12-23,30f504b,sizing and threshold swaps,8.5,0.0,0,282.9,107.4,581.5,34.8,9.2,0,1,0,0,0,1,1,1693,1.39,"release 1.1: one inverter RVT to LVT on the worst path, to keep the round's 5 ps in hand (15_eco_800.rst)"
+2,2026-12-23,30f504b,hold repair,8.5,0.0,0,282.9,107.4,581.5,34.8,9.1,1,0,0,0,0,1,2,1693,1.39,"release 1.1: one input-port buffer sized down (BUFx3 to BUFx2) for an end under the 10 ps margin (15_eco_800.rst)"
