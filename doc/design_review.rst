@@ -223,19 +223,22 @@ listed in the following table in the same form.
 |      | ps.                                |          | the safe one. The constraints and  |                                  |
 |      |                                    |          | the specification give the reason. |                                  |
 +------+------------------------------------+----------+------------------------------------+----------------------------------+
-| H4   | About 5,900 hold buffers stand     | minor    | None in this release. Scan inputs  | ``make report-final``            |
-|      | against the 2,000 planned in R11.  |          | take 4,366. A shift path is a      | (``hold_buffers``), run 09       |
-|      |                                    |          | short wire from one flop to the    |                                  |
-|      |                                    |          | next, and the flow pads each to    |                                  |
-|      |                                    |          | the 10 ps margin at the fast       |                                  |
-|      |                                    |          | corner. Paths from inputs with a   |                                  |
-|      |                                    |          | minimum delay of 0 take 1,043.     |                                  |
-|      |                                    |          | Ordering chains by clock leaf may  |                                  |
-|      |                                    |          | cut the first kind, but it would   |                                  |
-|      |                                    |          | change the signed database that    |                                  |
-|      |                                    |          | the ECO starts from, and the       |                                  |
-|      |                                    |          | margin is what sign-off's +8 ps of |                                  |
-|      |                                    |          | hold rests on.                     |                                  |
+| H4   | About 5,900 hold buffers stand     | minor    | Release 1.0: none. Release 1.1:    | ``make scan-hold``, ``make       |
+|      | against the 2,000 planned in R11.  |          | measured first (run 12): no scan   | report-final``                   |
+|      |                                    |          | input needs a delay at zero skew,  | (``hold_buffers``), the stitch   |
+|      |                                    |          | and 796 of the 808 scan links that | rules of ``make scan-shift``,    |
+|      |                                    |          | miss hold at FF join flops of      | runs 12, 13 and 16               |
+|      |                                    |          | different clock gates, because the |                                  |
+|      |                                    |          | chains were stitched by position   |                                  |
+|      |                                    |          | before the tree existed. The       |                                  |
+|      |                                    |          | chains are now restitched in clock |                                  |
+|      |                                    |          | tree order once the tree stands    |                                  |
+|      |                                    |          | (run 13): scan-input hold buffers  |                                  |
+|      |                                    |          | 4,366 to 25, all hold buffers      |                                  |
+|      |                                    |          | 5,937 to 2,621. The 10 ps margin   |                                  |
+|      |                                    |          | stays. The buffers behind input    |                                  |
+|      |                                    |          | ports come from the minimum input  |                                  |
+|      |                                    |          | delay of 0 and stay.               |                                  |
 +------+------------------------------------+----------+------------------------------------+----------------------------------+
 | H5   | Continuous integration installed   | minor    | It installs ``make``, ``python3``  | Continuous integration on a      |
 |      | nothing and stopped when a tool    |          | and ``verilator`` with the         | clean clone with an empty home   |
@@ -244,6 +247,55 @@ listed in the following table in the same form.
 |      |                                    |          | the installed machine tools by     |                                  |
 |      |                                    |          | name. The scripts import only the  |                                  |
 |      |                                    |          | Python standard library.           |                                  |
++------+------------------------------------+----------+------------------------------------+----------------------------------+
+
+A reading of release 1.0 found L1 to L5, listed in the following table in the
+same form. Release 1.1 carries the fixes.
+
++------+------------------------------------+----------+------------------------------------+----------------------------------+
+| ID   | Failing case                       | Severity | Fix, or reason for none            | Covered by                       |
++======+====================================+==========+====================================+==================================+
+| L1   | The README and the runs table said | minor    | The README's release table names   | README, section 5                |
+|      | that release 1.0 is tagged v1.0,   |          | each release by its commit (1.0:   |                                  |
+|      | but the landed repository holds    |          | 90467c5; 1.1: the commit that      |                                  |
+|      | only its main branch and no tag.   |          | carries run 16's record) and       |                                  |
+|      |                                    |          | claims no tag. It says how to      |                                  |
+|      |                                    |          | rebuild 1.0: check out 90467c5 and |                                  |
+|      |                                    |          | run make signoff. Run 11's row of  |                                  |
+|      |                                    |          | the runs table says that the tag   |                                  |
+|      |                                    |          | did not land.                      |                                  |
++------+------------------------------------+----------+------------------------------------+----------------------------------+
+| L2   | The hand-off views were not        | minor    | The LEF, the Liberty views at SS,  | ``rebuilt`` check of both        |
+|      | committed, so a top level got      |          | TT and FF and the SDC of each mode | configurations (run 16)          |
+|      | nothing without an hour of flow.   |          | of both databases are committed in |                                  |
+|      |                                    |          | ``views/770`` and ``views/800``    |                                  |
+|      |                                    |          | (``make views``). Each file's      |                                  |
+|      |                                    |          | first line names the make target,  |                                  |
+|      |                                    |          | the command and the script that    |                                  |
+|      |                                    |          | wrote it. Both sign-off            |                                  |
+|      |                                    |          | configurations list them under     |                                  |
+|      |                                    |          | ``[[rebuilt]]``. GDS, netlist and  |                                  |
+|      |                                    |          | SPEF stay rebuilt by ``make        |                                  |
+|      |                                    |          | handoff``.                         |                                  |
++------+------------------------------------+----------+------------------------------------+----------------------------------+
+| L3   | The power table of the integration | minor    | The table now says that the        | Restharrow-IFU integration       |
+|      | notes added the specification's    |          | sign-off figure adds both, and     | notes, section 6 (run 16)        |
+|      | macro estimates (38.0 mW) and the  |          | gives the figure that a core's     |                                  |
+|      | kit's Liberty macro power (52.6    |          | budget should take: the standard   |                                  |
+|      | mW) into one total, so the macros  |          | cells and the specification's      |                                  |
+|      | counted twice.                     |          | estimates.                         |                                  |
++------+------------------------------------+----------+------------------------------------+----------------------------------+
+| L4   | The utilization check read 49.44%  | minor    | The check reports both databases   | ``make utilization``, ``make     |
+|      | for the 770 MHz database from its  |          | at the final stage, from their     | own-checks-eco`` (run 16)        |
+|      | placement DEF and 51.29% for the   |          | routed DEFs, with the placement    |                                  |
+|      | 800 MHz one from its final DEF,    |          | figure beside.                     |                                  |
+|      | though the ECO added no cell.      |          |                                    |                                  |
++------+------------------------------------+----------+------------------------------------+----------------------------------+
+| L5   | The README gave about an hour for  | minor    | The README gives the time with the | README, section 4                |
+|      | make signoff, which run 11 took    |          | job count at which it was          |                                  |
+|      | with SIGNOFF_ARGS="-j 8"; a clean  |          | measured: 88 minutes at the        |                                  |
+|      | run of 59e08e8 at the default job  |          | default job count (59e08e8), and   |                                  |
+|      | count took 88 minutes.             |          | that of run 16 with -j 8.          |                                  |
 +------+------------------------------------+----------+------------------------------------+----------------------------------+
 
 The 800 MHz ECO and the hand-off views change no part of the architecture:

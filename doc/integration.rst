@@ -19,7 +19,7 @@ Two databases are delivered, the A-stepping database at 770 MHz and the
 B-stepping database at 800 MHz. They hold the same logic, pins and clock tree,
 because the 800 MHz database is a timing ECO of the 770 MHz one. Figures in
 these notes that were measured on a layout name their database and the command
-that produced them. The 770 MHz figures are those of the database of Run 09,
+that produced them. The 770 MHz figures are those of the database of Run 16 (release 1.1),
 and the figures of the 800 MHz database are given in section 9.
 
 
@@ -55,9 +55,9 @@ Setup and hold are also derated for on-chip variation, by 5% on cells and nets
 and by 10% on the macros, whose timing views are typical only.
 
 The insertion delays below are the mean clock arrival at the block's
-registers, as read by the sign-off command on the 770 MHz database (Run 09).
+registers, as read by the sign-off command on the 770 MHz database (Run 16).
 The registers on port paths are within 13.1 ps of the mean, and the skew over
-all registers is 25.5 ps.
+all registers is 26.3 ps.
 
 =============  ===========  ===========  ===========
 Clock          SS (ps)      TT (ps)      FF (ps)
@@ -274,8 +274,8 @@ supply applied on the M9 straps, as listed in the following table.
 =========================================  ===========  ===========
 Run                                        VDD          VSS
 =========================================  ===========  ===========
-Run 09, 770 MHz database at 1.2987 ns       1.18%        1.52%
-Run 10, 800 MHz database at 1.25 ns         1.21%        1.58%
+Run 16, 770 MHz database at 1.2987 ns       1.18%        1.52%
+Run 16, 800 MHz database at 1.25 ns         1.21%        1.58%
 =========================================  ===========  ===========
 
 Taking the larger figure of each rail, the core's grid may drop at most 1.79%
@@ -287,19 +287,26 @@ specification takes 3 mW for each ``fakeram_256x64``, 1 mW for each
 ``fakeram7_64x28`` and 1.5 mW for each ``fakeregfile_128x64``, 38 mW for the
 twenty, and the IR drop above rests on them. The sign-off command read
 the power listed in the following table at TT, with the activity of the
-sustained workload at 770 MHz (Run 09).
+sustained workload at each database's period (Run 16).
 
-=====================================  ==========
-Part                                   Power (mW)
-=====================================  ==========
-standard cells (clock 2.3, registers   8.7
-3.5, logic 2.8)
-macros, the specification's estimates  38.0
-macros, from their Liberty views       52.6
-total                                  99.3
-=====================================  ==========
+=====================================  ================  ================
+Part                                   770 MHz (mW)      800 MHz (mW)
+=====================================  ================  ================
+standard cells (clock, registers,      8.7 (2.3, 3.6,    9.0 (2.4, 3.7,
+logic)                                 2.8)              2.9)
+macros, the specification's estimates  38.0              38.0
+macros, from their Liberty views       52.6              54.5
+sign-off total                         99.3              101.5
+budget figure: standard cells and the  46.7              47.0
+specification's estimates
+=====================================  ================  ================
 
-The macro figures from the Liberty views come from the kit's generated macro
+The sign-off total adds both macro figures: the specification's estimates,
+which the sign-off command takes as the macros' power for the IR drop, and
+the power of the kit's generated macro Liberty views, which it also sums. The
+macros therefore count twice in it. A core's power budget should take the
+budget figure, the standard cells and the specification's estimates. The
+macro figures from the Liberty views come from the kit's generated macro
 models and are not a measurement. Leakage is 2.6 mW of the total at TT.
 
 
@@ -347,7 +354,13 @@ is not checked.
 The views listed in the following table are built for each database by
 ``make handoff``, into ``build/handoff/770/`` and ``build/handoff/800/``. Every
 view but the GDS copy is written from the routed database in a layout session
-of its own.
+of its own. The abstract views that a top level reads, the LEF, the three
+Liberty views and the SDC of each mode, are also committed in ``views/770/``
+and ``views/800/`` (``make views`` copies them there). The first line of each
+names the make target, the command and the script that wrote it, and the
+sign-off command compares them with the views just built (check
+``rebuilt``). The GDS, the netlist and the SPEF are rebuilt by ``make
+handoff``.
 
 ================================  ==============================================
 File                              Contents
@@ -377,7 +390,7 @@ exceptions that a view cannot carry, so in the views both reset pins have
 ordinary setup and hold checks against ``clk`` and ``reg_clk``. These are
 stricter than the block's constraints, and a top level may treat the reset
 pins as asynchronous, as section 2 does. The area attribute of the views
-(15,362 um\ :sup:`2`) is not the outline, which the abstract gives.
+(15,148 um\ :sup:`2`) is not the outline, which the abstract gives.
 
 The macros (``fakeram_256x64``, ``fakeram7_64x28``, ``fakeregfile_128x64``)
 have only one Liberty view, a typical one, which every corner reads. Every
@@ -406,9 +419,9 @@ Liberty               one cell per view, ``clk`` and ``reg_clk`` as clock pins,
                       and a clock-to-output arc on every output
 corner order          clock-to-output falls from SS to TT to FF on all 462
                       outputs
-SPEF                  61,664 nets, the 61,652 routed nets and the 12 unread
+SPEF                  58,347 nets, the 58,335 routed nets and the 12 unread
                       inputs of the database, the three files identical
-netlist               59,763 instances, as in the database without taps and fill
+netlist               56,453 instances, as in the database without taps and fill
 SDC                   both clocks at their periods, input and output delays on
                       all 462 outputs and on the 761 read inputs other than
                       clocks and test controls, the test controls held, a
@@ -421,28 +434,28 @@ The following table gives the first entry of a few arcs of the 770 MHz views
 ======================  ===============  ===========  ===========  ===========
 Pin                     Arc              SS (ps)      TT (ps)      FF (ps)
 ======================  ===============  ===========  ===========  ===========
-``window_valid``        clock to output  618.0        444.8        344.8
-``invalidate_valid``    clock to output  594.8        432.2        335.3
-``redirect_ready``      clock to output  708.3        494.0        372.8
-``csr_ack``             clock to output  340.9        233.5        172.1
-``window_ready``        setup            271.6        181.8        132.9
-``redirect_valid``      setup            173.7        106.7        75.4
-``fill_data[0]``        setup            -29.1        -45.3        -51.2
+``window_valid``        clock to output  601.8        432.1        333.3
+``invalidate_valid``    clock to output  590.8        425.0        328.7
+``redirect_ready``      clock to output  729.1        506.7        383.4
+``csr_ack``             clock to output  341.8        234.0        172.4
+``window_ready``        setup            264.1        176.5        128.5
+``redirect_valid``      setup            237.9        145.5        98.5
+``fill_data[0]``        setup            -73.5        -75.2        -70.4
 ``csr_req``             setup            57.3         32.8         21.4
-``window_ready``        hold             135.1        115.5        98.8
-``redirect_valid``      hold             170.0        134.5        113.3
-``fill_data[0]``        hold             136.8        116.5        106.0
+``window_ready``        hold             140.4        119.2        101.8
+``redirect_valid``      hold             169.8        133.9        112.8
+``fill_data[0]``        hold             174.1        140.4        121.3
 ======================  ===============  ===========  ===========  ===========
 
-The minimum ``clk`` period in the SS view is 1,276.1 ps. It comes from the
+The minimum ``clk`` period in the SS view is 1,245.8 ps. It comes from the
 views' own extraction, and the sign-off command, which extracts on its own,
-read 32.7 ps of setup slack at 1,298.7 ps (Run 09).
+read 70.3 ps of setup slack at 1,298.7 ps (Run 16).
 
 
 9. 800 MHz database
 ===================
 
-The 800 MHz database is the 770 MHz one after the timing ECO of Run 10. Its
+The 800 MHz database is the 770 MHz one after the timing ECO of Run 15. Its
 netlist, pins, pin order, outline, power grid and clock tree are those of the
 770 MHz database, as the sign-off command's frozen check holds them. The
 differences are listed in the following table.
@@ -453,16 +466,18 @@ Item                                770 MHz database        800 MHz database
 ``clk`` period                      1.2987 ns               1.25 ns
 Port budgets                        section 3, at 1.2987    section 3, at 1.25 ns
                                     ns
-Cells changed                       none                    21 (18 threshold
-                                                            swaps, 3 resizes)
-Setup WNS, func, SS (sign-off)      32.7 ps                 11.2 ps
-Hold WNS, FF (sign-off)             8.0 ps                  8.4 ps
+Cells changed                       none                    2 (1 threshold swap,
+                                                            1 resize)
+Setup WNS, func, SS (sign-off)      70.3 ps                 30.2 ps
+Hold WNS, FF (sign-off)             9.1 ps                  9.1 ps
 Power of the workload, TT           99.3 mW                 101.5 mW
 Static IR drop, VDD / VSS           1.18% / 1.52%           1.21% / 1.58%
 ==================================  ======================  ======================
 
-The changed cells are logic gates of the boundary marker and the cut control
-in the decode region, so the port timing arcs of the views are those of the
-770 MHz database, apart from the clock period in the constraints. A core that
+The changed cells are an inverter on the path from the boundary marker to
+the cut control (RVT to LVT) and the buffer behind ``fill_data[257]`` (BUFx3 to
+BUFx2), so the port timing arcs of the views are those of the 770 MHz
+database apart from the clock period in the constraints and that input's
+arcs. The views of both databases are committed (section 8). A core that
 integrates the 800 MHz database needs no change of wiring, placement or
 supply from the 770 MHz one.

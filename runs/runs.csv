@@ -10,4 +10,9 @@ run,date,commit,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc_count,area_
 08,2026-12-23,5df03de,GDS and whole sign-off,32.7,0.0,8.0,0,0,8155.4,59743,"RTL freeze; whole sign-off in func and shift: 25 checks pass, slack +32.7 / +8.0 ps, IR passes; open: mutants 83.3%, coverage run error, record (08_first_full_pass.rst)"
 09,2026-12-23,93d112e,clean make signoff and whole sign-off,32.7,0.0,8.0,0,0,8155.4,59743,"closing run of the 770 MHz database: SIGNOFF PASS, 28 checks, own checks pass, runs/signoff.csv written; mutants 93.3% and 100%, IR 1.18% / 1.52% (09_closing_run.rst)"
 10,2026-12-23,93d112e,ECO rounds and whole sign-off at 1.25 ns,11.2,0.0,8.4,0,0,8155.3,59743,"800 MHz timing ECO: 14 failing endpoints closed by 21 cells (18 threshold swaps, 3 resizes) of the 1,792 allowed; SIGNOFF PASS, 29 checks (10_eco_800.rst)"
-11,2026-12-23,90467c5,clean make signoff and release runs of both databases,32.7 / 11.2,0.0,8.0 / 8.4,0,0,8155.4,59743,"release 1.0 (tag v1.0): make signoff and signoff run --release pass for restharrow_ifu (29 checks) and restharrow_ifu-eco800 (30 checks); record equal to run 09 (11_release.rst)"
+11,2026-12-23,90467c5,clean make signoff and release runs of both databases,32.7 / 11.2,0.0,8.0 / 8.4,0,0,8155.4,59743,"release 1.0 at commit 90467c5 (a tag v1.0 was claimed but did not land): make signoff and signoff run --release pass for restharrow_ifu (29 checks) and restharrow_ifu-eco800 (30 checks); record equal to run 09 (11_release.rst)"
+12,2026-12-23,31e91da,GDS and scan hold measurement,22.6,0.0,8.8,0,0,8155.4,59743,"release 1.0's layout rebuilt with the tree saved; no scan input needs a delay at zero skew; 796 of 808 misses join different clock gates; flow's own timing (12_scan_hold_cause.rst)"
+13,2026-12-23,c128e4e,GDS,52.9,0.0,9.2,0,0,7942.0,56433,"chains restitched in clock tree order after the tree: hold buffers 5937 to 2621, scan inputs 4366 to 25; wire +2.7%; flow's own timing (13_restitch.rst)"
+14,2026-12-23,c128e4e,GDS (scratch),33.6,0.0,6.6,0,,7829.9,54653,"hold repair keeping nothing past the 10 ps margin: 889 hold buffers but hold FF 6.6 ps; not adopted (14_hold_in_hand.rst)"
+15,2026-12-23,30f504b,ECO rounds at 1.25 ns,8.5,0.0,9.1,0,0,7942.0,56433,"800 MHz ECO on the restitched database: 2 cells touched of 1693; flow's own timing (15_eco_800.rst)"
+16,2026-12-23,30f504b,clean make signoff with --record,70.3 / 30.2,0.0,9.1 / 9.1,0,0,7942.0,56433,"release 1.1: SIGNOFF PASS for restharrow_ifu (29 checks) and restharrow_ifu-eco800 (30 checks), own checks pass, 61 minutes at -j 8; runs/signoff.csv written (16_release_1_1.rst)"
