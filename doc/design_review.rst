@@ -257,13 +257,12 @@ same form. Release 1.1 carries the fixes.
 +======+====================================+==========+====================================+==================================+
 | L1   | The README and the runs table said | minor    | The README's release table names   | README, section 5                |
 |      | that release 1.0 is tagged v1.0,   |          | each release by its commit (1.0:   |                                  |
-|      | but the landed repository holds    |          | 90467c5; 1.1: the commit that      |                                  |
-|      | only its main branch and no tag.   |          | carries run 16's record) and       |                                  |
-|      |                                    |          | claims no tag. It says how to      |                                  |
-|      |                                    |          | rebuild 1.0: check out 90467c5 and |                                  |
-|      |                                    |          | run make signoff. Run 11's row of  |                                  |
-|      |                                    |          | the runs table says that the tag   |                                  |
-|      |                                    |          | did not land.                      |                                  |
+|      | but the landed repository holds    |          | 90467c5; 1.1: 65b5a05) and claims  |                                  |
+|      | only its main branch and no tag.   |          | no tag. It says how to rebuild     |                                  |
+|      |                                    |          | each: check out the commit and run |                                  |
+|      |                                    |          | make signoff. Run 11's row of the  |                                  |
+|      |                                    |          | runs table says that the tag did   |                                  |
+|      |                                    |          | not land.                          |                                  |
 +------+------------------------------------+----------+------------------------------------+----------------------------------+
 | L2   | The hand-off views were not        | minor    | The LEF, the Liberty views at SS,  | ``rebuilt`` check of both        |
 |      | committed, so a top level got      |          | TT and FF and the SDC of each mode | configurations (run 16)          |

@@ -72,7 +72,31 @@ Clock skew, port skew (ps)             26.3, 13.1          26.3, 13.1
 ECO touches                            n/a                 2 (limit 1,693)
 =====================================  ==================  ==================
 
-3. Not checked
+3. Release runs
+===============
+
+Commit 65b5a05, which carries ``runs/signoff.csv`` of this run, was pulled
+into the same clone, and the sign-off command was run with ``--release`` on
+each configuration, one after the other, on the databases that ``make
+signoff`` had built:
+
+::
+
+    signoff run signoff/restharrow_ifu.toml --release -j 8 (23 minutes):
+    PASS  rebuilt      6 of 6 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS restharrow_ifu: 30 passed; not applicable: frozen, antenna, levels, faults
+    signoff run signoff/restharrow_ifu-eco800.toml --release -j 8 (24 minutes):
+    PASS  rebuilt      6 of 6 items passed
+    PASS  frozen       6 of 6 items passed
+    PASS  goals        8 of 8 items passed
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS restharrow_ifu-eco800: 31 passed; not applicable: antenna, levels, faults
+
+Release 1.1 is commit 65b5a05.
+
+4. Not checked
 ==============
 
 The two surviving mutants of the "all" draw (run 09, section 5) are reported
