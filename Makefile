@@ -33,7 +33,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) THREADS=$(THREADS)
 
 .PHONY: synth floorplan place check-place check-floorplan timing equivalence early FORCE \
-        cts global-route route final gds image report-cts report-grt report-final scan-hold signoff own-checks model throughput-depth
+        cts global-route route final gds image report-cts report-grt report-final scan-hold hold-padding hold-probe signoff own-checks model throughput-depth
 
 # ----------------------------------------------------------------------------
 # Stage keys
@@ -201,6 +201,67 @@ scan-hold: $(RESULTS)/6_final.odb
 	    echo "Scan hold at FF, shift mode, $$stage ($$parasitics):"; \
 	    python3 flow/scan_hold_summary.py $(BUILD)/scan_hold.$$stage.csv $(SCAN_HOLD_MARGIN) || exit 1; \
 	done
+
+# Where the hold buffers go: the ends within HOLD_PADDING_REACH ps of zero
+# hold slack on the tree before repair (placement estimates, flow SDC, both
+# corners), and each buffer of hold repair after the tree and in the routed
+# layout with the ends that it serves. Tables in $(BUILD)/hold_padding.*.csv,
+# summary after them. Like the reports, it reads the databases as they stand.
+HOLD_PADDING_REACH = 60
+
+hold-padding:
+	@for table in ends:tree buffers:cts buffers:final; do \
+	    kind=$${table%%:*}; stage=$${table#*:}; \
+	    case $$stage in \
+	        tree)  odb=$(RESULTS)/4_1_cts_tree.odb; parasitics=placement ;; \
+	        cts)   odb=$(RESULTS)/4_cts.odb; parasitics=placement ;; \
+	        final) odb=$(RESULTS)/6_final.odb; parasitics=extraction ;; \
+	    esac; \
+	    ODB=$$odb PARASITICS=$$parasitics TABLE=$$kind SLACK_MAX=$(HOLD_PADDING_REACH) \
+	    SPEF=$(BUILD)/hold_padding.$$stage.spef SDC=constraints/flow.sdc CONSTRAINTS_DIR=constraints \
+	    SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	    OUT=$(BUILD)/hold_padding.$$kind.$$stage.csv \
+	    $(LAYOUT_CMD) flow/hold_padding.tcl > $(BUILD)/hold_padding.$$kind.$$stage.log 2>&1 \
+	        || { tail -5 $(BUILD)/hold_padding.$$kind.$$stage.log; exit 1; }; \
+	done
+	@python3 flow/hold_padding_summary.py $(SCAN_HOLD_MARGIN) $(HOLD_PADDING_REACH) $(BUILD)/hold_padding.ends.tree.csv \
+	    $(BUILD)/hold_padding.buffers.cts.csv $(BUILD)/hold_padding.buffers.final.csv
+
+# The repair on global routes replayed from the tree stage's database on a
+# scratch copy (flow/hold_probe.tcl, by the flow's run target): setup repair,
+# then hold repair with all its passes, with at most 4, 8 and 12, and with
+# all after a delay cell on each end that 4 passes leave under the margin.
+# Tables and logs in $(BUILD)/hold_probe; the flow's databases stay as they
+# are. Five runs of about two minutes. The last table joins the first run's
+# ends with the routed database's buffers from make hold-padding.
+HOLD_PROBE_DIR  = $(abspath $(BUILD))/hold_probe
+HOLD_PROBE_CELL = HB1xp67_ASAP7_75t_R
+HOLD_PROBE_RUN  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+                  WORK_HOME=$(HOLD_PROBE_DIR)/work THREADS=$(THREADS) run RUN_SCRIPT=$(CURDIR)/flow/hold_probe.tcl \
+                  HOLD_PROBE_REACH=$(HOLD_PADDING_REACH) HOLD_PROBE_PAD_CELL=$(HOLD_PROBE_CELL)
+
+hold-probe:
+	@rm -rf $(HOLD_PROBE_DIR) && mkdir -p $(HOLD_PROBE_DIR)/work/results/asap7/$(TOP)/base
+	@cp $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(HOLD_PROBE_DIR)/work/results/asap7/$(TOP)/base/
+	@for variant in all passes4 passes8 passes12 padded; do \
+	    case $$variant in \
+	        all|padded) args= ;; \
+	        *) args="-max_passes $${variant#passes}" ;; \
+	    esac; \
+	    pad=; \
+	    if [ $$variant = padded ]; then \
+	        python3 flow/hold_probe_summary.py pad $(SCAN_HOLD_MARGIN) $(HOLD_PROBE_DIR)/passes4.after.csv \
+	            > $(HOLD_PROBE_DIR)/pad.txt || exit 1; \
+	        pad=$(HOLD_PROBE_DIR)/pad.txt; \
+	    fi; \
+	    $(HOLD_PROBE_RUN) HOLD_PROBE_ARGS="$$args" HOLD_PROBE_PAD=$$pad HOLD_PROBE_OUT=$(HOLD_PROBE_DIR)/$$variant \
+	        > $(HOLD_PROBE_DIR)/$$variant.log 2>&1 || { tail -5 $(HOLD_PROBE_DIR)/$$variant.log; exit 1; }; \
+	done
+	@echo "Hold repair on global routes, replayed from the tree stage's database:"
+	@python3 flow/hold_probe_summary.py table $(SCAN_HOLD_MARGIN) $(HOLD_PROBE_DIR) all passes4 passes8 passes12 padded
+	@echo
+	@python3 flow/hold_probe_summary.py served $(SCAN_HOLD_MARGIN) $(HOLD_PADDING_REACH) $(HOLD_PROBE_DIR)/all.before.csv \
+	    $(BUILD)/hold_padding.buffers.cts.csv $(BUILD)/hold_padding.buffers.final.csv
 
 # A picture of the routed block for the documents
 image: doc/layout.png
