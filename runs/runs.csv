@@ -16,3 +16,4 @@ run,date,commit,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc_count,area_
 14,2026-12-23,c128e4e,GDS (scratch),33.6,0.0,6.6,0,,7829.9,54653,"hold repair keeping nothing past the 10 ps margin: 889 hold buffers but hold FF 6.6 ps; not adopted (14_hold_in_hand.rst)"
 15,2026-12-23,30f504b,ECO rounds at 1.25 ns,8.5,0.0,9.1,0,0,7942.0,56433,"800 MHz ECO on the restitched database: 2 cells touched of 1693; flow's own timing (15_eco_800.rst)"
 16,2026-12-23,30f504b,clean make signoff with --record,70.3 / 30.2,0.0,9.1 / 9.1,0,0,7942.0,56433,"release 1.1: SIGNOFF PASS for restharrow_ifu (29 checks) and restharrow_ifu-eco800 (30 checks), own checks pass, 61 minutes at -j 8; runs/signoff.csv written; release runs on 65b5a05 pass (30 and 31 checks) (16_release_1_1.rst)"
+17,2026-12-23,9b8b371,hold measurement (no layout change),,,,,,,,"why the data-input hold padding grew from 1.0 to 1.1: the design's hold did not grow; 867 of 972 more buffers come from the repair on global routes keeping slack in hand over 14 passes (9 on 1.0); flow's own timing, replayed stage (17_hold_padding.rst)"
