@@ -312,6 +312,38 @@ next-page record is sent in its place with ``window_trace_start`` at 1, and
 fetch waits. After the micro-TLB fill, a new trace starts at offset 4094, and
 its stitched window delivers the instruction whole.
 
+The version check can be turned off by ``STITCH_CONTROL.version_check_disable``
+(section 6). With the bit at 1, a window that needs the next page is stitched
+when VPN(A)+1 hits in an entry that is not stale, whatever the entry's
+version. A stale entry, or a miss, still gives a cut as above. A stitched
+window carries the table's current version of the next page in
+``window_version_second``, with the bit at 0 or 1 alike. With the bit at 0,
+every window is stitched or cut exactly as in release 1.1.
+
+The bit is read where the stitch decision is made, in pipeline stage 4. The
+register takes a write at the ``clk`` edge that performs the access, and
+every window whose stitch decision is made after that edge is decided with
+the new value. ``csr_ack`` rises at least two ``reg_clk`` edges after that
+edge, so every window that is fetched after the acknowledge is decided with
+the new value. Windows already past stage 4 at the write keep their
+decision. They can still reach the window port after the acknowledge, from
+stages 5 to 8 and from the trace buffer. A window in stages 1 to 4 that a hold
+drops is decided again when its replay reaches stage 4, with the value of the
+bit at that time, and so is a window that waits for a fill or a micro-TLB fill
+and is fetched again. A window that a hold keeps in stages 5 to 8 keeps its
+decision.
+
+While the bit is 1 the translator takes over the version check of the next
+page. A stitched window whose next page's entry is out of date is delivered
+as kind 0, and no next-page record asks for a new translation of that page.
+The translator must compare ``window_version_second`` of every window that
+needs the next page with its own version of the next page. On a mismatch, it
+must drop the instructions that have bytes in the next page, as section 4.5
+does for bytes that were not delivered, and refresh the micro-TLB entry with a
+micro-TLB fill of the page or replace the trace with a redirect. The rules of
+section 4.3 for records and waits are unchanged, and a next-page record for a
+miss or a stale entry must still be answered.
+
 4.5 Instructions and traces
 ---------------------------
 
@@ -417,6 +449,8 @@ Address  Name               Access  Reset              Fields
 0x001C   ``SNOOPS``         RW      0                  snoops taken
 0x0020   ``PARITY_ERRORS``  RW      0                  cycles in which a tag parity error was found,
                                                        in fetch or in a snoop sweep
+0x0030   ``STITCH_CONTROL`` RW      0                  [0] version_check_disable (section 4.4),
+                                                       [31:1] read as 0
 =======  =================  ======  =================  ==================================================
 
 ``STATUS.table_ready`` rises when the page-version table clear after ``rst_n``
@@ -430,8 +464,10 @@ the access is performed, and that event is seen by the next read.
 An access with ``csr_address[1:0]`` not 0, an access to an address not in the
 table (0x000C among them), and a write to ``IDENT`` or ``STATUS`` end with
 ``csr_ack``, ``csr_error`` at 1 and read data 0. A refused write changes
-nothing. Writes to ``CONTROL`` bits 31:2 are ignored, and a write returns read
-data 0.
+nothing. Writes to ``CONTROL`` bits 31:2 and ``STITCH_CONTROL`` bits 31:1 are
+ignored, and a write returns read data 0. ``STITCH_CONTROL`` is reset by
+``rst_n`` like ``CONTROL``. It exists from release 1.3, and earlier releases
+refuse an access to 0x0030 as unmapped.
 
 
 7. Requests that meet

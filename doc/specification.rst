@@ -195,9 +195,12 @@ read of copy 1, the window is stitched when
 
 .. code-block:: text
 
-   stitch_ok = hit2 & !stale2 & (version_copy1[11:0] == tlb_version2)
+   stitch_ok = hit2 & !stale2 & ((version_copy1[11:0] == tlb_version2) | version_check_disable)
 
-On ``stitch_ok`` all 46 lanes are enabled. Otherwise the lanes from
+``version_check_disable`` is bit 0 of ``STITCH_CONTROL`` (Restharrow-IFU
+interface, sections 4.4 and 6), which is 0 after reset. With it at 1 the
+stitch rests on hit2 and stale2 alone, and the translator checks the version
+that the window carries. On ``stitch_ok`` all 46 lanes are enabled. Otherwise the lanes from
 page_bytes = 4096 - A[11:0] upwards are forced to zero, stages 1 to 3 are
 dropped, and fetch waits for the restart decision of stage 7. A stale entry
 therefore fails the stitch in the same way as a version mismatch. The decision
@@ -267,7 +270,9 @@ has written the macros.
 -----------------------------
 
 The registers (Restharrow-IFU interface, section 6) are in the ``clk`` domain,
-in ``ifu_csr_block``. ``ifu_csr_bridge`` holds the ``reg_clk`` side, which is
+in ``ifu_csr_block``. ``STITCH_CONTROL.version_check_disable`` is a flop of
+the register block, reset by the synchronized ``rst_n`` like ``CONTROL``, and
+it feeds the stitch decision directly. ``ifu_csr_bridge`` holds the ``reg_clk`` side, which is
 made of the port registers and a four-phase request and acknowledge handshake
 with two-flop synchronizers in both directions. The address, write flag and
 write data are captured on ``reg_clk`` when the request is taken and held until
@@ -535,6 +540,100 @@ to the register tree afterwards, each on a leaf buffer of its own. A 25 fF
 macro clock pin on a flop leaf would add about 30 ps of skew. Each pin is fed
 from the tree net whose arrival comes closest to 50 ps ahead of the mean
 register arrival, which covers the macros' hold requirement.
+
+5.6 Spare cells
+---------------
+
+From release 1.2 the base layers carry spare cells, so that a late logic
+change can be made on metal alone. The plan below was fixed before the first
+such change was written.
+
+The cell mix follows the kinds of change that each region is likeliest to
+need, as listed in the following table.
+
+=============================  ===========================================  ===================================
+Change                         Likeliest in                                 Cells
+=============================  ===========================================  ===================================
+register bit                   register block                               scan flop (``SDFHx1``, as the
+                                                                            register block's flops), AO22 for
+                                                                            the write select, AND2 or NOR2 for
+                                                                            the reset
+address or error decode term   register block, fetch control                NAND2, NOR2, AOI21, OAI21, AOI22,
+                                                                            OAI22
+read-data term                 register block                               AO21, AO22, OR2
+gating or bypass term          fetch control (stitch decision), cut         AND2, OR2, OA21, OA22, AO21, AO22
+                               control, predecode
+wire repair                    every region, the bank channel above all     BUF, INV, XOR2 for a polarity
+=============================  ===========================================  ===================================
+
+Each type comes in a lower and a higher drive, LVT, as listed in the
+following table. The kit has OA21 and OA22 in one drive (x2) only.
+
+=========  =============  ============
+Type       Lower drive    Higher drive
+=========  =============  ============
+NAND2      ``NAND2xp5``   ``NAND2x1``
+NOR2       ``NOR2xp67``   ``NOR2x1``
+AND2       ``AND2x2``     ``AND2x4``
+OR2        ``OR2x2``      ``OR2x4``
+AOI21      ``AOI21xp5``   ``AOI21x1``
+AOI22      ``AOI22xp5``   ``AOI22x1``
+OAI21      ``OAI21xp5``   ``OAI21x1``
+OAI22      ``OAI22xp5``   ``OAI22x1``
+AO21       ``AO21x1``     ``AO21x2``
+AO22       ``AO22x1``     ``AO22x2``
+OA21       ``OA21x2``     ``OA21x2``
+OA22       ``OA22x2``     ``OA22x2``
+XOR2       ``XOR2xp5``    ``XOR2x1``
+INV        ``INVx1``      ``INVx2``
+BUF        ``BUFx2``      ``BUFx4``
+=========  =============  ============
+
+The clusters stand on a grid of 5 by 7 points over the core, at the middle of
+each 29.6 um by 29.6 um tile. The second column's tiles at the south and
+north edges lie wholly over macros (the page-version macros and bank 0, the
+tag macros and bank 3), hold no rows and get no cluster, which leaves 33 grid
+clusters. Grid points are numbered ``gCR``, with the column C from west and
+the row R from south. A grid cluster holds the 15 types in one drive, the lower drive
+where the column and row numbers add up to an even number and the higher
+drive elsewhere. So every point of the cell rows has both drives of every
+type within one pitch. The stitch decision and the register block get dense
+clusters, which hold both drives of every type, as listed in the following
+table. The final gate of the stitch decision sits about 45 um north of its
+version compare, so it gets a cluster of its own.
+
+=========  ==============================  ============  =============  =====
+Cluster    Place                           Point (um)    Kind           Flops
+=========  ==============================  ============  =============  =====
+``g01``    stitch decision, compare        17.0, 46.6    stitch         2
+``s1``     stitch decision, final gate     22.0, 88.0    stitch         2
+``g26``    register block                  76.2, 194.7   register       4
+``r1``     register block, west            71.0, 187.0   register       4
+``r2``     register block, east            83.0, 187.0   register       4
+others     grid points                     tile middles  grid           1
+=========  ==============================  ============  =============  =====
+
+With one ``TIELOx1`` a cluster, the plan comes to 36 clusters and 698 cells,
+of which 47 are flops. That is 1.2% of the 56,433 placed instances of release
+1.1. Grid clusters alone, with one drive each, would give 0.9%, and the dense
+clusters add the rest.
+
+The spares are put in after the global placement, at their cluster's point,
+legalized with the rest of the design into free sites, and fixed, so that no
+later step moves them. Every gate input and every flop's data input is tied
+low by the cluster's tie cell, and gate outputs are left open. The gates, the
+tie cells and the tie nets are dont_touch. The spare flops are clocked from
+``clk`` like any other flop, have their scan enable on ``scan_en`` and are
+not dont_touch, because the tree builder stops on a dont_touch flop. Each one
+first joins the chain of its nearest ``clk`` flop, and the restitch after the
+tree places it in one of chains 0 to 6 like every other ``clk`` flop. A later
+change rewires only a spare flop's data input and output.
+
+Spares are named ``spare_CLUSTER_TYPE_N`` (``spare_s1_AO22x2_19``), a
+cluster's tie cell ``spare_CLUSTER_TIELOx1`` and its tie net
+``spare_CLUSTER_tie``. ``make report-final`` counts them by type and
+region, apart from the hold buffers and the logic, and ``make spares`` lists
+each one with its master, place and cluster.
 
 
 6. Clocking
@@ -896,7 +995,28 @@ counterexample became a rule of this specification and a directed bench case
 (Restharrow-IFU design review, P1 to P5).
 
 
-11. References
+11. Revisions
+=============
+
+The revisions of the design are listed in the following table. Each release
+is named by its commit in the implementation repository's README.
+
+========  ==================================================================  =========================================
+Release   Change                                                              Reason
+========  ==================================================================  =========================================
+1.0       770 MHz database and 800 MHz timing ECO                             first release
+1.1       scan chains restitched in clock tree order                          scan-input hold buffers
+1.2       spare cells in the base layers (section 5.6), no change of logic    metal-only changes after base freeze
+1.3       ``STITCH_CONTROL`` at 0x0030 with ``version_check_disable``,        lets the translator take over the
+          made on metal alone on the spare cells of 1.2                       version check if the compare is in doubt
+========  ==================================================================  =========================================
+
+Release 1.3 is the only change of the RTL after its freeze. It adds the
+register and the bypass term of section 2.3 and changes nothing else. With the
+bit at 0 the unit behaves as release 1.1 in every cycle.
+
+
+12. References
 ==============
 
 The following documents are cited.
