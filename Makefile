@@ -33,7 +33,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) THREADS=$(THREADS)
 
 .PHONY: synth floorplan place check-place check-floorplan timing equivalence early FORCE \
-        cts global-route route final gds image report-cts report-grt report-final scan-hold hold-padding hold-probe signoff own-checks model throughput-depth
+        cts global-route route final gds image spares report-cts report-grt report-final scan-hold hold-padding hold-probe signoff own-checks model throughput-depth
 
 # ----------------------------------------------------------------------------
 # Stage keys
@@ -67,7 +67,8 @@ $(BUILD)/floorplan.key: $(SYNTH_DIR)/$(TOP).v FORCE
 	                  $(call config_section,Design|Libraries|Floorplan|Power grid); $(LAYOUT_VERSION) 2>&1 | head -1)
 
 $(BUILD)/place.key: $(RESULTS)/2_floorplan.odb FORCE
-	$(call write_key, cat $(BUILD)/floorplan.key; $(call config_section,Placement))
+	$(call write_key, cat $(BUILD)/floorplan.key; sha256sum flow/spares.tcl flow/spare_plan.tcl; \
+	                  $(call config_section,Placement))
 
 $(BUILD)/cts.key: $(RESULTS)/3_place.odb FORCE
 	$(call write_key, cat $(BUILD)/place.key; sha256sum flow/cts.tcl flow/post_cts.tcl flow/restitch.tcl; \
@@ -263,11 +264,22 @@ hold-probe:
 	@python3 flow/hold_probe_summary.py served $(SCAN_HOLD_MARGIN) $(HOLD_PADDING_REACH) $(HOLD_PROBE_DIR)/all.before.csv \
 	    $(BUILD)/hold_padding.buffers.cts.csv $(BUILD)/hold_padding.buffers.final.csv
 
+# Every spare cell of the routed database with its master, place, cluster
+# and use, for a metal-only change. It reads the database as it stands.
+SPARE_ODB ?= $(RESULTS)/6_final.odb
+
+spares:
+	@ODB=$(SPARE_ODB) OUT=$(BUILD)/spares.txt $(LAYOUT_CMD) flow/spare_list.tcl > $(BUILD)/spares.log 2>&1 \
+	    || { tail -5 $(BUILD)/spares.log; exit 1; }
+	@grep -h "^Spares:" $(BUILD)/spares.log
+	@awk 'NR > 1 { count[$$6] += 1; if ($$11 != "free") used += 1 } \
+	      END { for (c in count) clusters += 1; printf "%d clusters, %d spares in use\n", clusters, used }' $(BUILD)/spares.txt
+
 # A picture of the routed block for the documents
 image: doc/layout.png
 
 doc/layout.png: $(FINAL)/$(TOP).def flow/layout_image.tcl
-	DEF=$< PNG=$@ PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" QT_QPA_PLATFORM=offscreen \
+	DEF=$< PNG=$@ PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" SPARE_LIST=$(BUILD)/spares.txt QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit flow/layout_image.tcl > $(BUILD)/layout_image.log 2>&1
 
 # ----------------------------------------------------------------------------

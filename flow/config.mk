@@ -91,6 +91,9 @@ export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 # Chains are stitched on the first placement, before the pins are placed
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan.tcl
 
+# Spare clusters are put in after the global placement and fixed
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/spares.tcl
+
 export PLACE_DENSITY                 = 0.62
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1

@@ -30,14 +30,15 @@ set die_y1  [expr {double([$die yMax]) / $dbu}]
 # matching pattern wins. The legend colours of the dark groups are lighter
 # than their fill so that the text can be read on black.
 set units {
+    spare_*                    6 #a040a0 "spare cells"
     u_front.u_code_buffer.*    2 cyan    u_front.u_code_buffer
     u_front.*                  1 yellow  u_front
     u_back.u_predecode.*       0 green   u_back.u_predecode
     u_back.u_boundary_marker.* 3 magenta u_back.u_boundary_marker
     u_back.u_trace_buffer.*    4 red     u_back.u_trace_buffer
     u_back.u_cut_control.*     4 red     u_back.u_cut_control
-    u_back.*                   5 #00a000 u_back
-    *                          6 #a040a0 "top level and buffers"
+    u_back.*                   5 #00a000 "u_back, top level and buffers"
+    *                          5 #00a000 ""
 }
 set macro_group 7
 
@@ -88,8 +89,19 @@ foreach bterm [$block getBTerms] {
 # Picture
 # ----------------------------------------------------------------------------
 
+# Spares in use, from the list of make spares when there is one
+set ::used_spares {}
+if {[info exists ::env(SPARE_LIST)] && [file exists $::env(SPARE_LIST)]} {
+    set listing [open $::env(SPARE_LIST)]
+    gets $listing
+    while {[gets $listing line] >= 0} {
+        if {[lindex $line end] ne "free"} { lappend ::used_spares [lindex $line 0] }
+    }
+    close $listing
+}
+
 proc draw {} {
-    global block units macro_group regions pin_layers die_x1 die_y1
+    global block units macro_group regions pin_layers die_x1 die_y1 dbu
 
     gui::set_display_controls "*" visible false
     gui::set_display_controls "Instances/*" visible true
@@ -133,15 +145,31 @@ proc draw {} {
             -color white -size 9 $text
     }
 
+    # Spare clusters, and the spares that a change has wired
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![regexp {^spare_[a-z]+\d+_TIELOx1$} $name]} continue
+        set box [$inst getBBox]
+        add_label -position [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                                 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+            -color white -size 7 "+"
+    }
+    foreach name $::used_spares {
+        set box [[$block findInst $name] getBBox]
+        add_label -position [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                                 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+            -color orange -size 12 "x"
+    }
+
     # Legend east of the die
     set x [expr {$die_x1 + 14}]
     set y [expr {$die_y1 - 4}]
     add_label -position [list $x $y] -anchor "left center" -color white -size 9 [$block getName]
     set legend {}
     foreach {pattern group color text} $units {
-        lappend legend $color $text
+        if {$text ne ""} { lappend legend $color $text }
     }
-    lappend legend #6060ff macros white "signal pins"
+    lappend legend white "+ spare cluster" orange "x spare in use" #6060ff macros white "signal pins"
     foreach {color text} $legend {
         set y [expr {$y - 8}]
         add_label -position [list $x $y] -anchor "left center" -color $color -size 9 $text

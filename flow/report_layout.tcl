@@ -126,10 +126,15 @@ foreach clock [all_clocks] {
 # Cells, threshold voltages and area
 # ----------------------------------------------------------------------------
 
+source [file join [file dirname [info script]] spare_plan.tcl]
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set cells 0
 set slvt  0
+set hold_count 0
+set spares [dict create]
+set spare_places [dict create]
 set cell_area  0.0
 set macro_area 0.0
 set tap_area   0.0
@@ -146,13 +151,25 @@ foreach inst [$block getInsts] {
         incr cells
         set cell_area [expr {$cell_area + $area}]
         if {[string match *_SL [$master getName]]} { incr slvt }
+        if {[string match hold* [$inst getName]]} { incr hold_count }
+        if {[string match spare_* [$inst getName]]} {
+            dict incr spares [lindex [split [$master getName] _] 0]
+            set box [$inst getBBox]
+            dict incr spare_places [spare_region [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]]
+        }
     }
 }
 set core [$block getCoreArea]
 set die  [$block getDieArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 
-figure cells              "$cells"
+set spare_count [tcl::mathop::+ 0 {*}[dict values $spares]]
+figure cells              [format "%d (logic %d, hold buffers %d, spares %d)" $cells \
+                              [expr {$cells - $hold_count - $spare_count}] $hold_count $spare_count]
+figure spares_by_type     [join [lmap type [lsort [dict keys $spares]] { format "%s %d" $type [dict get $spares $type] }] ", "]
+figure spares_by_region   [join [lmap {edge region} $::spare_regions {
+                              if {![dict exists $spare_places $region]} continue
+                              format "%s %d" $region [dict get $spare_places $region] }] ", "]
 figure slvt_share         [format "%.2f%% (%d cells)" [expr {100.0 * $slvt / $cells}] $slvt]
 figure cell_area          [format "%.1f um2" $cell_area]
 figure utilization        [format "%.2f%% of the core (cells, taps and macros)" \
