@@ -100,3 +100,15 @@ own-checks-eco: $(ECO_FINAL)/$(TOP).odb
 	        UTILIZATION_DEF=$(ECO_FINAL)/$(TOP).def VT_DATABASE=800 || status=1; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Digest of the released base database, tried on a moved cell
+# ----------------------------------------------------------------------------
+
+BASE_DIGEST_DEF  ?= $(FINAL)/$(TOP).def
+BASE_DIGEST_WORK ?= $(CHECKS_DIR)/base_digest
+
+.PHONY: base-digest-test
+
+base-digest-test: $(BASE_DIGEST_DEF)
+	sh checks/base_digest_test.sh $< $(BASE_DIGEST_WORK)
