@@ -360,6 +360,9 @@ include checks/checks.mk
 # Hand-off views of both databases
 include flow/handoff.mk
 
+# Endpoints that the reset pins reach, by mode
+include flow/reset_reach.mk
+
 # Every level from its sources to GDS, the ECO and the hand-off views, then
 # the sign-off command on both databases and the project's own checks; all
 # run, and any failing fails the target. SIGNOFF_ARGS passes options to the
@@ -374,3 +377,4 @@ signoff: $(SYNTH_DIR)/$(TOP).v $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds $(FINAL)/
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-eco || status=1; \
 	exit $$status
+

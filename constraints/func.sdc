@@ -184,13 +184,40 @@ set_output_delay {*}$reg_clk_arrival -min 0           $csr_outputs
 # Asynchronous resets
 # ----------------------------------------------------------------------------
 
+set reset_pins [get_ports {rst_n reg_rst_n}]
+
+# Synthesis ends the reset exceptions on every register input. Both lists
+# of ends time the same four paths in this mode, but synthesis builds
+# another netlist from the short one.
+if {[info exists ::env(SYNTH_SDC)]} {
+    set reset_ends [all_registers -data_pins]
+} else {
+    set reset_ends [get_pins {u_reset_sync_clk.first_stage*/D u_reset_sync_reg_clk.first_stage*/D
+                              u_reg_reset_sync_reg_clk.first_stage*/D u_reg_reset_sync_clk.first_stage*/D}]
+}
+
+# With the scan controls free, test_mode can also pass each pin through the
+# synchronizers' bypass to every register with a synchronous reset. The ends
+# are then the register inputs in the pins' fanout, which leaves the
+# handshake outputs and clock gate enables behind the bypass timed from the
+# clock edge.
+if {[info exists scan_controls] && $scan_controls eq "free"} {
+    set register_inputs {}
+    foreach pin [all_registers -data_pins] {
+        dict set register_inputs [get_full_name $pin] 1
+    }
+    set reset_ends [lmap pin [get_fanout -from $reset_pins -endpoints_only] {
+        if {[dict exists $register_inputs [get_full_name $pin]]} { set pin } else continue
+    }]
+}
+
 # rst_n and reg_rst_n are asserted without a clock and reach the registers
 # of both domains through synchronizers, so their paths into registers are
 # bounded to one clk period.
-set_max_delay -ignore_clock_latency $clk_period -from [get_ports {rst_n reg_rst_n}] -to [all_registers -data_pins]
+set_max_delay -ignore_clock_latency $clk_period -from $reset_pins -to $reset_ends
 
 # An asynchronous assertion has no hold requirement
-set_false_path -hold -from [get_ports {rst_n reg_rst_n}] -to [all_registers -data_pins]
+set_false_path -hold -from $reset_pins -to $reset_ends
 
 # The reset controller's flop drives each pin 100 ps after its edge. Every
 # path from the pins ends at a reset synchronizer and is bounded above.

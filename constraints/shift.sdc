@@ -116,13 +116,26 @@ set_output_delay {*}$reg_clk_arrival -min 0            $csr_outputs
 # Asynchronous resets
 # ----------------------------------------------------------------------------
 
+# The pins reach the first stages of the reset synchronizers, and through
+# the synchronizer bypass every register with a synchronous reset. The ends
+# are the register inputs in the pins' fanout, which leaves out the clock
+# gate enables and handshake outputs on the same nets.
+set reset_pins [get_ports {rst_n reg_rst_n}]
+set register_inputs {}
+foreach pin [all_registers -data_pins] {
+    dict set register_inputs [get_full_name $pin] 1
+}
+set reset_ends [lmap pin [get_fanout -from $reset_pins -endpoints_only] {
+    if {[dict exists $register_inputs [get_full_name $pin]]} { set pin } else continue
+}]
+
 # The reset pins are driven without a clock in every mode, and here reach
 # the registers directly through the synchronizer bypass, so their paths into
 # registers are bounded to one functional clk period.
-set_max_delay -ignore_clock_latency $clk_period -from [get_ports {rst_n reg_rst_n}] -to [all_registers -data_pins]
+set_max_delay -ignore_clock_latency $clk_period -from $reset_pins -to $reset_ends
 
 # An asynchronous assertion has no hold requirement
-set_false_path -hold -from [get_ports {rst_n reg_rst_n}] -to [all_registers -data_pins]
+set_false_path -hold -from $reset_pins -to $reset_ends
 
 # Through the bypass each reset pin also gates the handshake outputs of its
 # domain. Those paths are timed from the clock edge against the output
