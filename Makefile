@@ -33,7 +33,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) THREADS=$(THREADS)
 
 .PHONY: synth floorplan place check-place check-floorplan timing equivalence early FORCE \
-        cts global-route route final gds image spares report-cts report-grt report-final scan-hold hold-padding hold-probe signoff own-checks model throughput-depth
+        cts global-route route final gds image spares base-digest report-cts report-grt report-final scan-hold hold-padding hold-probe signoff own-checks model throughput-depth
 
 # ----------------------------------------------------------------------------
 # Stage keys
@@ -378,3 +378,19 @@ signoff: $(SYNTH_DIR)/$(TOP).v $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds $(FINAL)/
 	$(MAKE) --no-print-directory own-checks-eco || status=1; \
 	exit $$status
 
+# ----------------------------------------------------------------------------
+# Digest of the base databases
+# ----------------------------------------------------------------------------
+
+# The digest of each routed database of a base release, committed in base/
+# by make base-digest. A metal-only change is applied only to a base that
+# matches them.
+BASE_RELEASE ?= 1.2
+BASE_DIGESTS := base/$(TOP)_770.digest base/$(TOP)_800.digest
+
+base-digest: $(FINAL)/$(TOP).def $(ECO_FINAL)/$(TOP).odb
+	@mkdir -p base
+	python3 checks/base_digest.py write --def $(FINAL)/$(TOP).def --out base/$(TOP)_770.digest \
+	    --label "release $(BASE_RELEASE), 770 MHz"
+	python3 checks/base_digest.py write --def $(ECO_FINAL)/$(TOP).def --out base/$(TOP)_800.digest \
+	    --label "release $(BASE_RELEASE), 800 MHz"
