@@ -17,3 +17,6 @@ run,date,commit,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc_count,area_
 15,2026-12-23,30f504b,ECO rounds at 1.25 ns,8.5,0.0,9.1,0,0,7942.0,56433,"800 MHz ECO on the restitched database: 2 cells touched of 1693; flow's own timing (15_eco_800.rst)"
 16,2026-12-23,30f504b,clean make signoff with --record,70.3 / 30.2,0.0,9.1 / 9.1,0,0,7942.0,56433,"release 1.1: SIGNOFF PASS for restharrow_ifu (29 checks) and restharrow_ifu-eco800 (30 checks), own checks pass, 61 minutes at -j 8; runs/signoff.csv written; release runs on 65b5a05 pass (30 and 31 checks) (16_release_1_1.rst)"
 17,2026-12-23,9b8b371,hold measurement (no layout change),,,,,,,,"why the data-input hold padding grew from 1.0 to 1.1: the design's hold did not grow; 867 of 972 more buffers come from the repair on global routes keeping slack in hand over 14 passes (9 on 1.0); flow's own timing, replayed stage (17_hold_padding.rst)"
+18,2026-12-23,e651112,GDS,96.6,0.0,6.9,0,0,8027.8,57091,"release 1.2 base: 698 spare cells in 36 clusters after global placement, fixed; 47 spare flops on chains 0 to 6; setup +35 ps at SS against 1.1, hold FF 6.9 ps; flow's own timing (18_spare_cells.rst)"
+19,2026-12-23,e651112,ECO rounds at 1.25 ns,47.9,0.0,6.9,0,0,8027.8,57091,"800 MHz ECO on the 1.2 base: 0 cells touched of 1693; 8 FF hold ends under the 10 ps margin found no room; flow's own timing (19_eco_800.rst)"
+20,2026-12-23,e651112,clean make signoff with --record,105.6 / 56.9,0.0,6.1 / 6.1,0,0,8027.8,57091,"release 1.2: SIGNOFF PASS for restharrow_ifu (29 checks) and restharrow_ifu-eco800 (30 checks), own checks pass, 66 minutes at -j 8; runs/signoff.csv written; databases match the base digests (20_release_1_2.rst)"
