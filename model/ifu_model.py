@@ -240,6 +240,89 @@ def cut_decision(fetched, entry, page_bytes):
 
 
 # ----------------------------------------------------------------------------
+# Stitch decision
+# ----------------------------------------------------------------------------
+
+def stitch_decision(page_offset, second_hit, second_stale, second_tlb_version, table_version_second,
+                    version_check_disable=0):
+    """Stage 4 result of a window at page offset A[11:0]: (cut, page_bytes, version_second).
+
+    second_* is the micro-TLB result for VPN(A)+1 and table_version_second the
+    16-bit table version of its page. version_check_disable is the bit in the
+    window's stage-4 cycle (Registers.version_check_disable).
+    """
+    crossing = page_offset > 4096 - FETCH_BYTES
+    versions_match = (table_version_second & 0xFFF) == second_tlb_version
+    stitch_ok = bool(second_hit) and not second_stale and (versions_match or bool(version_check_disable))
+    page_bytes = 4096 - page_offset if crossing else FETCH_BYTES
+    version_second = table_version_second if crossing and second_hit else 0
+    return crossing and not stitch_ok, page_bytes, version_second
+
+
+# ----------------------------------------------------------------------------
+# Registers
+# ----------------------------------------------------------------------------
+
+IDENT_BASE = 0x5249_0100
+
+REGISTER_NAMES = {
+    0x0000: "IDENT",
+    0x0004: "CONTROL",
+    0x0008: "STATUS",
+    0x0010: "WINDOWS",
+    0x0014: "MISSES",
+    0x0018: "RESTARTS",
+    0x001C: "SNOOPS",
+    0x0020: "PARITY_ERRORS",
+    0x0030: "STITCH_CONTROL",
+}
+READ_ONLY = {"IDENT", "STATUS"}
+WRITE_MASKS = {"CONTROL": 0x3, "STITCH_CONTROL": 0x1}
+
+
+class Registers:
+    """The register block, with accesses placed at numbered clk edges.
+
+    Edge T ends cycle T. Counter events and the STATUS inputs come from the
+    caller, which sets values directly.
+    """
+
+    def __init__(self, trace_depth=6):
+        self.trace_depth = trace_depth
+        self.reset()
+
+    def reset(self, edge=-1):
+        self.values = {name: 0 for name in REGISTER_NAMES.values()}
+        self.values["IDENT"] = IDENT_BASE + self.trace_depth
+        self.stitch_writes = [(edge, 0)]
+
+    def access(self, write, address, data=0, edge=0):
+        """(error, read data) of an access performed at the given edge."""
+        name = REGISTER_NAMES.get(address)
+        if name is None or (write and name in READ_ONLY):
+            return True, 0
+        if not write:
+            return False, self.values[name]
+        self.values[name] = data & WRITE_MASKS.get(name, 0xFFFF_FFFF)
+        if name == "STITCH_CONTROL":
+            self.stitch_writes.append((edge, self.values[name]))
+        return False, 0
+
+    def version_check_disable(self, cycle):
+        """The bit as the stitch decision sees it in the given cycle.
+
+        A write at edge T counts from cycle T+1. A window dropped by a hold or
+        fetched again after a wait is decided again, so the caller passes the
+        cycle in which that window last reaches stage 4.
+        """
+        value = 0
+        for edge, written in self.stitch_writes:
+            if edge < cycle:
+                value = written
+        return value
+
+
+# ----------------------------------------------------------------------------
 # Page-version hash
 # ----------------------------------------------------------------------------
 
@@ -652,6 +735,52 @@ def self_test():
     fetched = NOP9 + [0x90] * 37
     action, kept, restart = cut_decision(fetched, 0, 7)
     check(action == "record" and restart == 0, f"crossing instruction at the entry: {action} {restart}")
+
+    # stitch decision, bit at 0 as in release 1.1
+    for hit in (0, 1):
+        for stale in (0, 1):
+            for table_version in (0x0005, 0x1005, 0x0006):
+                cut, page_bytes, version_second = stitch_decision(4069, hit, stale, 0x005, table_version)
+                expected = not (hit and not stale and (table_version & 0xFFF) == 0x005)
+                check(cut == expected and page_bytes == 27 and version_second == (table_version if hit else 0),
+                      f"stitch at 4069, hit {hit} stale {stale} version {table_version:04x}: cut {cut}")
+    check(stitch_decision(4050, 0, 0, 0, 0) == (False, FETCH_BYTES, 0), "window inside its page at 4050")
+    check(stitch_decision(4051, 0, 0, 0, 0) == (True, 45, 0), "first crossing window at 4051")
+    check(stitch_decision(4095, 1, 0, 0x0A, 0x0B)[:2] == (True, 1), "last crossing window at 4095")
+
+    # stitch decision, version check disabled
+    check(stitch_decision(4069, 1, 0, 0x005, 0x0006, 1) == (False, 27, 0x0006), "bypass of a version mismatch")
+    check(stitch_decision(4069, 1, 1, 0x005, 0x0005, 1)[0], "stale entry with the bypass")
+    check(stitch_decision(4069, 0, 0, 0x005, 0x0005, 1)[0], "micro-TLB miss with the bypass")
+
+    # registers
+    registers = Registers()
+    check(registers.access(False, 0x0000) == (False, 0x5249_0106), "IDENT at depth 6")
+    check(registers.access(False, 0x0030) == (False, 0), "STITCH_CONTROL after reset")
+    check(registers.access(True, 0x0030, 0xFFFF_FFFF, edge=100) == (False, 0), "STITCH_CONTROL write")
+    check(registers.access(False, 0x0030, edge=110) == (False, 1), "STITCH_CONTROL read-back")
+    for address in (0x000C, 0x0024, 0x0028, 0x002C, 0x0031, 0x0032, 0x0033, 0x0034, 0x0040, 0x8030):
+        check(registers.access(False, address) == (True, 0), f"read of unmapped {address:04x}")
+        check(registers.access(True, address, 0, edge=120) == (True, 0), f"write of unmapped {address:04x}")
+    check(registers.access(True, 0x0008, 0) == (True, 0), "write to STATUS")
+    check(registers.access(False, 0x0030) == (False, 1), "refused writes left STITCH_CONTROL alone")
+    registers.access(True, 0x0030, 0xFFFF_FFFE, edge=200)
+    check(registers.access(False, 0x0030) == (False, 0), "STITCH_CONTROL bits 31:1 ignored")
+
+    # the bit by stage-4 cycle: a write at edge 100 counts from cycle 101
+    check([registers.version_check_disable(cycle) for cycle in (100, 101, 200, 201)] == [0, 1, 1, 0],
+          "version_check_disable around its writes")
+
+    # a hold drops the window in stage 4 in cycle 100, and its replay reaches stage 4 in cycle 105
+    dropped = stitch_decision(4069, 1, 0, 0x005, 0x0006, registers.version_check_disable(100))
+    replayed = stitch_decision(4069, 1, 0, 0x005, 0x0006, registers.version_check_disable(105))
+    check(dropped[0] and not replayed[0], "replayed window decided again with the new bit")
+
+    # rst_n clears the bit
+    registers.access(True, 0x0030, 1, edge=300)
+    registers.reset(edge=400)
+    check(registers.version_check_disable(401) == 0 and registers.access(False, 0x0030) == (False, 0),
+          "STITCH_CONTROL after rst_n")
 
     # page-version hash
     for page, expected in ((0x0000000, 0x000), (0x0000401, 0x000), (0x7F00000, 0x07F),

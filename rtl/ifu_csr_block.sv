@@ -32,7 +32,8 @@ module ifu_csr_block #(
 
   // Control
   output logic        parity_inject,
-  output logic        inject_copy
+  output logic        inject_copy,
+  output logic        version_check_disable
 );
 
   // ==========================================================================
@@ -43,6 +44,7 @@ module ifu_csr_block #(
   localparam logic [15:0] ADDRESS_CONTROL  = 16'h0004;
   localparam logic [15:0] ADDRESS_STATUS   = 16'h0008;
   localparam logic [15:0] ADDRESS_COUNTERS = 16'h0010;
+  localparam logic [15:0] ADDRESS_STITCH_CONTROL = 16'h0030;
   localparam int          COUNTERS         = 5;
 
   localparam logic [31:0] IDENT_VALUE      = 32'h5249_0100 + 32'(TRACE_DEPTH);
@@ -51,6 +53,7 @@ module ifu_csr_block #(
   logic                select_control;
   logic                select_status;
   logic [COUNTERS-1:0] select_counter;
+  logic                select_stitch_control;
   logic                mapped;
   logic                write_enable;
   logic [COUNTERS-1:0] counter_event;
@@ -63,12 +66,13 @@ module ifu_csr_block #(
   assign select_ident   = access_address == ADDRESS_IDENT;
   assign select_control = access_address == ADDRESS_CONTROL;
   assign select_status  = access_address == ADDRESS_STATUS;
+  assign select_stitch_control = access_address == ADDRESS_STITCH_CONTROL;
 
   for (genvar index = 0; index < COUNTERS; index++) begin : g_select
     assign select_counter[index] = access_address == ADDRESS_COUNTERS + 16'(4 * index);
   end
 
-  assign mapped       = select_ident | select_control | select_status | (|select_counter);
+  assign mapped       = select_ident | select_control | select_status | (|select_counter) | select_stitch_control;
   assign access_error = ~mapped | (access_write & (select_ident | select_status));
   assign write_enable = access_valid & access_write & ~access_error;
 
@@ -83,6 +87,15 @@ module ifu_csr_block #(
     end else if (write_enable & select_control) begin
       parity_inject <= access_write_data[0];
       inject_copy   <= access_write_data[1];
+    end
+  end
+
+  // Stitch control
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      version_check_disable <= 1'b0;
+    end else if (write_enable & select_stitch_control) begin
+      version_check_disable <= access_write_data[0];
     end
   end
 
@@ -122,6 +135,9 @@ module ifu_csr_block #(
     end
     if (select_status) begin
       read_value = status_value;
+    end
+    if (select_stitch_control) begin
+      read_value = {31'b0, version_check_disable};
     end
     for (int index = 0; index < COUNTERS; index++) begin
       if (select_counter[index]) begin

@@ -11,6 +11,7 @@ module ifu_stitch (
   input  logic [11:0] second_tlb_version,
   input  logic [15:0] table_version_first,
   input  logic [15:0] table_version_second,
+  input  logic        version_check_disable,
 
   output logic        cut,
   output logic [5:0]  page_bytes,
@@ -27,7 +28,7 @@ module ifu_stitch (
   assign needs_next_page = (page_offset[11:6] == 6'd63) & (page_offset[5:0] >= 6'd19);
 
   // The loop: registered version and TLB result, 12-bit compare, every lane
-  assign stitch_ok = second_hit & ~second_stale & (table_version_second[11:0] == second_tlb_version);
+  assign stitch_ok = second_hit & ~second_stale & ((table_version_second[11:0] == second_tlb_version) | version_check_disable);
   assign cut       = window & needs_next_page & ~stitch_ok;
 
   assign page_bytes = (window & needs_next_page) ? (6'd0 - page_offset[5:0]) : 6'd46;

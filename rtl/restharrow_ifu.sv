@@ -172,6 +172,7 @@ module restharrow_ifu #(
   logic         ev_parity_error;
   logic         parity_inject;
   logic         inject_copy;
+  logic         version_check_disable;
   logic         table_ready;
   logic         miss_outstanding;
   logic         waiting_for_fill;
@@ -226,6 +227,7 @@ module restharrow_ifu #(
     .ev_parity_error        (ev_parity_error),
     .parity_inject          (parity_inject),
     .inject_copy            (inject_copy),
+    .version_check_disable  (version_check_disable),
     .table_ready            (table_ready),
     .miss_outstanding       (miss_outstanding),
     .waiting_for_fill       (waiting_for_fill),
@@ -303,7 +305,8 @@ module restharrow_ifu #(
     .waiting_for_fill  (waiting_for_fill),
     .waiting_for_tlb   (waiting_for_tlb),
     .parity_inject     (parity_inject),
-    .inject_copy       (inject_copy)
+    .inject_copy       (inject_copy),
+    .version_check_disable (version_check_disable)
   );
 
   ifu_csr_bridge u_csr_bridge (
