@@ -84,6 +84,16 @@ $(BUILD)/final.key: $(RESULTS)/5_route.odb FORCE
 	$(call write_key, cat $(BUILD)/route.key; sha256sum flow/final_report.tcl; $(call config_section,Finish))
 
 # ----------------------------------------------------------------------------
+# Base release
+# ----------------------------------------------------------------------------
+
+# Release 1.3 is a metal-only patch on the routed databases of release 1.2,
+# which are rebuilt from that release's commit and checked against their
+# digests (flow/patch.mk). With BASE_COMMIT empty the flow's own layout and
+# ECO give the databases.
+BASE_COMMIT ?= e651112
+
+# ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 
@@ -138,7 +148,9 @@ $(RESULTS)/5_route.odb: $(BUILD)/route.key
 	$(call timed, $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,route)
 	@grep -h "DRT-9910\|DRT-0199\|Violations left" $(LOGS)/5_2_route.log | tail -1
 
+ifeq ($(BASE_COMMIT),)
 final: $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v
+endif
 
 $(RESULTS)/6_final.odb: $(BUILD)/final.key
 	$(call timed, $(ORFS) do-finish,final)
@@ -148,6 +160,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 
 gds: $(FINAL)/$(TOP).gds
 
+ifeq ($(BASE_COMMIT),)
 $(FINAL)/$(TOP).def: $(RESULTS)/6_final.odb flow/write_def.tcl
 	@mkdir -p $(@D)
 	ODB=$< DEF=$@ $(LAYOUT_CMD) flow/write_def.tcl > $(FINAL)/write_def.log 2>&1
@@ -159,6 +172,7 @@ $(FINAL)/$(TOP).gds: $(RESULTS)/6_final.gds
 $(FINAL)/$(TOP).v: $(RESULTS)/6_final.odb
 	@mkdir -p $(@D)
 	cp $(RESULTS)/6_final.v $@
+endif
 
 # ----------------------------------------------------------------------------
 # Layout reports and picture
@@ -353,6 +367,15 @@ throughput-depth:
 
 # The 800 MHz timing ECO on the routed database
 include eco/eco.mk
+
+# The metal-only patch gives the delivered databases
+ifneq ($(BASE_COMMIT),)
+HANDOFF_770_ODB       := $(FINAL)/$(TOP).odb
+ECO_ODB               := $(FINAL)/$(TOP).odb
+SPARE_ODB             := $(FINAL)/$(TOP).odb
+UTILIZATION_PLACE_DEF := build/base/source/build/flow/$(TOP).place.def
+include flow/patch.mk
+endif
 
 # The project's own checks, beside those of the sign-off command
 include checks/checks.mk

@@ -7,9 +7,9 @@ include = ["signoff/restharrow_ifu.limits.toml", "signoff/restharrow_ifu.common.
 design  = "design.json"
 patience = 3
 
-# The ECO netlist is proved against the frozen 770 MHz one, scan included
+# The patched netlist is proved against the synthesized RTL of 1.3
 [files]
-synth = "build/flow/final/restharrow_ifu.v"
+synth = "build/flow/synth/restharrow_ifu.v"
 def   = "build/eco/final/restharrow_ifu.def"
 gds   = "build/eco/final/restharrow_ifu.gds"
 
@@ -35,8 +35,8 @@ vars = { CLK_PERIOD = "1250" }
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
-stage  = "synthesis"
-reason = "scan flops and chains come with the frozen 770 MHz netlist"
+stage  = "layout"
+reason = "scan flops and chains are put in by the layout flow after the floorplan"
 
 # ----------------------------------------------------------------------------
 # Power
@@ -47,13 +47,16 @@ reason = "scan flops and chains come with the frozen 770 MHz netlist"
 workload = "test=workload +period_ns=1.25"
 
 # ----------------------------------------------------------------------------
-# Frozen against the routed 770 MHz database
+# Frozen against the 1.2 base of this clock
 # ----------------------------------------------------------------------------
 
+# The 800 MHz base is release 1.2's ECO database, which the timing ECO made
+# from the 770 MHz one; the patch is the same as at 770 MHz
 [frozen]
-start  = "build/flow/final/restharrow_ifu.def"
-keep   = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
-reason = "the ECO may only size, swap threshold voltages, buffer and move cells"
+start  = "build/base/source/build/eco/final/restharrow_ifu.def"
+keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M1", "V7", "M8", "V8", "M9", "V9"]
+reason = "release 1.3 is a metal-only change on the spare cells of the 1.2 base"
 
 # ----------------------------------------------------------------------------
 # Targets of the change
@@ -63,7 +66,8 @@ reason = "the ECO may only size, swap threshold voltages, buffer and move cells"
 figure = "period_ns"
 max    = 1.25
 
-# 3% of the 56,453 placed instances of the 770 MHz database, without fill and taps
+# 3% of the 56,453 placed instances of the 770 MHz database, without fill and
+# taps; against the 1.2 base it counts the cells that the patch touched
 [[goal]]
 figure = "eco_touched_cells"
 value  = "cells_added + cells_removed + cells_resized + cells_moved"

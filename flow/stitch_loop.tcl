@@ -1,0 +1,60 @@
+# ============================================================================
+# stitch_loop.tcl
+# Setup of the stitch loop at SS, by path
+# ============================================================================
+
+foreach lib $::env(SLOW_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(SPEF)
+read_spef $::env(SPEF)
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+# The decision's final gate: the base's AND, or the spare gate of the patch
+set block [ord::get_db_block]
+set gate [expr {[$block findInst $::env(PATCHED_GATE)] ne "NULL" &&
+                [[[$block findInst $::env(PATCHED_GATE)] findITerm Y] getNet] ne "NULL" ?
+                $::env(PATCHED_GATE) : $::env(BASE_GATE)}]
+
+set report [open $::env(REPORT) w]
+puts $report "Stitch loop: $::env(STAGE), clk at $::env(CLK_PERIOD) ps, SS, through $gate/Y"
+
+proc path_lines {paths} {
+    upvar report report
+    foreach path $paths {
+        set start [get_full_name [get_property $path startpoint]]
+        set end   [get_full_name [get_property $path endpoint]]
+        puts $report [format "  %8.1f ps  %s -> %s" [get_property $path slack] $start $end]
+    }
+}
+
+# Worst path to each of the ten worst ends through the decision
+set paths [find_timing_paths -through [get_pins $gate/Y] -path_delay max -group_path_count 10 \
+               -endpoint_path_count 1 -sort_by_slack]
+puts $report "Worst ends through the decision:"
+path_lines $paths
+with_output_to_variable text {
+    report_checks -through [get_pins $gate/Y] -path_delay max -fields {fanout cap} -digits 1
+}
+puts $report $text
+
+# From the registered version and micro-TLB result alone
+set sources [get_cells {u_front.u_page_versions.version_second* u_front.u_fetch_control.stage4_second_*}]
+set paths [find_timing_paths -from $sources -through [get_pins $gate/Y] -path_delay max -group_path_count 10 \
+               -endpoint_path_count 1 -sort_by_slack]
+puts $report "Worst ends from the version and micro-TLB registers:"
+path_lines $paths
+
+# The new register's paths, timed as ordinary single-cycle paths
+if {[$block findInst $::env(PATCH_FLOP)] ne "NULL"} {
+    set paths [find_timing_paths -from [get_cells $::env(PATCH_FLOP)] -path_delay max -group_path_count 5 \
+                   -endpoint_path_count 1 -sort_by_slack]
+    puts $report "Worst ends from $::env(PATCH_FLOP):"
+    path_lines $paths
+}
+close $report
