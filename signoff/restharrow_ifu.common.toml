@@ -85,3 +85,15 @@ reason = "address, write data and response are held stable while the request or 
 what   = "unread_input"
 names  = ["snoop_address[0]", "snoop_address[1]", "snoop_address[2]", "snoop_address[3]", "snoop_address[4]", "snoop_address[5]", "snoop_address[6]", "snoop_address[7]", "snoop_address[8]", "snoop_address[9]", "snoop_address[10]", "snoop_address[11]"]
 reason = "a snoop acts on the whole 4 KB page, so the byte offset of the store is not used"
+
+# ----------------------------------------------------------------------------
+# STITCH_CONTROL testbench
+# ----------------------------------------------------------------------------
+
+# The register and bypass of release 1.3, which the locked testbench does not
+# reach. The RTL and the macro models are added by the sign-off run, and
+# stitch_control_runs.svh is included from bench/.
+[[extra_bench]]
+top      = "stitch_control_tb"
+files    = ["tb/models/ICGx1_ASAP7_75t_R.sv", "tb/ifu_tb_pkg.sv", "bench/stitch_control_tb.sv"]
+plusargs = ["+test=registers", "+test=bypass", "+test=stale", "+test=midstream", "+test=release", "+test=figures"]
