@@ -91,7 +91,7 @@ $(BUILD)/final.key: $(RESULTS)/5_route.odb FORCE
 # which are rebuilt from that release's commit and checked against their
 # digests (flow/patch.mk). With BASE_COMMIT empty the flow's own layout and
 # ECO give the databases.
-BASE_COMMIT ?= e651112
+BASE_COMMIT ?= a1e0029
 
 # ----------------------------------------------------------------------------
 # Synthesis

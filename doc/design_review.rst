@@ -297,6 +297,59 @@ same form. Release 1.1 carries the fixes.
 |      | count took 88 minutes.             |          | that of run 16 with -j 8.          |                                  |
 +------+------------------------------------+----------+------------------------------------+----------------------------------+
 
+A review of the plan for the first late change (spare cells in release 1.2 and
+the version-check bypass of release 1.3) found C1 to C4, and a reading of
+release 1.1 found M1 and M2. They are listed in the following table in the
+same form.
+
++------+------------------------------------+----------+------------------------------------+----------------------------------+
+| ID   | Failing case                       | Severity | Fix, or reason for none            | Covered by                       |
++======+====================================+==========+====================================+==================================+
+| C1   | The first draft made the bit a     | serious  | The bit bypasses only the version  | ``stitch_control_tb``            |
+|      | stitch disable. A window at page   |          | compare: stitch_ok = hit2 &        | (``bench/``), the bypass and     |
+|      | offset 4069 whose instruction      |          | !stale2, and a stitched window     | stale cases; specification,      |
+|      | crosses the page is cut, re-steers |          | carries the table's version of the | section 2.3; interface, section  |
+|      | to 4094 and ends in case (b), so   |          | next page, which the translator    | 4.4                              |
+|      | only a next-page record leaves and |          | checks itself.                     |                                  |
+|      | the instruction is never           |          |                                    |                                  |
+|      | delivered.                         |          |                                    |                                  |
++------+------------------------------------+----------+------------------------------------+----------------------------------+
+| C2   | Spare scan flops with tied clocks  | serious  | Spare flops are clocked from the   | Run 18 (47 spare flops on chains |
+|      | stop the restitch, which counts    |          | ``clk`` tree, have D tied, are not | 0 to 6); ``check-floorplan`` and |
+|      | every scan flop, and fail the      |          | dont_touch, join a chain at        | ``scan_shift`` (runs 20 and 22)  |
+|      | floorplan and scan shift checks.   |          | insertion and are restitched with  |                                  |
+|      |                                    |          | the other ``clk`` flops.           |                                  |
++------+------------------------------------+----------+------------------------------------+----------------------------------+
+| C3   | The patch was compared with        | serious  | Digests of both released 1.2       | ``make base-digest-test`` (a     |
+|      | whatever the base rebuilds to. A   |          | databases are committed in         | moved cell fails); ``make base`` |
+|      | changed script or tool moves cells |          | ``base/``. The 1.3 build rebuilds  | in run 22                        |
+|      | of the rebuilt base, and           |          | the base from release 1.2's commit |                                  |
+|      | ``base_layers`` still passes       |          | and stops unless both match.       |                                  |
+|      | though the masks would not fit the |          |                                    |                                  |
+|      | released base.                     |          |                                    |                                  |
++------+------------------------------------+----------+------------------------------------+----------------------------------+
+| C4   | A gate added after the stitch      | minor    | A spare AO21 of cluster ``s1``     | Run 21, ``make stitch-loop``:    |
+|      | decision lengthens the one-cycle   |          | takes over the decision's final    | worst path through the decision  |
+|      | loop, and metal alone cannot size  |          | AND, with the bypass as its OR     | 170.9 ps before, 157.8 ps after  |
+|      | it up.                             |          | term. Dense clusters at the        | at SS and 1.25 ns                |
+|      |                                    |          | decision carry complex gates in    |                                  |
+|      |                                    |          | both drives.                       |                                  |
++------+------------------------------------+----------+------------------------------------+----------------------------------+
+| M1   | The reset exceptions ended on      | minor    | ``make reset-reach`` lists the     | ``make reset-reach``; every      |
+|      | every register input, which        |          | ends that the reset pins reach by  | endpoint's slack unchanged in    |
+|      | write_sdc expanded into 55,846 pin |          | mode, and the exceptions name      | func, shift and the layout's     |
+|      | names in each hand-off SDC (about  |          | them: four synchronizer first      | constraints                      |
+|      | 5 MB a mode).                      |          | stages in func, 940 register       |                                  |
+|      |                                    |          | inputs through the bypass in       |                                  |
+|      |                                    |          | shift. The views fall to 0.67 MB   |                                  |
+|      |                                    |          | and 0.81 MB.                       |                                  |
++------+------------------------------------+----------+------------------------------------+----------------------------------+
+| M2   | The hold padding of data inputs    | minor    | Not fixed here. Its cause lies in  | README, section 1; run 18 gives  |
+|      | grew from 1.0 to 1.1 (1,455 behind |          | the repair on global routes (run   | the 1.2 figures beside 1.1's     |
+|      | input ports, 946 between           |          | 17), and it stays listed as open.  |                                  |
+|      | registers).                        |          |                                    |                                  |
++------+------------------------------------+----------+------------------------------------+----------------------------------+
+
 The 800 MHz ECO and the hand-off views change no part of the architecture:
 the ECO sizes, swaps and buffers cells of the frozen netlist under the
 limits of R9, so no further review was needed.

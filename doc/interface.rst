@@ -316,15 +316,16 @@ The version check can be turned off by ``STITCH_CONTROL.version_check_disable``
 (section 6). With the bit at 1, a window that needs the next page is stitched
 when VPN(A)+1 hits in an entry that is not stale, whatever the entry's
 version. A stale entry, or a miss, still gives a cut as above. A stitched
-window carries the table's current version of the next page in
-``window_version_second``, with the bit at 0 or 1 alike. With the bit at 0,
+window carries in ``window_version_second`` the next page's version that the
+page-version table gave for it, with the bit at 0 or 1 alike. With the bit at 0,
 every window is stitched or cut exactly as in release 1.1.
 
 The bit is read where the stitch decision is made, in pipeline stage 4. The
 register takes a write at the ``clk`` edge that performs the access, and
 every window whose stitch decision is made after that edge is decided with
-the new value. ``csr_ack`` rises at least two ``reg_clk`` edges after that
-edge, so every window that is fetched after the acknowledge is decided with
+the new value. A window whose decision is made in the cycle that ends at that
+edge is decided with the old value. ``csr_ack`` rises at least two ``reg_clk``
+edges after that edge, so every window that is fetched after the acknowledge is decided with
 the new value. Windows already past stage 4 at the write keep their
 decision. They can still reach the window port after the acknowledge, from
 stages 5 to 8 and from the trace buffer. A window in stages 1 to 4 that a hold

@@ -76,7 +76,9 @@ Code is cached by physical address, so every window is translated by the
 micro-TLB. A window whose 46 bytes run into the next 4 KB page is stitched only
 when the next page's translation hits and the page version recorded with that
 translation matches the current one. Otherwise the window is cut after the last
-instruction that ends in its own page, and fetch re-steers.
+instruction that ends in its own page, and fetch re-steers. From release 1.3
+the version match can be turned off by a register bit, and the translator
+then checks the version that each stitched window carries (section 2.3).
 
 Page versions are counted per hashed physical page. A store snoop bumps the
 version of the store's page, drops that page's lines from the code buffer and
@@ -708,7 +710,9 @@ macro output to register (tag compare, rotator)   240 + 15           957     912
 ================================================  =================  ======  ======
 
 The stitch loop starts at the registered copy-1 version and micro-TLB result.
-It runs through the 12-bit compare and the hit and stale terms, then fans out to
+It runs through the 12-bit compare and the hit and stale terms, whose final
+gate from release 1.3 is a spare AO21 of cluster ``s1`` (section 5.6) that
+also takes the ``version_check_disable`` term, then fans out to
 the 46 lane enables (368 gates along the height of the bank channel) and to the
 valid and wait flops of stages 1 to 3. The lane enables meet the bank data at
 the rotator outputs. The decision must reach them no later than the rotated
@@ -983,6 +987,12 @@ Run                             Main cases
                                 behind a store to a shared hash entry
 ==============================  ===============================================
 
+The runs above belong to the locked testbench, which does not reach
+``STITCH_CONTROL`` or the bypass. From release 1.3 a second testbench,
+``stitch_control_tb`` in ``bench/``, tests the register, the bypass and the
+bit's timing against holds and replays (Restharrow-IFU interface, sections 4.4
+and 6).
+
 ``checks/throughput_depth.py`` measures the throughput at depths 3, 4 and 6.
 The ordering of fills, snoops, misses and micro-TLB fills is model-checked in
 Murphi. ``model/murphi/messages.m`` models the messages, and a message that a
@@ -1013,7 +1023,9 @@ Release   Change                                                              Re
 
 Release 1.3 is the only change of the RTL after its freeze. It adds the
 register and the bypass term of section 2.3 and changes nothing else. With the
-bit at 0 the unit behaves as release 1.1 in every cycle.
+bit at 0 every window is stitched or cut in the same cycle as in release 1.1.
+The only other difference is an access to 0x0030, which release 1.1 refused
+as unmapped.
 
 
 12. References

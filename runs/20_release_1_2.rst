@@ -71,3 +71,27 @@ DRC markers, LVS opens and shorts      0, 0, 0             0, 0, 0
 Clock skew, port skew (ps)             20.6, 8.7           20.6, 8.7
 ECO touches                            n/a                 0 (limit 1,693)
 =====================================  ==================  ==================
+
+3. Release runs
+===============
+
+Commit a1e0029, which carries ``runs/signoff.csv`` of this run, was pulled
+into the same clone, and the sign-off command was run with ``--release`` on
+each configuration, one after the other, on the databases that ``make
+signoff`` had built:
+
+::
+
+    signoff run signoff/restharrow_ifu.toml --release -j 8 (21 minutes):
+    PASS  rebuilt      6 of 6 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS restharrow_ifu: 30 passed; not applicable: frozen, antenna, levels, faults
+    signoff run signoff/restharrow_ifu-eco800.toml --release -j 8 (22 minutes):
+    PASS  rebuilt      6 of 6 items passed
+    PASS  frozen       6 of 6 items passed
+    PASS  goals        8 of 8 items passed
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS restharrow_ifu-eco800: 31 passed; not applicable: antenna, levels, faults
+
+Release 1.2 is commit a1e0029.
