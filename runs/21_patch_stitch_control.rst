@@ -70,7 +70,9 @@ Shapes added /        V1 147/127, M2 258/221, V2 173/100,   V1 147/127, M2 262/2
 removed by layer      M3 151/84, V3 55/4, M4 57/4,          M3 157/85, V3 59/4, M4 59/4,
                       V4 38/2, M5 35/4, V5 10/2, M6 14/6,   V4 38/2, M5 35/4, V5 10/2, M6 14/6,
                       V6 18/10, M7 9/5                      V6 18/10, M7 9/5
-Layers unchanged      M1, V7, M8, V8, M9, V9                the same
+Layers unchanged      V7, M8, V8, M9, V9 (M1 only gains     the same
+                      the landings of the new V1 vias on
+                      cell pins)
 ====================  ====================================  ====================================
 
 The rerouted nets are the 21 new ones, the 5 tie nets that lost loads, the

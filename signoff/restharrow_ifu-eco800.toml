@@ -55,7 +55,7 @@ workload = "test=workload +period_ns=1.25"
 [frozen]
 start  = "build/base/source/build/eco/final/restharrow_ifu.def"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M1", "V7", "M8", "V8", "M9", "V9"]
+layers = ["V7", "M8", "V8", "M9", "V9"]
 reason = "release 1.3 is a metal-only change on the spare cells of the 1.2 base"
 
 # ----------------------------------------------------------------------------

@@ -43,7 +43,7 @@ reason = "scan flops and chains are put in by the layout flow after the floorpla
 [frozen]
 start  = "build/base/source/build/flow/final/restharrow_ifu.def"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M1", "V7", "M8", "V8", "M9", "V9"]
+layers = ["V7", "M8", "V8", "M9", "V9"]
 reason = "release 1.3 is a metal-only change on the spare cells of the 1.2 base"
 
 # ----------------------------------------------------------------------------
