@@ -65,7 +65,9 @@ set entry_version     _1477_
 set hit               [pin_net _2176_ A]
 set stale_n           [pin_net _2176_ B]
 
-# The new register is a spare flop on the clk tree and chain
+# The new register is a spare flop on the clk tree and chain. A spare
+# buffer beside it drives the 100 um to the stitch decision, which the
+# flop's own output could not do within the slew limit.
 set flop              spare_r2_SDFHx1_30
 set value_n           [pin_net $flop QN]
 
@@ -98,7 +100,8 @@ set wiring [list \
     \
     spare_s1_AND2x2_4     [list A $version_low B $entry_version Y sc_stitch_low] \
     spare_s1_NAND2xp5_0   [list A $hit B $stale_n Y sc_stitch_entry_n] \
-    spare_s1_NOR2x1_3     [list A $value_n B sc_stitch_entry_n Y sc_stitch_bypass] \
+    spare_r2_BUFx4_29     [list A $value_n Y sc_value_far] \
+    spare_s1_NOR2x1_3     [list A sc_value_far B sc_stitch_entry_n Y sc_stitch_bypass] \
     spare_s1_AO21x2_17    [list A1 $version_high A2 sc_stitch_low B sc_stitch_bypass Y sc_stitch_ok] \
 ]
 
