@@ -165,6 +165,28 @@
   // bypass: a next page whose version differs, stitched with the bit at 1
   // ==========================================================================
 
+  // WINDOWS read while windows flow. The access is performed at least two
+  // reg_clk edges before csr_ack rises, which the bench sees up to 5 ns late,
+  // and it returns the count before the windows of its own cycle.
+  task automatic read_windows_while_running(input string what);
+    longint      low;
+    longint      high;
+    logic [31:0] data;
+    bit          error;
+    int          first;
+    first = pop_log.size();
+    low   = trace.windows;
+    csr_transfer(1'b0, CSR_WINDOWS, '0, data, error);
+    high = trace.windows;
+    for (int i = first; i < pop_log.size(); i++) begin
+      if (pop_log_time[i] >= csr_ack_time - 25.0 && (pop_log[i].kind == KIND_FETCHED || pop_log[i].kind == KIND_CUT)) high--;
+    end
+    if (error || longint'(data) < low || longint'(data) > high || trace.windows - low < 20) begin
+      fail($sformatf("%s: WINDOWS read in the stream gives %0d error %0d, expected %0d to %0d", what, data, error, low, high));
+    end
+    $display("INFO %s: WINDOWS read in the stream gives %0d, bounds %0d to %0d", what, data, low, high);
+  endtask
+
   // One trace from a chain start in FIRST, run until it stops at the
   // crossing out of SECOND, whose next page is never answered
   task automatic stitched_stream(input int start, input string what);
@@ -173,7 +195,10 @@
     mark_events();
     pop_log.delete();
     pop_log_edge.delete();
+    pop_log_time.delete();
     send_redirect(image_address(start));
+    wait_cycles(20);
+    read_windows_while_running(what);
     wait_quiet(30, 6000);
     require_new(EV_BYPASSED, 1, {what, ", windows stitched with a differing version"});
     require_none(EV_VERSION_CUT, {what, ", cuts on the version"});
@@ -202,7 +227,7 @@
     set_stitch_bit(1'b1);
     csr_expect(CSR_STITCH_CONTROL, 32'h1, "bit set");
 
-    // the interface's example window at page offset 4069, then two windows across the page
+    // a window at page offset 4069 ahead of the instruction at 4094, then two windows across the page
     stitched_stream(trace_start_for(FIRST * PAGE_BYTES + 4069), "micro-TLB filled with another version");
     stitched_stream(start_with_crossing_at(3), "two windows across the page");
     check_counters("bypass");
@@ -503,7 +528,7 @@
     for (int page = FIRST; page <= 3; page++) tlb_answer[page] = 1'b1;
     wait_quiet(24, 4000);
 
-    // (c) then (b): the interface's example at page offset 4069
+    // (c) at page offset 4069, then (b) for the instruction at 4094 that runs into the next page
     for (int page = FIRST; page <= 3; page++) fill_tlb(page, other_version(page));
     wait_quiet(24, 4000);
     mark_events();
@@ -582,6 +607,7 @@
     worst = -1;
     pop_log.delete();
     pop_log_edge.delete();
+    pop_log_time.delete();
     for (int i = 0; i < PROBES; i++) begin
       index = trace_start_for((i % 2) * PAGE_BYTES + offsets[i]);
       probe = image_address(index);
@@ -607,6 +633,7 @@
     // sustained stream across a stitched page crossing
     pop_log.delete();
     pop_log_edge.delete();
+    pop_log_time.delete();
     index = trace_start_for(4064 - 32 * (STREAM - 20));
     send_redirect(image_address(index));
     wait_taken(redirect_log.size() - 1);

@@ -425,8 +425,9 @@ module stitch_control_tb;
   item_t  last_item;
   item_t  held_item;
   bit     port_held      = 1'b0;
-  item_t  pop_log [$];
-  longint pop_log_edge [$];
+  item_t   pop_log [$];
+  longint  pop_log_edge [$];
+  realtime pop_log_time [$];
 
   function automatic item_t port_item();
     item_t item;
@@ -526,6 +527,7 @@ module stitch_control_tb;
         items_popped++;
         pop_log.push_back(item);
         pop_log_edge.push_back(cycle);
+        pop_log_time.push_back($realtime);
       end
 
       if (redirect_valid && redirect_ready) begin
@@ -1018,6 +1020,8 @@ module stitch_control_tb;
   // Register port
   // ==========================================================================
 
+  realtime csr_ack_time;
+
   // Four-phase transfer, driven and sampled at the falling edge of reg_clk
   task automatic csr_transfer(input bit write, input logic [15:0] address, input logic [31:0] data,
                               output logic [31:0] read_data, output bit error);
@@ -1042,8 +1046,9 @@ module stitch_control_tb;
       if (waited > 100) fail($sformatf("no csr_ack for register %h", address));
     end
     if (write && address == CSR_STITCH_CONTROL) bit_ack_edge = cycle;
-    read_data = csr_read_data;
-    error     = csr_error;
+    csr_ack_time = $realtime;
+    read_data    = csr_read_data;
+    error        = csr_error;
     if ($isunknown({read_data, error})) fail($sformatf("unknown register response for %h", address));
     csr_req = 1'b0;
     waited  = 0;
