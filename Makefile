@@ -186,7 +186,7 @@ report-cts:   STAGE_ODB = $(RESULTS)/4_cts.odb
 report-cts:   PARASITICS = placement
 report-grt:   STAGE_ODB = $(RESULTS)/5_1_grt.odb
 report-grt:   PARASITICS = global_route
-report-final: STAGE_ODB = $(RESULTS)/6_final.odb
+report-final: STAGE_ODB = $(if $(BASE_COMMIT),$(FINAL)/$(TOP).odb,$(RESULTS)/6_final.odb)
 report-final: PARASITICS = extraction
 
 report-cts report-grt report-final: report-%:

@@ -330,7 +330,7 @@ same form.
 +------+------------------------------------+----------+------------------------------------+----------------------------------+
 | C4   | A gate added after the stitch      | minor    | A spare AO21 of cluster ``s1``     | Run 21, ``make stitch-loop``:    |
 |      | decision lengthens the one-cycle   |          | takes over the decision's final    | worst path through the decision  |
-|      | loop, and metal alone cannot size  |          | AND, with the bypass as its OR     | 170.9 ps before, 157.8 ps after  |
+|      | loop, and metal alone cannot size  |          | AND, with the bypass as its OR     | 170.9 ps before, 204.7 ps after  |
 |      | it up.                             |          | term. Dense clusters at the        | at SS and 1.25 ns                |
 |      |                                    |          | decision carry complex gates in    |                                  |
 |      |                                    |          | both drives.                       |                                  |

@@ -6,16 +6,16 @@ restharrow_ifu,cell_area_um2,8027.78
 restharrow_ifu,core_area_um2,30703.4
 restharrow_ifu,die_area_um2,32257.5
 restharrow_ifu,die_aspect,1.38909
-restharrow_ifu,excepted_endpoints,2936
+restharrow_ifu,excepted_endpoints,2942
 restharrow_ifu,exceptions,16
-restharrow_ifu,hold_slack_ns,0.006071
+restharrow_ifu,hold_slack_ns,0.004947
 restharrow_ifu,max_delays_ns,1.2987
 restharrow_ifu,period_ns,1.2987
-restharrow_ifu,power_mw,99.3947
+restharrow_ifu,power_mw,99.3951
 restharrow_ifu,setup_slack_ns,0.105573
-restharrow_ifu,synth_cells,49322
-restharrow_ifu,timed_endpoints,39022
-restharrow_ifu,wire_length_um,501445
+restharrow_ifu,synth_cells,49318
+restharrow_ifu,timed_endpoints,39024
+restharrow_ifu,wire_length_um,501961
 restharrow_ifu-eco800,bench_cycles,1724
 restharrow_ifu-eco800,bench_redirect_latency_cycles,9
 restharrow_ifu-eco800,bench_window_throughput_pct,100
@@ -24,13 +24,13 @@ restharrow_ifu-eco800,core_area_um2,30703.4
 restharrow_ifu-eco800,die_area_um2,32257.5
 restharrow_ifu-eco800,die_aspect,1.38909
 restharrow_ifu-eco800,eco_touched_cells,0
-restharrow_ifu-eco800,excepted_endpoints,2936
+restharrow_ifu-eco800,excepted_endpoints,2942
 restharrow_ifu-eco800,exceptions,16
-restharrow_ifu-eco800,hold_slack_ns,0.006071
+restharrow_ifu-eco800,hold_slack_ns,0.004947
 restharrow_ifu-eco800,max_delays_ns,1.25
 restharrow_ifu-eco800,period_ns,1.25
 restharrow_ifu-eco800,power_mw,101.632
 restharrow_ifu-eco800,setup_slack_ns,0.056873
-restharrow_ifu-eco800,synth_cells,57091
-restharrow_ifu-eco800,timed_endpoints,39022
-restharrow_ifu-eco800,wire_length_um,501445
+restharrow_ifu-eco800,synth_cells,49318
+restharrow_ifu-eco800,timed_endpoints,39024
+restharrow_ifu-eco800,wire_length_um,501959
