@@ -1,0 +1,57 @@
+..
+   ============================================================================
+   23_release_1_3.rst
+   Second closing run and release runs of release 1.3
+   ============================================================================
+
+=================================================
+Run 23: second closing run of release 1.3
+=================================================
+
+1. Run
+======
+
+Run 22 was made on commit 4d4a4b7. The STITCH_CONTROL testbench gained one
+register read after it (aba902b), so the closing run was made again on the
+commit that carries it. Commit 7ac6bb9 was cloned into an empty folder
+beside the locked limits, with an empty ``build`` link and an empty home
+folder, and ``make signoff SIGNOFF_ARGS="-j 8 --record"`` synthesized the
+1.3 RTL, rebuilt both databases of release 1.2 from commit a1e0029, checked
+them against the digests in ``base/``, applied the patch of run 21 to each,
+wrote the hand-off views, then ran the sign-off command on both
+configurations with ``--record`` and the project's own checks on both
+patched databases. The whole run took 63 minutes (02:48 to 03:51 UTC).
+
+2. Results
+==========
+
+The run ended with the lines below.
+
+::
+
+    CHECK base_digest PASS restharrow_ifu matches release 1.2, 770 MHz (198 hashes, 477179 components, 58687 nets, 2 special nets)
+    CHECK base_digest PASS restharrow_ifu matches release 1.2, 800 MHz (198 hashes, 477179 components, 58687 nets, 2 special nets)
+    Patch: 23 spares wired, 6 loads moved
+    Patch: 23 spares wired, 6 loads moved
+    PASS  bench        16 of 16 items passed
+    PASS  frozen       11 of 11 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS restharrow_ifu: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF PASS restharrow_ifu-eco800: 30 passed; not applicable: antenna, levels, faults, record
+    CHECK scan_shift PASS 8 of 8 chains deliver the pattern (8867 flops, longest 1254, 1382 cycles)
+    CHECK reset_x PASS rtl 0 of 2852 samples unknown; netlist 0 of 2852 samples unknown
+    CHECK utilization PASS starting 45.95 %, final 50.88 % (placed 49.72 %) (target 46 +/- 1 points at the start)
+    CHECK vt_share PASS 2.44 % SLVT of 57091 cells (limit 29 % for the 770 MHz database)
+    CHECK eco_forecast PASS 0 touches for 0 failing endpoints at 1250 ps (limit 1713, 3% of 57111 instances)
+    throughput at depths 3, 4, 6: 3 passed, 0 failed
+    CHECK scan_shift PASS 8 of 8 chains deliver the pattern (8867 flops, longest 1254, 1382 cycles)
+    CHECK utilization PASS starting 45.95 %, final 50.88 % (placed 49.72 %) (target 46 +/- 1 points at the start)
+    CHECK vt_share PASS 2.44 % SLVT of 57091 cells (limit 32 % for the 800 MHz database)
+
+Every figure of the sign-off command's reports equals run 22's (run 22,
+section 2): setup WNS func at SS 105.6 ps (770 MHz) and 56.9 ps (800 MHz),
+shift at SS 167.2 and 118.5 ps, hold 15.4 / 10.8 / 4.9 ps at SS / TT / FF,
+57,091 placed cells, 8,027.8 um2 of cells, 0 cells touched by the patch and
+49 nets rerouted, mutants 28 of 30 (93.3%), lines 100% and branches 99.8%.
+The ``runs/signoff.csv`` that this run wrote is byte-identical to run 22's,
+so the commit of the release runs carries it unchanged.
