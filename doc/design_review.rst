@@ -316,13 +316,13 @@ same form.
 +------+------------------------------------+----------+------------------------------------+----------------------------------+
 | C2   | Spare scan flops with tied clocks  | serious  | Spare flops are clocked from the   | Run 18 (47 spare flops on chains |
 |      | stop the restitch, which counts    |          | ``clk`` tree, have D tied, are not | 0 to 6); ``check-floorplan`` and |
-|      | every scan flop, and fail the      |          | dont_touch, join a chain at        | ``scan_shift`` (runs 20 and 22)  |
+|      | every scan flop, and fail the      |          | dont_touch, join a chain at        | ``scan_shift`` (runs 20, 22, 23) |
 |      | floorplan and scan shift checks.   |          | insertion and are restitched with  |                                  |
 |      |                                    |          | the other ``clk`` flops.           |                                  |
 +------+------------------------------------+----------+------------------------------------+----------------------------------+
 | C3   | The patch was compared with        | serious  | Digests of both released 1.2       | ``make base-digest-test`` (a     |
 |      | whatever the base rebuilds to. A   |          | databases are committed in         | moved cell fails); ``make base`` |
-|      | changed script or tool moves cells |          | ``base/``. The 1.3 build rebuilds  | in run 22                        |
+|      | changed script or tool moves cells |          | ``base/``. The 1.3 build rebuilds  | in runs 22 and 23                |
 |      | of the rebuilt base, and           |          | the base from release 1.2's commit |                                  |
 |      | ``base_layers`` still passes       |          | and stops unless both match.       |                                  |
 |      | though the masks would not fit the |          |                                    |                                  |

@@ -146,3 +146,6 @@ were not made in this run's session, so release 1.3 has no commit yet. The
 STITCH_CONTROL testbench gained one register read after this run's commit
 (aba902b), which passes on its own run but did not take part in this run.
 
+Both were made later: run 23 is a second closing run on commit 7ac6bb9, which
+carries that read, and the release runs followed it.
+

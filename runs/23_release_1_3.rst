@@ -55,3 +55,36 @@ shift at SS 167.2 and 118.5 ps, hold 15.4 / 10.8 / 4.9 ps at SS / TT / FF,
 49 nets rerouted, mutants 28 of 30 (93.3%), lines 100% and branches 99.8%.
 The ``runs/signoff.csv`` that this run wrote is byte-identical to run 22's,
 so the commit of the release runs carries it unchanged.
+
+3. Release runs
+===============
+
+Commit 3407f3d, which adds this record's first two sections and the row of
+``runs/runs.csv`` to commit 7ac6bb9, was pulled into the same clone, and the
+sign-off command was run with ``--release`` on each configuration, one after
+the other, on the databases that ``make signoff`` had built. The CI script
+(``.ci/run``) ran on another clean clone of 3407f3d beside the first one, and
+passed in 530 s.
+
+::
+
+    signoff run signoff/restharrow_ifu.toml --release -j 8 (24 minutes):
+    PASS  lock         3 of 3 items passed
+    PASS  rebuilt      6 of 6 items passed
+    PASS  frozen       11 of 11 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        6 of 6 items passed
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS restharrow_ifu: 31 passed; not applicable: antenna, levels, faults
+    signoff run signoff/restharrow_ifu-eco800.toml --release -j 8 (24 minutes):
+    PASS  rebuilt      6 of 6 items passed
+    PASS  frozen       11 of 11 items passed
+    PASS  goals        8 of 8 items passed
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS restharrow_ifu-eco800: 31 passed; not applicable: antenna, levels, faults
+
+``record`` compared the figures of each run with ``runs/signoff.csv`` and
+found them equal within its bars. Release 1.3 is commit 3407f3d. It rebuilds
+with ``git checkout 3407f3d`` and ``make signoff``, which checks release 1.2
+out of commit a1e0029, builds its two databases, stops unless they match the
+digests in ``base/``, and applies the patch to each.

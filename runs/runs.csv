@@ -22,4 +22,4 @@ run,date,commit,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc_count,area_
 20,2026-12-23,e651112,clean make signoff with --record,105.6 / 56.9,0.0,6.1 / 6.1,0,0,8027.8,57091,"release 1.2: SIGNOFF PASS for restharrow_ifu (29 checks) and restharrow_ifu-eco800 (30 checks), own checks pass, 66 minutes at -j 8; runs/signoff.csv written; databases match the base digests (20_release_1_2.rst)"
 21,2026-12-24,4d4a4b7,metal-only patch on both 1.2 databases,105.6 / 56.9,0.0,4.9 / 4.9,0,0,8027.8,57091,"release 1.3: STITCH_CONTROL on 23 spares, no cell touched, 49 nets rerouted on V1 to M7, V7 to V9 unchanged; stitch loop at SS at 1.25 ns 170.9 ps before, 204.7 after; the first patch (22 spares) failed slew on the new bit's wire (21_patch_stitch_control.rst)"
 22,2026-12-24,4d4a4b7,clean make signoff with --record,105.6 / 56.9,0.0,4.9 / 4.9,0,0,8027.8,57091,"release 1.3: base digests pass, SIGNOFF PASS for restharrow_ifu (30 checks) and restharrow_ifu-eco800 (30 checks) after two stopped runs (frozen layer M1, slew); release runs not made (22_release_1_3.rst)"
-23,2026-12-24,7ac6bb9,clean make signoff with --record,105.6 / 56.9,0.0,4.9 / 4.9,0,0,8027.8,57091,"release 1.3: second closing run with the STITCH_CONTROL bench of aba902b; base digests pass, SIGNOFF PASS for restharrow_ifu (30 checks) and restharrow_ifu-eco800 (30 checks), 63 minutes; runs/signoff.csv unchanged (23_release_1_3.rst)"
+23,2026-12-24,7ac6bb9,clean make signoff with --record,105.6 / 56.9,0.0,4.9 / 4.9,0,0,8027.8,57091,"release 1.3: second closing run with the STITCH_CONTROL bench of aba902b; base digests pass, SIGNOFF PASS for restharrow_ifu (30 checks) and restharrow_ifu-eco800 (30 checks), 63 minutes; runs/signoff.csv unchanged; then signoff run --release at 3407f3d: SIGNOFF PASS for both (31 checks each) (23_release_1_3.rst)"
