@@ -87,9 +87,9 @@ patch final eco: $(FINAL)/$(TOP).odb $(ECO_FINAL)/$(TOP).odb
 # Stitch loop before and after
 # ----------------------------------------------------------------------------
 
-# Setup of the stitch loop at SS with clk at 1.25 ns, by path, on the base
-# and the patched database of each clock. It reads the databases as they
-# stand.
+# Setup of the stitch loop at SS with clk at 1.25 ns, by path, and the ten
+# worst ends of clk in the block, on the base and the patched database of
+# each clock. It reads the databases as they stand.
 STITCH_LOOP_DIR := $(PATCH_DIR)/stitch_loop
 STITCH_LOOP_DBS  = base_770:$(BASE_770_ODB) patched_770:$(FINAL)/$(TOP).odb \
                    base_800:$(BASE_800_ODB) patched_800:$(ECO_FINAL)/$(TOP).odb

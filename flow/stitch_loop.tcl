@@ -1,6 +1,6 @@
 # ============================================================================
 # stitch_loop.tcl
-# Setup of the stitch loop at SS, by path
+# Setup of the stitch loop at SS, by path, and the ten worst ends of clk
 # ============================================================================
 
 foreach lib $::env(SLOW_LIBS) {
@@ -57,4 +57,11 @@ if {[$block findInst $::env(PATCH_FLOP)] ne "NULL"} {
     puts $report "Worst ends from $::env(PATCH_FLOP):"
     path_lines $paths
 }
+
+# The ten worst ends of clk in the whole block, in its own path group (the
+# register port's max delays form another), for the run records
+set paths [find_timing_paths -path_group clk -group_path_count 10 -endpoint_path_count 1 -path_delay max -sort_by_slack \
+               -to [all_registers -data_pins -clock clk]]
+puts $report "Worst ends of clk in the block:"
+path_lines $paths
 close $report
