@@ -137,6 +137,7 @@ Path  Start                                       End                           
 
 These figures were read on the patched databases of the first patch (22
 spares), before the buffer was added, which lies off these paths.
+Run 23, section 4, gives them again on the released databases.
 
 5. Not made
 ===========

@@ -88,3 +88,42 @@ found them equal within its bars. Release 1.3 is commit 3407f3d. It rebuilds
 with ``git checkout 3407f3d`` and ``make signoff``, which checks release 1.2
 out of commit a1e0029, builds its two databases, stops unless they match the
 digests in ``base/``, and applies the patch to each.
+
+4. Worst setup paths of the released databases
+===============================================
+
+``make stitch-loop`` lists, since this record, the ten worst ends of ``clk``
+in the block beside the stitch loop's paths (``flow/stitch_loop.tcl``, path
+group ``clk``, worst path to each end). It was run on the two released 1.3
+databases and the two 1.2 bases of run 23's clone, at SS with ``clk`` at
+1.25 ns, with the flow's own extraction. The 770 MHz column, at 1.2987 ns, adds the
+period difference, 48.7 ps, which moves every path from ``clk`` to ``clk``
+alike.
+
+====  ==========================================  ===============================================  =============  ==============
+Path  Start                                       End                                              770 MHz (ps)   800 MHz (ps)
+====  ==========================================  ===============================================  =============  ==============
+1     back end ``s5_bytes[140]``                  predecode, decoder 9 ``decoded_fixed_end[2]``    96.6           47.9
+2     redirect queue ``tail[1]``                  micro-TLB, ``second_physical_page[21]``          102.2          53.5
+3     redirect queue ``tail[1]``                  micro-TLB, ``second_physical_page[0]``           104.8          56.1
+4     redirect queue ``tail[1]``                  micro-TLB, ``second_physical_page[6]``           105.0          56.3
+5     redirect queue ``tail[1]``                  micro-TLB, ``second_physical_page[26]``          105.1          56.4
+6     boundary marker ``octet_code_held[62]``     cut control, ``record_pending``                  105.7          57.0
+7     redirect queue ``tail[1]``                  micro-TLB, ``second_version[9]``                 108.6          59.9
+8     back end ``s5_bytes[140]``                  predecode, decoder 8 ``decoded_fixed_end[2]``    109.7          61.0
+9     redirect queue ``tail[1]``                  micro-TLB, ``second_physical_page[1]``           110.1          61.4
+10    redirect queue ``tail[1]``                  micro-TLB, ``second_physical_page[2]``           110.3          61.6
+====  ==========================================  ===============================================  =============  ==============
+
+The patched databases of both clocks give the same ten paths, and the 1.2
+bases give them too, 0.1 ps apart on path 2 (53.6 ps on the bases): the
+patch lies off them. This table replaces run 22's, which was read on the
+first patch (22 spares).
+
+The sign-off command's own report of the ``clk`` group at SS in func mode
+(``build/signoff/NAME/timing/func/SS/setup.rpt``, five paths) has the same
+worst path at 105.6 ps (770 MHz) and 56.9 ps (800 MHz). Its next four are
+``s8_candidates[30]`` to ``restart_address[47]`` in cut control (116.1 and
+67.4 ps) and decoders 8, 4 and 6 of predecode from ``s5_bytes[140]`` (119.2,
+119.6, 120.3 ps and 70.5, 70.9, 71.6 ps). Its extraction is its own, so it
+reads the flow's worst path 9.0 ps better and orders the rest otherwise.
