@@ -22,7 +22,8 @@ The main figures are given in the following table.
 ==========================  ===================================================
 Item                        Value
 ==========================  ===================================================
-Main clock (``clk``)        1.2987 ns (770 MHz), 1.25 ns (800 MHz) after the ECO
+Main clock (``clk``)        1.2987 ns (770 MHz), 1.25 ns (800 MHz) after the ECO,
+                            1.1111 ns in the 900 MHz grade (section 6.5)
 Register clock              10 ns, asynchronous to ``clk``
 Redirect to first window    9 cycles planned, 10 at most
 Throughput                  one window a cycle without a fill or snoop,
@@ -737,6 +738,95 @@ response read data and error, are stable while they are used. They are timed
 with a maximum delay of one ``clk`` period and no hold check. Each reset is
 synchronized into the other domain (section 7).
 
+6.5 900 MHz grade
+-----------------
+
+Release 1.4 adds a 900 MHz grade (``clk`` at 1.1111 ns), laid out anew on all
+layers from the RTL of release 1.3. It is synthesized at its own period into
+its own netlist and build folder, and it keeps the outline, the pin sides,
+order and places and the spare plan (section 5.6) of the 770 MHz database, so
+that it drops into the same core floorplan with the same abstract pins. The
+RTL is not changed for this grade. Cycle behaviour is that of the other
+grades, with the redirect reaching the first window in 9 cycles and one window
+a cycle. ``reg_clk`` and the scan shift clocks stay at 10 ns.
+
+The clock figures of the grade are given in the following table.
+
+=========================  ===================================================
+Item                       Value
+=========================  ===================================================
+``clk`` period             1.1111 ns in ``func`` and in the power workload
+setup uncertainty          39 ps, as at 770 MHz (3% of 1.1111 ns is 33.3 ps)
+hold uncertainty           8 ps
+OCV                        5% on cells and nets, 10% on the macros
+crossing and reset bound   1.1111 ns in ``func``, 1.2987 ns in ``shift``
+SLVT share                 at most 32% of the cells
+=========================  ===================================================
+
+The setup uncertainty keeps the locked 39 ps, which is 3.5% of the shorter
+period, because the same limits sign off every grade and the larger figure is
+the safe one.
+
+In ``func`` the paths between ``clk`` and ``reg_clk`` and the reset pins'
+paths to the synchronizers are bounded to one ``clk`` period, 1.1111 ns. In
+``shift`` both clocks run at 10 ns and the reset pins reach every register
+with a synchronous reset through the synchronizer bypass. Those paths keep the
+770 MHz bound of 1.2987 ns, because nothing in shift needs a shorter one. The
+bypass path is the longest path in shift, with about 1,131 ps of delay and
+uncertainty in release 1.3, so a bound of 1.1111 ns would fail it by about
+20 ps for no reason that shift gives. The layout flow times the bypass ends
+against the same 1.2987 ns.
+
+The port budgets are the same shares of the shorter period as in section 6.2.
+The following table gives them in ps at 900 MHz, with the time that each
+interface loses outside the block against 770 MHz. The wires from the core to
+the block's pins do not get shorter with the period, so the core must find
+that time in its own logic. The integration notes give every interface at all
+three clocks with the block's own slack at SS.
+
+==================  =====  =======  =======  ======================
+Interface           Share  Outside  Inside   Outside against 770
+==================  =====  =======  =======  ======================
+``redirect_*``      45%    500.0    611.1    84.4 less
+``tlb_fill_*``      50%    555.6    555.6    93.8 less
+``fill_*``          55%    611.1    500.0    103.2 less
+``snoop_*``         50%    555.6    555.6    93.8 less
+``window_*``        40%    444.4    666.7    75.0 less
+``invalidate_*``    40%    444.4    666.7    75.0 less
+``csr_*``           40%    4,000    6,000    none (``reg_clk``)
+==================  =====  =======  =======  ======================
+
+The margins of section 6.3 at 900 MHz are given in the following table, by
+the same rule and fixed delays.
+
+================================================  =================  ======
+Path                                              Fixed delays (ps)  900
+================================================  =================  ======
+register to register (stitch loop, carry loop)    75                 950
+register to macro input (tag read, bank read)     60 + 55            911
+macro output to register (tag compare, rotator)   240 + 15           778
+``fill_*`` input pin to register                  15                 425
+``window_*`` register to output pin               60                 541
+``csr_*`` input pin to register                   15                 5,414
+================================================  =================  ======
+
+On the figures of release 1.3 at SS, which met 1.25 ns with 56.9 ps to spare,
+the stitch loop keeps about 66 ps at 1.1111 ns, and the redirect queue's paths
+into the micro-TLB miss by 77 to 85 ps. The groups expected to need work are
+the stitch loop, the bank read through the rotator, the predecode chains from
+``s5_bytes``, the redirect queue into the micro-TLB and the cut control. They
+are closed at their cause, by threshold voltage and sizing on the critical
+cones, placement of the logic between the banks and the predecode, macro
+placement inside the outline and useful skew at internal and macro registers.
+Port registers keep the clock arrival of release 1.3, because the port delays
+count from the mean arrival and the skew at port registers is bounded.
+
+The macro power figures of the limits are estimates that do not scale with
+the clock, so the power and static IR drop of the 900 MHz database are
+estimates too. The database's digest (cells with master, place and
+orientation, and routed wires) is committed with release 1.4, in the form of
+release 1.2's, so that its spares can take a later metal-only change.
+
 
 7. Resets
 =========
@@ -1019,6 +1109,8 @@ Release   Change                                                              Re
 1.2       spare cells in the base layers (section 5.6), no change of logic    metal-only changes after base freeze
 1.3       ``STITCH_CONTROL`` at 0x0030 with ``version_check_disable``,        lets the translator take over the
           made on metal alone on the spare cells of 1.2                       version check if the compare is in doubt
+1.4       900 MHz grade laid out anew on all layers from the 1.3 RTL          top bin of the part (C-stepping)
+          (section 6.5); the 770 and 800 MHz databases of 1.3 unchanged
 ========  ==================================================================  =========================================
 
 Release 1.3 is the only change of the RTL after its freeze. It adds the
