@@ -8,7 +8,37 @@ include tools/tools.mk
 TOP          := restharrow_ifu
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-BUILD        := build/flow
+
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+
+# The flow serves each grade with its clk period (ps) and build folder.
+# Grade 770 is the RTL's own layout at 770 MHz; the delivered 770 and 800 MHz
+# databases are the patched 1.2 base (BASE_COMMIT). Grade 900 is laid out
+# from the RTL on all layers. SHIFT_BOUND bounds the asynchronous paths in
+# shift mode, where the clocks run at 10 ns whatever the grade.
+GRADE ?= 770
+
+ifeq ($(GRADE),900)
+BUILD         := build/flow900
+CLK_PERIOD    := 1111.1
+SHIFT_BOUND   := 1298.7
+BASE_COMMIT   :=
+SIGNOFF_NAME  := $(TOP)-s900
+TIMING_PERIODS := 1111.1
+else ifeq ($(GRADE),770)
+BUILD         := build/flow
+CLK_PERIOD    := 1298.7
+SHIFT_BOUND   := 1298.7
+SIGNOFF_NAME  := $(TOP)
+TIMING_PERIODS := 1298.7 1250
+else
+$(error GRADE is 770 or 900)
+endif
+
+# The constraints read both from the environment of each command
+GRADE_ENV     := CLK_PERIOD=$(CLK_PERIOD) SHIFT_BOUND=$(SHIFT_BOUND)
 SYNTH_DIR    := $(BUILD)/synth
 RESULTS      := $(BUILD)/results/asap7/$(TOP)/base
 LOGS         := $(BUILD)/logs/asap7/$(TOP)/base
@@ -30,7 +60,8 @@ FAST_LIBS     = $(foreach flavour,$(VT_FLAVOURS),$(wildcard $(PLATFORM_DIR)/lib/
                 $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-       DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) THREADS=$(THREADS)
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) THREADS=$(THREADS) \
+       FLOW_BUILD=$(BUILD) CLK_PERIOD=$(CLK_PERIOD) SHIFT_BOUND=$(SHIFT_BOUND)
 
 .PHONY: synth floorplan place check-place check-floorplan timing equivalence early FORCE \
         cts global-route route final gds image spares base-digest report-cts report-grt report-final scan-hold hold-padding hold-probe signoff own-checks model throughput-depth
@@ -58,12 +89,12 @@ config_section = awk -v want='$(1)' 'previous ~ /^\# -+$$/ && /^\# [A-Z]/ { sect
 
 $(BUILD)/synth.key: FORCE
 	$(call write_key, sha256sum $(RTL_FILES) tools/synth.tcl constraints/func.sdc; \
-	                  echo $(VT_FLAVOURS) $(MACROS); $(SYNTH_VERSION) 2>&1 | head -1)
+	                  echo $(VT_FLAVOURS) $(MACROS) $(CLK_PERIOD); $(SYNTH_VERSION) 2>&1 | head -1)
 
 $(BUILD)/floorplan.key: $(SYNTH_DIR)/$(TOP).v FORCE
 	$(call write_key, sha256sum $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/reset_synchronizers.txt \
 	                  flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl \
-	                  constraints/flow.sdc constraints/func.sdc; \
+	                  constraints/flow.sdc constraints/func.sdc; echo $(CLK_PERIOD) $(SHIFT_BOUND); \
 	                  $(call config_section,Design|Libraries|Floorplan|Power grid); $(LAYOUT_VERSION) 2>&1 | head -1)
 
 $(BUILD)/place.key: $(RESULTS)/2_floorplan.odb FORCE
@@ -101,7 +132,7 @@ synth: $(SYNTH_DIR)/$(TOP).v
 
 $(SYNTH_DIR)/$(TOP).v: $(BUILD)/synth.key
 	rm -rf $(SYNTH_DIR).new && mkdir -p $(SYNTH_DIR).new
-	$(call timed, SYNTH_DIR=$(SYNTH_DIR).new PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	$(call timed, SYNTH_DIR=$(SYNTH_DIR).new PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) CLK_PERIOD=$(CLK_PERIOD) \
 	    VT_FLAVOURS="$(VT_FLAVOURS)" MACROS="$(MACROS)" RTL_FILES="$(RTL_FILES)" \
 	    SYNTH_SDC=constraints/func.sdc $(SYNTH_CMD) > $(SYNTH_DIR).new/synth.log 2>&1 \
 	    || { tail -5 $(SYNTH_DIR).new/synth.log; false; },synth)
@@ -191,7 +222,7 @@ report-final: PARASITICS = extraction
 
 report-cts report-grt report-final: report-%:
 	@for mode in func shift; do \
-	    ODB=$(STAGE_ODB) STAGE=$* PARASITICS=$(PARASITICS) SDC=constraints/$$mode.sdc \
+	    $(GRADE_ENV) ODB=$(STAGE_ODB) STAGE=$* PARASITICS=$(PARASITICS) SDC=constraints/$$mode.sdc \
 	    SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	    SPEF=$(BUILD)/$*.spef REPORT=$(BUILD)/report.$*.$$mode.txt \
 	    $(LAYOUT_CMD) flow/report_layout.tcl > $(BUILD)/report.$*.$$mode.log 2>&1 || exit 1; \
@@ -209,7 +240,7 @@ scan-hold: $(RESULTS)/6_final.odb
 	@for stage in tree final; do \
 	    if [ $$stage = tree ]; then odb=$(RESULTS)/4_1_cts_tree.odb; parasitics=placement; \
 	    else odb=$(RESULTS)/6_final.odb; parasitics=extraction; fi; \
-	    ODB=$$odb PARASITICS=$$parasitics SPEF=$(BUILD)/scan_hold.$$stage.spef SDC=constraints/shift.sdc \
+	    $(GRADE_ENV) ODB=$$odb PARASITICS=$$parasitics SPEF=$(BUILD)/scan_hold.$$stage.spef SDC=constraints/shift.sdc \
 	    FAST_LIBS="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) OUT=$(BUILD)/scan_hold.$$stage.csv \
 	    $(LAYOUT_CMD) flow/scan_hold.tcl > $(BUILD)/scan_hold.$$stage.log 2>&1 \
 	        || { tail -5 $(BUILD)/scan_hold.$$stage.log; exit 1; }; \
@@ -232,7 +263,7 @@ hold-padding:
 	        cts)   odb=$(RESULTS)/4_cts.odb; parasitics=placement ;; \
 	        final) odb=$(RESULTS)/6_final.odb; parasitics=extraction ;; \
 	    esac; \
-	    ODB=$$odb PARASITICS=$$parasitics TABLE=$$kind SLACK_MAX=$(HOLD_PADDING_REACH) \
+	    $(GRADE_ENV) ODB=$$odb PARASITICS=$$parasitics TABLE=$$kind SLACK_MAX=$(HOLD_PADDING_REACH) \
 	    SPEF=$(BUILD)/hold_padding.$$stage.spef SDC=constraints/flow.sdc CONSTRAINTS_DIR=constraints \
 	    SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	    OUT=$(BUILD)/hold_padding.$$kind.$$stage.csv \
@@ -303,7 +334,7 @@ doc/layout.png: $(FINAL)/$(TOP).def flow/layout_image.tcl
 # On the globally placed design, in both sign-off modes
 check-place: $(RESULTS)/3_place.odb
 	@for mode in func shift; do \
-	    ODB=$(RESULTS)/3_3_place_gp.odb SDC=constraints/$$mode.sdc LIBS="$(SLOW_LIBS)" \
+	    $(GRADE_ENV) ODB=$(RESULTS)/3_3_place_gp.odb SDC=constraints/$$mode.sdc LIBS="$(SLOW_LIBS)" \
 	    $(LAYOUT_CMD) flow/check_place.tcl > $(BUILD)/check_place.$$mode.log 2>&1; status=$$?; \
 	    grep -h "^Check:" $(BUILD)/check_place.$$mode.log; \
 	    if grep -qi "not found" $(BUILD)/check_place.$$mode.log; then \
@@ -316,10 +347,10 @@ check-floorplan: $(BUILD)/$(TOP).place.def
 	python3 checks/floorplan_check.py --def $< --netlist $(SYNTH_DIR)/$(TOP).v --config flow/config.mk \
 	    --pdn flow/pdn.tcl --unscanned $(SYNTH_DIR)/reset_synchronizers.txt --platform $(PLATFORM_DIR)
 
-# Placed timing at the slow corner, at the 770 and 800 MHz periods
+# Placed timing at the slow corner, at the grade's periods
 timing: $(RESULTS)/3_place.odb
-	@for period in 1298.7 1250; do \
-	    ODB=$< CLK_PERIOD=$$period LIBS="$(SLOW_LIBS)" SDC=constraints/func.sdc \
+	@for period in $(TIMING_PERIODS); do \
+	    ODB=$< CLK_PERIOD=$$period SHIFT_BOUND=$(SHIFT_BOUND) LIBS="$(SLOW_LIBS)" SDC=constraints/func.sdc \
 	    PLATFORM_DIR=$(PLATFORM_DIR) REPORT=$(BUILD)/timing.$$period.txt \
 	    $(LAYOUT_CMD) flow/report_timing.tcl > $(BUILD)/timing.$$period.log 2>&1 || exit 1; \
 	    grep -h "^Timing:" $(BUILD)/timing.$$period.txt; \
@@ -349,7 +380,7 @@ equivalence: $(RESULTS)/3_place.odb
 # ----------------------------------------------------------------------------
 
 early: $(BUILD)/$(TOP).place.def
-	signoff run signoff/$(TOP).toml --early $<
+	signoff run signoff/$(SIGNOFF_NAME).toml --early $<
 
 # ----------------------------------------------------------------------------
 # Protocol models and throughput at each trace buffer depth

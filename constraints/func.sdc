@@ -201,12 +201,16 @@ if {[info exists ::env(SYNTH_SDC)]} {
 # are then the register inputs in the pins' fanout, which leaves the
 # handshake outputs and clock gate enables behind the bypass timed from the
 # clock edge.
+set bypass_ends {}
 if {[info exists scan_controls] && $scan_controls eq "free"} {
     set register_inputs {}
     foreach pin [all_registers -data_pins] {
         dict set register_inputs [get_full_name $pin] 1
     }
-    set reset_ends [lmap pin [get_fanout -from $reset_pins -endpoints_only] {
+    foreach pin $reset_ends {
+        dict unset register_inputs [get_full_name $pin]
+    }
+    set bypass_ends [lmap pin [get_fanout -from $reset_pins -endpoints_only] {
         if {[dict exists $register_inputs [get_full_name $pin]]} { set pin } else continue
     }]
 }
@@ -218,6 +222,19 @@ set_max_delay -ignore_clock_latency $clk_period -from $reset_pins -to $reset_end
 
 # An asynchronous assertion has no hold requirement
 set_false_path -hold -from $reset_pins -to $reset_ends
+
+# The bypass is open only in the test modes, whose clocks run at 10 ns, so
+# its ends take the shift mode's bound (SHIFT_BOUND) where a grade sets one.
+# The 900 MHz grade keeps 1298.7 ps there rather than its own period.
+if {[info exists ::env(SHIFT_BOUND)]} {
+    set bypass_bound $::env(SHIFT_BOUND)
+} else {
+    set bypass_bound $clk_period
+}
+if {[llength $bypass_ends] > 0} {
+    set_max_delay -ignore_clock_latency $bypass_bound -from $reset_pins -to $bypass_ends
+    set_false_path -hold -from $reset_pins -to $bypass_ends
+}
 
 # The reset controller's flop drives each pin 100 ps after its edge. Every
 # path from the pins ends at a reset synchronizer and is bounded above.

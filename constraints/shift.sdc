@@ -16,11 +16,19 @@ create_clock -name reg_clk -period $shift_period [get_ports reg_clk]
 set_clock_uncertainty -setup 300 [get_clocks {clk reg_clk}]
 set_clock_uncertainty -hold  8   [get_clocks {clk reg_clk}]
 
-# Functional clk period (ps), which bounds the asynchronous paths below
+# Bound of the asynchronous paths below (ps): one functional clk period, or
+# SHIFT_BOUND where a grade sets it. The 900 MHz grade keeps the 770 MHz
+# period, 1298.7 ps, because the shift clocks stay at 10 ns and nothing in
+# shift asks for a bound of 1111.1 ps.
 if {[info exists ::env(CLK_PERIOD)]} {
     set clk_period $::env(CLK_PERIOD)
 } else {
     set clk_period 1298.7
+}
+if {[info exists ::env(SHIFT_BOUND)]} {
+    set async_bound $::env(SHIFT_BOUND)
+} else {
+    set async_bound $clk_period
 }
 
 # On-chip variation, 5% on cells and nets
@@ -131,8 +139,8 @@ set reset_ends [lmap pin [get_fanout -from $reset_pins -endpoints_only] {
 
 # The reset pins are driven without a clock in every mode, and here reach
 # the registers directly through the synchronizer bypass, so their paths into
-# registers are bounded to one functional clk period.
-set_max_delay -ignore_clock_latency $clk_period -from $reset_pins -to $reset_ends
+# registers are bounded as the crossings.
+set_max_delay -ignore_clock_latency $async_bound -from $reset_pins -to $reset_ends
 
 # An asynchronous assertion has no hold requirement
 set_false_path -hold -from $reset_pins -to $reset_ends
@@ -153,11 +161,11 @@ set_input_delay {*}$reg_clk_arrival -min 0              [get_ports reg_rst_n]
 
 # The shift clocks come from separate pins with no fixed phase, and the chains
 # never mix them. Any crossing left in this mode is bounded as in functional
-# mode.
-set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks reg_clk]
+# mode, or by SHIFT_BOUND.
+set_max_delay -ignore_clock_latency $async_bound -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # As above, in the other direction
-set_max_delay -ignore_clock_latency $clk_period -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $async_bound -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # No hold relation between the two shift clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

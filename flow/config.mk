@@ -19,7 +19,10 @@ export PLATFORM            = asap7
 export OPENROAD_EXE        = $(LAYOUT_EXE)
 export NUM_CORES           = $(THREADS)
 
-export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/flow/synth/restharrow_ifu.v
+# The grade's build folder, from the Makefile
+FLOW_BUILD                ?= build/flow
+
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/$(FLOW_BUILD)/synth/restharrow_ifu.v
 export VERILOG_FILES       = $(SYNTH_NETLIST_FILES)
 export SDC_FILE            = $(PROJECT_DIR)/constraints/flow.sdc
 export CONSTRAINTS_DIR     = $(PROJECT_DIR)/constraints
@@ -66,7 +69,7 @@ export MACRO_HALO_UM           = 2.16
 
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan.tcl
-export RESET_SYNCHRONIZERS = $(PROJECT_DIR)/build/flow/synth/reset_synchronizers.txt
+export RESET_SYNCHRONIZERS = $(PROJECT_DIR)/$(FLOW_BUILD)/synth/reset_synchronizers.txt
 export IO_CONSTRAINTS      = $(FLOW_DIR)/pins.tcl
 export IO_PLACER_H         = M4
 export IO_PLACER_V         = M5
