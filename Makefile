@@ -39,6 +39,9 @@ endif
 
 # The constraints read both from the environment of each command
 GRADE_ENV     := CLK_PERIOD=$(CLK_PERIOD) SHIFT_BOUND=$(SHIFT_BOUND)
+
+# The 900 MHz grade's folder, which the 770 grade's targets also read
+GRADE_900_BUILD := build/flow900
 SYNTH_DIR    := $(BUILD)/synth
 RESULTS      := $(BUILD)/results/asap7/$(TOP)/base
 LOGS         := $(BUILD)/logs/asap7/$(TOP)/base
@@ -327,6 +330,39 @@ doc/layout.png: $(FINAL)/$(TOP).def flow/layout_image.tcl
 	DEF=$< PNG=$@ PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" SPARE_LIST=$(BUILD)/spares.txt QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit flow/layout_image.tcl > $(BUILD)/layout_image.log 2>&1
 
+# The 900 MHz database, from its own make call
+.PHONY: image-900
+
+ifeq ($(GRADE),770)
+image-900: grade-900
+	$(MAKE) --no-print-directory doc/layout_900.png
+
+doc/layout_900.png: $(GRADE_900_BUILD)/final/$(TOP).def flow/layout_image.tcl
+	DEF=$< PNG=$@ PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit flow/layout_image.tcl > $(GRADE_900_BUILD)/layout_image.log 2>&1
+endif
+
+# Setup ends within PATH_GROUP_REACH ps of failing at SS, grouped by cause,
+# on the placed (ideal clocks) and routed (extracted) database, in both modes.
+# Tables in $(BUILD)/path_groups.*.csv. It reads the databases as they stand.
+PATH_GROUP_REACH = 150
+
+path-groups:
+	@for entry in place:$(RESULTS)/3_place.odb:placement final:$(RESULTS)/6_final.odb:extraction; do \
+	    stage=$${entry%%:*}; rest=$${entry#*:}; odb=$${rest%%:*}; parasitics=$${rest#*:}; \
+	    for mode in func shift; do \
+	        $(GRADE_ENV) ODB=$$odb STAGE=$$stage PARASITICS=$$parasitics SDC=constraints/$$mode.sdc \
+	        SLOW_LIBS="$(SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) SLACK_MAX=$(PATH_GROUP_REACH) \
+	        SPEF=$(BUILD)/path_groups.$$stage.spef OUT=$(BUILD)/path_groups.$$stage.$$mode.csv \
+	        REPORT=$(BUILD)/path_groups.$$stage.$$mode.txt \
+	        $(LAYOUT_CMD) flow/path_groups.tcl > $(BUILD)/path_groups.$$stage.$$mode.log 2>&1 \
+	            || { tail -5 $(BUILD)/path_groups.$$stage.$$mode.log; exit 1; }; \
+	        cat $(BUILD)/path_groups.$$stage.$$mode.txt; \
+	    done; \
+	done
+
+.PHONY: path-groups
+
 # ----------------------------------------------------------------------------
 # Checks on the placed design
 # ----------------------------------------------------------------------------
@@ -417,19 +453,37 @@ include flow/handoff.mk
 # Endpoints that the reset pins reach, by mode
 include flow/reset_reach.mk
 
+# ----------------------------------------------------------------------------
+# 900 MHz grade
+# ----------------------------------------------------------------------------
+
+# Built by a make call of its own, with its period and build folder
+.PHONY: grade-900 own-checks-900
+
+ifeq ($(GRADE),770)
+grade-900:
+	$(MAKE) --no-print-directory GRADE=900 THREADS=$(THREADS) $(GRADE_900_BUILD)/final/$(TOP).def \
+	    $(GRADE_900_BUILD)/final/$(TOP).gds $(GRADE_900_BUILD)/final/$(TOP).v
+
+own-checks-900: grade-900
+	$(MAKE) --no-print-directory GRADE=900 THREADS=$(THREADS) own-checks-grade
+endif
+
 # Every level from its sources to GDS, the ECO and the hand-off views, then
-# the sign-off command on both databases and the project's own checks; all
-# run, and any failing fails the target. SIGNOFF_ARGS passes options to the
-# sign-off command, such as --record or --release.
+# the sign-off command on the three databases and the project's own checks;
+# all run, and any failing fails the target. SIGNOFF_ARGS passes options to
+# the sign-off command, such as --record or --release.
 SIGNOFF_ARGS ?=
 
 signoff: $(SYNTH_DIR)/$(TOP).v $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v \
-         $(ECO_FINAL)/$(TOP).odb handoff
+         $(ECO_FINAL)/$(TOP).odb grade-900 handoff
 	@status=0; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/$(TOP)-eco800.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(TOP)-s900.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-eco || status=1; \
+	$(MAKE) --no-print-directory own-checks-900 || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -448,3 +502,20 @@ base-digest: $(FINAL)/$(TOP).def $(ECO_FINAL)/$(TOP).odb
 	    --label "release $(BASE_RELEASE), 770 MHz"
 	python3 checks/base_digest.py write --def $(ECO_FINAL)/$(TOP).def --out base/$(TOP)_800.digest \
 	    --label "release $(BASE_RELEASE), 800 MHz"
+
+# The 900 MHz database is a base of its own from release 1.4, laid out on all
+# layers; its digest is written by make base-digest-900 and checked among the
+# grade's own checks (digest-check)
+GRADE_900_RELEASE ?= 1.4
+GRADE_900_DIGEST  := base/$(TOP)_900.digest
+
+.PHONY: base-digest-900 digest-check
+
+ifeq ($(GRADE),770)
+base-digest-900: grade-900
+	python3 checks/base_digest.py write --def $(GRADE_900_BUILD)/final/$(TOP).def --out $(GRADE_900_DIGEST) \
+	    --label "release $(GRADE_900_RELEASE), 900 MHz"
+endif
+
+digest-check: $(FINAL)/$(TOP).def
+	python3 checks/base_digest.py check --def $< --digest $(GRADE_900_DIGEST)

@@ -8,7 +8,7 @@
 
 include tools/checks.mk
 
-CHECKS_DIR    := build/checks
+CHECKS_DIR    := $(if $(filter 900,$(GRADE)),build/checks900,build/checks)
 CHECK_MODELS  := $(sort $(wildcard tb/models/*.sv))
 CELL_LIBS      = $(filter-out $(foreach macro,$(MACROS),%/$(macro).lib),$(SLOW_LIBS))
 
@@ -98,6 +98,19 @@ own-checks-eco: $(ECO_FINAL)/$(TOP).odb
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target CHECK_STAGE=eco \
 	        CHECK_DEF=$(ECO_FINAL)/$(TOP).def CHECK_NETLIST=$(ECO_FINAL)/$(TOP).v \
 	        UTILIZATION_DEF=$(ECO_FINAL)/$(TOP).def VT_DATABASE=800 || status=1; \
+	done; \
+	exit $$status
+
+# The 900 MHz grade, in its own make call (GRADE=900): scan shift on its
+# netlist, reset state, utilization, SLVT share, floorplan and its digest
+GRADE_CHECK_TARGETS := scan-shift reset-x utilization vt-share check-floorplan digest-check
+
+.PHONY: own-checks-grade
+
+own-checks-grade:
+	@status=0; \
+	for target in $(GRADE_CHECK_TARGETS); do \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target VT_DATABASE=$(GRADE) || status=1; \
 	done; \
 	exit $$status
 

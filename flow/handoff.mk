@@ -1,6 +1,6 @@
 # ============================================================================
 # handoff.mk
-# Hand-off views of the 770 and 800 MHz databases
+# Hand-off views of the 770, 800 and 900 MHz databases
 # ============================================================================
 
 # Included by the Makefile after its own variables, which the rules below
@@ -12,16 +12,24 @@ HANDOFF            := build/handoff
 # Databases
 # ----------------------------------------------------------------------------
 
-# The routed databases, their GDS and their clk periods (ps)
+# The routed databases, their GDS, their clk periods and their shift-mode
+# bounds (ps)
 HANDOFF_770_ODB    ?= $(RESULTS)/6_final.odb
 HANDOFF_770_GDS    ?= $(FINAL)/$(TOP).gds
 HANDOFF_770_PERIOD ?= 1298.7
+HANDOFF_770_BOUND  ?= 1298.7
 
 HANDOFF_800_ODB    ?= build/eco/final/$(TOP).odb
 HANDOFF_800_GDS    ?= build/eco/final/$(TOP).gds
 HANDOFF_800_PERIOD ?= 1250
+HANDOFF_800_BOUND  ?= 1250
 
-HANDOFF_DATABASES  := 770 800
+HANDOFF_900_ODB    ?= $(GRADE_900_BUILD)/results/asap7/$(TOP)/base/6_final.odb
+HANDOFF_900_GDS    ?= $(GRADE_900_BUILD)/final/$(TOP).gds
+HANDOFF_900_PERIOD ?= 1111.1
+HANDOFF_900_BOUND  ?= 1298.7
+
+HANDOFF_DATABASES  := 770 800 900
 
 # ----------------------------------------------------------------------------
 # Libraries by corner
@@ -59,15 +67,19 @@ $(HANDOFF)/770/database.key: $(HANDOFF_770_ODB) $(HANDOFF_770_GDS)
 # The ECO writes its GDS beside its database, without a rule of its own
 $(HANDOFF)/800/database.key: $(HANDOFF_800_ODB) $(wildcard $(HANDOFF_800_GDS))
 
+# The 900 MHz grade is built by its own make call (the Makefile's grade-900)
+$(HANDOFF)/900/database.key: grade-900
+
 $(HANDOFF)/%/database.key: FORCE
-	$(call write_key, echo $(HANDOFF_$*_PERIOD); sha256sum $(HANDOFF_$*_ODB) $(HANDOFF_$*_GDS) \
+	$(call write_key, echo $(HANDOFF_$*_PERIOD) $(HANDOFF_$*_BOUND); sha256sum $(HANDOFF_$*_ODB) $(HANDOFF_$*_GDS) \
 	                  flow/handoff_*.tcl constraints/func.sdc constraints/shift.sdc)
 
 $(addprefix $(HANDOFF)/770/,$(HANDOFF_VIEWS)): $(HANDOFF)/770/database.key
 $(addprefix $(HANDOFF)/800/,$(HANDOFF_VIEWS)): $(HANDOFF)/800/database.key
+$(addprefix $(HANDOFF)/900/,$(HANDOFF_VIEWS)): $(HANDOFF)/900/database.key
 
-# The database of a view's folder and its clk period
-handoff_database = ODB=$(HANDOFF_$*_ODB) CLK_PERIOD=$(HANDOFF_$*_PERIOD)
+# The database of a view's folder, its clk period and shift-mode bound
+handoff_database = ODB=$(HANDOFF_$*_ODB) CLK_PERIOD=$(HANDOFF_$*_PERIOD) SHIFT_BOUND=$(HANDOFF_$*_BOUND)
 
 # One layout session: the script, then its environment. A session that
 # fails or prints an error leaves no view behind.

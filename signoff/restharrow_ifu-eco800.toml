@@ -7,7 +7,8 @@ include = ["signoff/restharrow_ifu.limits.toml", "signoff/restharrow_ifu.common.
 design  = "design.json"
 patience = 3
 
-# The patched netlist is proved against the synthesized RTL of 1.3
+# The patched netlist is proved against the netlist synthesized at
+# 1.2987 ns from the 1.3 RTL, as at 770 MHz
 [files]
 synth = "build/flow/synth/restharrow_ifu.v"
 def   = "build/eco/final/restharrow_ifu.def"

@@ -7,6 +7,8 @@ include = ["signoff/restharrow_ifu.limits.toml", "signoff/restharrow_ifu.common.
 design  = "design.json"
 patience = 3
 
+# The patched netlist is proved against the netlist synthesized at
+# 1.2987 ns from the 1.3 RTL, which the 900 MHz grade leaves as it is
 [files]
 synth = "build/flow/synth/restharrow_ifu.v"
 def   = "build/flow/final/restharrow_ifu.def"
