@@ -100,6 +100,11 @@ export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/spares.tcl
 export PLACE_DENSITY                 = 0.62
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
+
+# Cells swell until the global routes need 90% of the tracks, not 100%, so
+# that the repair after placement, which widens the dense mux trees of the
+# micro-TLB, leaves no edge over the derated capacity
+export GLOBAL_PLACEMENT_ARGS         = -routability_target_rc_metric 0.9
 export SKIP_REPORT_METRICS           = 1
 
 # ----------------------------------------------------------------------------
