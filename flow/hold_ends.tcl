@@ -27,6 +27,10 @@ proc write_hold_ends {file slack_max} {
             set end   [get_property $path endpoint]
             set name  [get_full_name $end]
             set slack [get_property $path slack]
+
+            # The search takes ends up to the reach itself; one that the table
+            # would print at the reach is left out, as the summary expects
+            if {[format %.2f $slack] >= $slack_max} continue
             if {[dict exists $ends $name] && [lindex [dict get $ends $name] 2] <= $slack} continue
             set start [get_property $path startpoint]
             set start_kind [expr {[get_property $start is_port] ? "port" : "register"}]
