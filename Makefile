@@ -342,6 +342,20 @@ doc/layout_900.png: $(GRADE_900_BUILD)/final/$(TOP).def flow/layout_image.tcl
 	    openroad -no_splash -exit flow/layout_image.tcl > $(GRADE_900_BUILD)/layout_image.log 2>&1
 endif
 
+# Setup slack of each interface's input and output paths at SS in func,
+# extracted, on the routed database of the grade. It reads the database as
+# it stands.
+PORT_SLACK_ODB ?= $(if $(BASE_COMMIT),$(FINAL)/$(TOP).odb,$(RESULTS)/6_final.odb)
+
+port-slack:
+	@$(GRADE_ENV) ODB=$(PORT_SLACK_ODB) STAGE=$(notdir $(PORT_SLACK_ODB)) SDC=constraints/func.sdc \
+	    SLOW_LIBS="$(SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) SPEF=$(BUILD)/port_slack.spef \
+	    REPORT=$(BUILD)/port_slack.txt $(LAYOUT_CMD) flow/port_slack.tcl > $(BUILD)/port_slack.log 2>&1 \
+	    || { tail -5 $(BUILD)/port_slack.log; exit 1; }
+	@cat $(BUILD)/port_slack.txt
+
+.PHONY: port-slack
+
 # Setup ends within PATH_GROUP_REACH ps of failing at SS, grouped by cause,
 # on the placed (ideal clocks) and routed (extracted) database, in both modes.
 # Tables in $(BUILD)/path_groups.*.csv. It reads the databases as they stand.
