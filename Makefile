@@ -25,6 +25,7 @@ BUILD         := build/flow900
 CLK_PERIOD    := 1111.1
 SHIFT_BOUND   := 1298.7
 BASE_COMMIT   :=
+PIN_LEF       := views/770/$(TOP).lef
 SIGNOFF_NAME  := $(TOP)-s900
 TIMING_PERIODS := 1111.1
 else ifeq ($(GRADE),770)
@@ -64,7 +65,8 @@ FAST_LIBS     = $(foreach flavour,$(VT_FLAVOURS),$(wildcard $(PLATFORM_DIR)/lib/
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) THREADS=$(THREADS) \
-       FLOW_BUILD=$(BUILD) CLK_PERIOD=$(CLK_PERIOD) SHIFT_BOUND=$(SHIFT_BOUND)
+       FLOW_BUILD=$(BUILD) CLK_PERIOD=$(CLK_PERIOD) SHIFT_BOUND=$(SHIFT_BOUND) \
+       $(if $(PIN_LEF),PIN_LEF=$(CURDIR)/$(PIN_LEF))
 
 .PHONY: synth floorplan place check-place check-floorplan timing equivalence early FORCE \
         cts global-route route final gds image spares base-digest report-cts report-grt report-final scan-hold hold-padding hold-probe signoff own-checks model throughput-depth
@@ -96,8 +98,8 @@ $(BUILD)/synth.key: FORCE
 
 $(BUILD)/floorplan.key: $(SYNTH_DIR)/$(TOP).v FORCE
 	$(call write_key, sha256sum $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/reset_synchronizers.txt \
-	                  flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl \
-	                  constraints/flow.sdc constraints/func.sdc; echo $(CLK_PERIOD) $(SHIFT_BOUND); \
+	                  flow/floorplan.tcl flow/pins.tcl flow/pins_fixed.tcl flow/pdn.tcl flow/scan.tcl \
+	                  constraints/flow.sdc constraints/func.sdc $(PIN_LEF); echo $(CLK_PERIOD) $(SHIFT_BOUND); \
 	                  $(call config_section,Design|Libraries|Floorplan|Power grid); $(LAYOUT_VERSION) 2>&1 | head -1)
 
 $(BUILD)/place.key: $(RESULTS)/2_floorplan.odb FORCE

@@ -71,6 +71,14 @@ export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan.tcl
 export RESET_SYNCHRONIZERS = $(PROJECT_DIR)/$(FLOW_BUILD)/synth/reset_synchronizers.txt
 export IO_CONSTRAINTS      = $(FLOW_DIR)/pins.tcl
+
+# A grade that must keep the released pins names their abstract (the
+# Makefile's PIN_LEF). Its pins are fixed there after the chains are
+# stitched on the first placement, and the pin placer then has none left.
+ifneq ($(PIN_LEF),)
+export PIN_LEF
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins_fixed.tcl
+endif
 export IO_PLACER_H         = M4
 export IO_PLACER_V         = M5
 
@@ -111,10 +119,14 @@ export SKIP_REPORT_METRICS           = 1
 # Timing repair
 # ----------------------------------------------------------------------------
 
-# Both corners are repaired after the tree and on global routes. The hold
-# margin covers what extraction takes from the estimates, up to 8 ps at the
-# port inputs.
-export HOLD_SLACK_MARGIN      = 10
+# Both corners are repaired after the tree and on global routes. The setup
+# margin keeps slack in hand over the estimates, so that repair sizes and
+# swaps the critical cones ahead of routing; with the released pins the
+# 900 MHz database lost 13 ps of its placed slack by the end. The hold
+# margin covers what extraction takes from the estimates, which reached
+# 10.5 ps at a micro-TLB fill input.
+export SETUP_SLACK_MARGIN     = 20
+export HOLD_SLACK_MARGIN      = 15
 
 # ----------------------------------------------------------------------------
 # Clock tree
