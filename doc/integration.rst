@@ -15,9 +15,12 @@ pins on the south edge. These notes give what the core must provide and what it
 must do at the ports. The ports and transfer rules are defined in the
 Restharrow-IFU interface.
 
-Two databases are delivered, the A-stepping database at 770 MHz and the
-B-stepping database at 800 MHz. They hold the same logic, pins and clock tree,
-because the 800 MHz database is a timing ECO of the 770 MHz one. Figures in
+Three databases are delivered: the A-stepping database at 770 MHz, the
+B-stepping database at 800 MHz and, from release 1.4, the C-stepping database
+at 900 MHz. The first two hold the same logic, pins and clock tree, because
+the 800 MHz database is a timing ECO of the 770 MHz one. The 900 MHz database
+is laid out anew from the same RTL, with the same outline and the same pins
+(section 10). Figures in
 these notes that were measured on a layout name their database and the command
 that produced them. The 770 MHz figures are those of the database of Run 16 (release 1.1),
 and the figures of the 800 MHz database are given in section 9.
@@ -31,7 +34,8 @@ The block needs the two clocks listed in the following table.
 ===========  =====  ==============================================  ===========
 Clock        Edge   Period                                          Relation
 ===========  =====  ==============================================  ===========
-``clk``      south  1.2987 ns (A-stepping), 1.25 ns (B-stepping)    core clock
+``clk``      south  1.2987 ns (A-stepping), 1.25 ns (B-stepping),   core clock
+                    1.1111 ns (C-stepping)
 ``reg_clk``  north  10 ns                                           asynchronous
 ===========  =====  ==============================================  ===========
 
@@ -136,24 +140,52 @@ to every port of the interface in both directions. An input budget is the
 latest arrival of the data after the clock edge, and an output budget is the
 time that the outside needs after the data leaves. Both count from the mean
 clock arrival at the block's registers (section 1). The minimum delays are 0 on
-both sides. The budgets at the two ``clk`` periods are listed in the following
-table.
+both sides. The budgets at the three ``clk`` periods are listed in the
+following table.
 
-===========================  ===========  =====  ===============  ===============
-Ports                        Clock        Share  At 1.2987 ns     At 1.25 ns
-===========================  ===========  =====  ===============  ===============
-``redirect_*``               ``clk``      45%    584.4 ps         562.5 ps
-``tlb_fill_*``               ``clk``      50%    649.4 ps         625.0 ps
-``fill_*``                   ``clk``      55%    714.3 ps         687.5 ps
-``snoop_*``                  ``clk``      50%    649.4 ps         625.0 ps
-``window_*``                 ``clk``      40%    519.5 ps         500.0 ps
-``invalidate_*``             ``clk``      40%    519.5 ps         500.0 ps
-``scan_in[6:0]``,            ``clk``      50%    649.4 ps         625.0 ps
+===========================  ===========  =====  ============  ============  ============
+Ports                        Clock        Share  At 1.2987 ns  At 1.25 ns    At 1.1111 ns
+===========================  ===========  =====  ============  ============  ============
+``redirect_*``               ``clk``      45%    584.4 ps      562.5 ps      500.0 ps
+``tlb_fill_*``               ``clk``      50%    649.4 ps      625.0 ps      555.6 ps
+``fill_*``                   ``clk``      55%    714.3 ps      687.5 ps      611.1 ps
+``snoop_*``                  ``clk``      50%    649.4 ps      625.0 ps      555.6 ps
+``window_*``                 ``clk``      40%    519.5 ps      500.0 ps      444.4 ps
+``invalidate_*``             ``clk``      40%    519.5 ps      500.0 ps      444.4 ps
+``scan_in[6:0]``,            ``clk``      50%    649.4 ps      625.0 ps      555.6 ps
 ``scan_out[6:0]``
-``scan_in[7]``,              ``reg_clk``  50%    5,000 ps         5,000 ps
+``scan_in[7]``,              ``reg_clk``  50%    5,000 ps      5,000 ps      5,000 ps
 ``scan_out[7]``
-``csr_*``                    ``reg_clk``  40%    4,000 ps         4,000 ps
-===========================  ===========  =====  ===============  ===============
+``csr_*``                    ``reg_clk``  40%    4,000 ps      4,000 ps      4,000 ps
+===========================  ===========  =====  ============  ============  ============
+
+The shares are the same for every grade, but the wires from the core to the
+block's pins do not get shorter with the period. At 900 MHz the outside of
+each interface loses 75 ps (windows and invalidates) to 103 ps (fill) against
+770 MHz. The following table gives the block's own setup slack at SS on each
+interface's input and output paths (input / output, ps), so that the core can
+see how much of a shortfall outside the block the block could absorb. The
+figures are those of ``make port-slack`` (the flow's extraction), on the
+databases of release 1.3 rebuilt in run 25 and on the 900 MHz database of
+run 26.
+
+==================  ===============  ===============  ===============
+Ports               770 MHz          800 MHz          900 MHz
+==================  ===============  ===============  ===============
+``redirect_*``      161.2 / 175.1    134.4 / 148.3    53.3 / 71.2
+``tlb_fill_*``      272.8 / 215.3    248.6 / 191.0    163.9 / 178.3
+``fill_*``          131.8 / 142.3    109.8 / 120.4    81.1 / 149.6
+``snoop_*``         195.9 / 148.8    171.6 / 124.5    62.4 / 144.1
+``window_*``        165.2 / 349.9    136.0 / 320.7    71.7 / 212.1
+``invalidate_*``    442.8 / 257.8    413.6 / 228.5    287.5 / 190.3
+``csr_*``           5,548.8 /        5,548.8 /        5,533.6 /
+                    5,377.1          5,377.1          5,412.2
+==================  ===============  ===============  ===============
+
+The block's slack is not a budget that the core may spend. A core whose wires
+to the block need more than the 900 MHz shares must shorten them or register
+the interface in its own logic. The slack only shows how far a shortfall
+would fail.
 
 The scan pins carry a budget in the functional mode only so that no path is
 left untimed. In shift mode every port has 40% of the 10 ns shift period. The
@@ -352,11 +384,12 @@ is not checked.
 =================
 
 The views listed in the following table are built for each database by
-``make handoff``, into ``build/handoff/770/`` and ``build/handoff/800/``. Every
+``make handoff``, into ``build/handoff/770/``, ``build/handoff/800/`` and
+``build/handoff/900/``. Every
 view but the GDS copy is written from the routed database in a layout session
 of its own. The abstract views that a top level reads, the LEF, the three
-Liberty views and the SDC of each mode, are also committed in ``views/770/``
-and ``views/800/`` (``make views`` copies them there). The first line of each
+Liberty views and the SDC of each mode, are also committed in ``views/770/``,
+``views/800/`` and ``views/900/`` (``make views`` copies them there). The first line of each
 names the make target, the command and the script that wrote it, and the
 sign-off command compares them with the views just built (check
 ``rebuilt``). The GDS, the netlist and the SPEF are rebuilt by ``make
