@@ -359,15 +359,15 @@ the same form.
 +------+------------------------------------+----------+------------------------------------+----------------------------------+
 | ID   | Failing case                       | Severity | Fix, or reason for none            | Covered by                       |
 +======+====================================+==========+====================================+==================================+
-| G1   | A reset bound of one 900 MHz       | serious  | In shift, where both clocks run at | Runs 24 to 27: shift setup at SS |
+| G1   | A reset bound of one 900 MHz       | serious  | In shift, where both clocks run at | Runs 24 to 28: shift setup at SS |
 |      | period fails scan shift. In        |          | 10 ns, the reset and crossing      | of the 900 MHz database, worst   |
 |      | release 1.3 the shift path from    |          | bounds stay at 1.2987 ns           | path the reset bypass from rst_n |
-|      | rst_n through the synchronizer     |          | (SHIFT_BOUND of the 900 MHz        | (run 27, section 2)              |
-|      | bypass has 1,131.5 ps of delay and |          | grade), and the flow bounds the    |                                  |
+|      | rst_n through the synchronizer     |          | (SHIFT_BOUND of the 900 MHz        | against 1298.7 ps (run 27,       |
+|      | bypass has 1,131.5 ps of delay and |          | grade), and the flow bounds the    | section 3)                       |
 |      | uncertainty, 20.4 ps over 1.1111   |          | bypass ends alike. In func they    |                                  |
 |      | ns.                                |          | are 1.1111 ns.                     |                                  |
 +------+------------------------------------+----------+------------------------------------+----------------------------------+
-| G2   | Fixed shares of a shorter period   | minor    | The shares stay the                | Run 27, section 3: port-path     |
+| G2   | Fixed shares of a shorter period   | minor    | The shares stay the                | Run 27, section 4: port-path     |
 |      | take 75 to 103 ps from the wires   |          | specification's. The integration   | slack by interface at SS of the  |
 |      | outside the block. The fill input  |          | notes give each interface's budget | 900 MHz database; integration    |
 |      | keeps 55%, which is 714.3 ps       |          | in ps at 770, 800 and 900 MHz with | notes, section 3                 |
@@ -375,16 +375,16 @@ the same form.
 |      | 900 MHz, though the core's wire to |          | port-slack).                       |                                  |
 |      | the west pins keeps its length.    |          |                                    |                                  |
 +------+------------------------------------+----------+------------------------------------+----------------------------------+
-| G3   | Useful skew at port registers      | serious  | No skew on purpose is built. The   | Runs 25 to 27: register skew of  |
+| G3   | Useful skew at port registers      | serious  | No skew on purpose is built. The   | Runs 24 to 28: register skew of  |
 |      | works against the port budgets and |          | tree is balanced under the 30 ps   | clk and port-register skew at SS |
-|      | hold. Closing the redirect queue's |          | bound and port registers stay near | beside release 1.3's             |
-|      | paths into the micro-TLB by skew   |          | the mean arrival. The redirect     |                                  |
+|      | hold. Closing the redirect queue's |          | bound and port registers stay near | beside release 1.3's (run 28,    |
+|      | paths into the micro-TLB by skew   |          | the mean arrival. The redirect     | section 2)                       |
 |      | would clock a port register about  |          | queue's group is closed by         |                                  |
 |      | 80 ps early, and each short path   |          | placement and by sizing with setup |                                  |
 |      | out of it would need 80 ps more at |          | slack in hand during repair.       |                                  |
 |      | FF.                                |          |                                    |                                  |
 +------+------------------------------------+----------+------------------------------------+----------------------------------+
-| G4   | Retargeting synthesis takes away   | serious  | The 900 MHz grade synthesizes into | Run 27: equiv and rtl pass in    |
+| G4   | Retargeting synthesis takes away   | serious  | The 900 MHz grade synthesizes into | Run 28: equiv and rtl pass in    |
 |      | the netlist that the 1.3 proofs    |          | build/flow900/synth. The 770 MHz   | all three configurations         |
 |      | rest on. Synthesized at 1.1111 ns  |          | synthesis is still built (byte-    |                                  |
 |      | the RTL maps differently, and the  |          | identical to run 23's) and stays   |                                  |
@@ -392,9 +392,9 @@ the same form.
 |      | equivalence against it.            |          | configurations. Each configuration |                                  |
 |      |                                    |          | names its netlist.                 |                                  |
 +------+------------------------------------+----------+------------------------------------+----------------------------------+
-| G5   | A 900 MHz base without a digest    | minor    | base/restharrow_ifu_900.digest is  | Run 27: the digest check on the  |
-|      | cannot take the metal-only change  |          | committed with release 1.4 in the  | rebuilt 900 MHz database         |
-|      | that its spares are for.           |          | form of 1.2's, and its check is    |                                  |
+| G5   | A 900 MHz base without a digest    | minor    | base/restharrow_ifu_900.digest is  | Run 28: the digest check on the  |
+|      | cannot take the metal-only change  |          | committed with release 1.4 in the  | rebuilt 900 MHz database (make   |
+|      | that its spares are for.           |          | form of 1.2's, and its check is    | own-checks-900)                  |
 |      |                                    |          | one of the grade's own checks      |                                  |
 |      |                                    |          | (make digest-check).               |                                  |
 +------+------------------------------------+----------+------------------------------------+----------------------------------+

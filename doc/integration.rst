@@ -167,19 +167,19 @@ interface's input and output paths (input / output, ps), so that the core can
 see how much of a shortfall outside the block the block could absorb. The
 figures are those of ``make port-slack`` (the flow's extraction), on the
 databases of release 1.3 rebuilt in run 25 and on the 900 MHz database of
-run 26.
+run 27.
 
 ==================  ===============  ===============  ===============
 Ports               770 MHz          800 MHz          900 MHz
 ==================  ===============  ===============  ===============
-``redirect_*``      161.2 / 175.1    134.4 / 148.3    53.3 / 71.2
-``tlb_fill_*``      272.8 / 215.3    248.6 / 191.0    163.9 / 178.3
-``fill_*``          131.8 / 142.3    109.8 / 120.4    81.1 / 149.6
-``snoop_*``         195.9 / 148.8    171.6 / 124.5    62.4 / 144.1
-``window_*``        165.2 / 349.9    136.0 / 320.7    71.7 / 212.1
-``invalidate_*``    442.8 / 257.8    413.6 / 228.5    287.5 / 190.3
-``csr_*``           5,548.8 /        5,548.8 /        5,533.6 /
-                    5,377.1          5,377.1          5,412.2
+``redirect_*``      161.2 / 175.1    134.4 / 148.3    55.0 / 97.2
+``tlb_fill_*``      272.8 / 215.3    248.6 / 191.0    161.9 / 131.5
+``fill_*``          131.8 / 142.3    109.8 / 120.4    54.1 / 105.4
+``snoop_*``         195.9 / 148.8    171.6 / 124.5    81.1 / 108.1
+``window_*``        165.2 / 349.9    136.0 / 320.7    76.8 / 174.1
+``invalidate_*``    442.8 / 257.8    413.6 / 228.5    314.5 / 163.4
+``csr_*``           5,548.8 /        5,548.8 /        5,530.2 /
+                    5,377.1          5,377.1          5,394.3
 ==================  ===============  ===============  ===============
 
 The block's slack is not a budget that the core may spend. A core whose wires
@@ -514,3 +514,37 @@ database apart from the clock period in the constraints and that input's
 arcs. The views of both databases are committed (section 8). A core that
 integrates the 800 MHz database needs no change of wiring, placement or
 supply from the 770 MHz one.
+
+
+10. 900 MHz database
+====================
+
+The 900 MHz database of release 1.4 is laid out anew on all layers from the
+same RTL, synthesized at 1.1111 ns. Its outline, its signal pins (layer,
+shape and place) and their order are those of the 770 MHz database, as the
+sign-off command's frozen check holds them, so it drops into the same core
+floorplan with the same abstract pins and the same M9 supply straps. Its
+cells, macro clocks and tree are its own. The differences from the 770 MHz
+database are listed in the following table (run 28, the sign-off command).
+
+==================================  ======================  ======================
+Item                                770 MHz database        900 MHz database
+==================================  ======================  ======================
+``clk`` period                      1.2987 ns               1.1111 ns
+Port budgets                        section 3, at 1.2987    section 3, at 1.1111
+                                    ns                      ns
+Reset and crossing bound, func      1.2987 ns               1.1111 ns
+Reset and crossing bound, shift     1.2987 ns               1.2987 ns
+Setup WNS, func, SS                 {S770SS}  {S900SS}
+Hold WNS, FF                        {H770FF}  {H900FF}
+Mean ``clk`` arrival, SS            {L770}  {L900}
+Power of the workload, TT           {P770}  {P900}
+Static IR drop, VDD / VSS           {IR770}  {IR900}
+==================================  ======================  ======================
+
+The 900 MHz power and IR drop are estimates twice over: the macros'
+figures are the specification's estimates, and the sign-off command takes
+them as fixed at any clock. The views are in ``views/900/`` (section 8). A
+core that integrates the 900 MHz database needs no change of pin wiring or
+supply from the 770 MHz one, but its own paths to the block must meet the
+shorter budgets of section 3.

@@ -23,3 +23,7 @@ run,date,commit,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc_count,area_
 21,2026-12-24,4d4a4b7,metal-only patch on both 1.2 databases,105.6 / 56.9,0.0,4.9 / 4.9,0,0,8027.8,57091,"release 1.3: STITCH_CONTROL on 23 spares, no cell touched, 49 nets rerouted on V1 to M7, V7 to V9 unchanged; stitch loop at SS at 1.25 ns 170.9 ps before, 204.7 after; the first patch (22 spares) failed slew on the new bit's wire (21_patch_stitch_control.rst)"
 22,2026-12-24,4d4a4b7,clean make signoff with --record,105.6 / 56.9,0.0,4.9 / 4.9,0,0,8027.8,57091,"release 1.3: base digests pass, SIGNOFF PASS for restharrow_ifu (30 checks) and restharrow_ifu-eco800 (30 checks) after two stopped runs (frozen layer M1, slew); release runs not made (22_release_1_3.rst)"
 23,2026-12-24,7ac6bb9,clean make signoff with --record,105.6 / 56.9,0.0,4.9 / 4.9,0,0,8027.8,57091,"release 1.3: second closing run with the STITCH_CONTROL bench of aba902b; base digests pass, SIGNOFF PASS for restharrow_ifu (30 checks) and restharrow_ifu-eco800 (30 checks), 63 minutes; runs/signoff.csv unchanged; then signoff run --release at 3407f3d: SIGNOFF PASS for both (31 checks each) (23_release_1_3.rst)"
+24,2026-12-24,eabeda0,detailed route and finish,28.8,0.0,10.5,32,0,8022.8,56883,"first 900 MHz run from its own netlist, 1.3's flow settings; groups read path by path, none fails; sign-off timing setup 37.9 ps, hold 7.1 ps; 32 global-route edges over the derated capacity in the micro-TLB (24_first_run_900.rst)"
+25,2026-12-24,13beb85,detailed route and finish,35.5,0.0,9.3,2,0,8045.5,56996,"900 MHz: placer's routability target at 90% of the tracks; sign-off timing setup 41.1 ps, hold 9.0 ps; whole sign-off then failed frozen (pins placed anew) and record (25_routability_900.rst, 26_released_pins_900.rst)"
+26,2026-12-24,03287ff,detailed route and finish,52.0,0.0,3.2,0,0,7987.1,56346,"900 MHz on the released pins (views/770 LEF), repair with 20 ps setup and 15 ps hold in hand; sign-off slack and frozen pass, slew fails on one hold cell at 347 ps (26_released_pins_900.rst)"
+27,2026-12-24,7a56a7b,detailed route and finish,45.7,0.0,11.6,7,0,8095.2,57853,"900 MHz with 40 ps of slew in hand during repair: sign-off timing and frozen pass, setup 55.0 ps, hold 11.3 ps; the database of release 1.4; 7 edges over the derated capacity by one track (27_slew_margin_900.rst)"

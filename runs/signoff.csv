@@ -34,3 +34,20 @@ restharrow_ifu-eco800,setup_slack_ns,0.056873
 restharrow_ifu-eco800,synth_cells,49318
 restharrow_ifu-eco800,timed_endpoints,39024
 restharrow_ifu-eco800,wire_length_um,501959
+restharrow_ifu-s900,bench_cycles,1724
+restharrow_ifu-s900,bench_redirect_latency_cycles,9
+restharrow_ifu-s900,bench_window_throughput_pct,100
+restharrow_ifu-s900,cell_area_um2,8095.24
+restharrow_ifu-s900,core_area_um2,30703.4
+restharrow_ifu-s900,die_area_um2,32257.5
+restharrow_ifu-s900,die_aspect,1.38909
+restharrow_ifu-s900,excepted_endpoints,2942
+restharrow_ifu-s900,exceptions,16
+restharrow_ifu-s900,hold_slack_ns,0.011321
+restharrow_ifu-s900,max_delays_ns,2.4098
+restharrow_ifu-s900,period_ns,1.1111
+restharrow_ifu-s900,power_mw,109.18
+restharrow_ifu-s900,setup_slack_ns,0.054993
+restharrow_ifu-s900,synth_cells,49215
+restharrow_ifu-s900,timed_endpoints,39026
+restharrow_ifu-s900,wire_length_um,500617
