@@ -535,11 +535,11 @@ Port budgets                        section 3, at 1.2987    section 3, at 1.1111
                                     ns                      ns
 Reset and crossing bound, func      1.2987 ns               1.1111 ns
 Reset and crossing bound, shift     1.2987 ns               1.2987 ns
-Setup WNS, func, SS                 {S770SS}  {S900SS}
-Hold WNS, FF                        {H770FF}  {H900FF}
-Mean ``clk`` arrival, SS            {L770}  {L900}
-Power of the workload, TT           {P770}  {P900}
-Static IR drop, VDD / VSS           {IR770}  {IR900}
+Setup WNS, func, SS                 105.6 ps                55.0 ps
+Hold WNS, FF                        4.9 ps                  11.3 ps
+Mean ``clk`` arrival, SS            390.8 ps                369.1 ps
+Power of the workload, TT           99.4 mW                 109.2 mW (e)
+Static IR drop, VDD / VSS           1.18% / 1.21%           1.31% / 1.34% (e)
 ==================================  ======================  ======================
 
 The 900 MHz power and IR drop are estimates twice over: the macros'
