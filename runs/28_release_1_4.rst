@@ -130,3 +130,13 @@ power is the specification's fixed figure at any clock.
 After the closing run the record of its figures was committed (1ba8dfc),
 and ``signoff run --release -j 8`` was run on each configuration in the same
 clone at that commit, one after another.
+
+::
+
+    SIGNOFF PASS restharrow_ifu: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS restharrow_ifu-eco800: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS restharrow_ifu-s900: 31 passed; not applicable: antenna, levels, faults
+
+They took 23, 22 and 23 minutes. Each passed the record check against the
+committed ``runs/signoff.csv`` among its 31 checks, so release 1.4 is commit
+1ba8dfc. The commits after it change documents only.
