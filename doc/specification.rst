@@ -23,7 +23,8 @@ The main figures are given in the following table.
 Item                        Value
 ==========================  ===================================================
 Main clock (``clk``)        1.2987 ns (770 MHz), 1.25 ns (800 MHz) after the ECO,
-                            1.1111 ns in the 900 MHz grade (section 6.5)
+                            1.1111 ns in the 900 MHz grade (section 6.5),
+                            1.25 ns in the compact derivative (section 6.6)
 Register clock              10 ns, asynchronous to ``clk``
 Redirect to first window    9 cycles planned, 10 at most
 Throughput                  one window a cycle without a fill or snoop,
@@ -828,6 +829,124 @@ orientation, and routed wires) is committed with release 1.4, in the form of
 release 1.2's, so that its spares can take a later metal-only change.
 
 
+6.6 Compact 800 MHz derivative
+------------------------------
+
+Release 1.5 adds a derivative for a part that needs a smaller tile. It lays
+out the RTL of release 1.3 anew on all layers at 800 MHz (``clk`` at 1.25 ns)
+in 85% of the area of the 770 MHz outline. The derivative is synthesized at
+1.25 ns into its own netlist and build folder. It keeps the port list, the pin
+sides and the interface regions of each edge (section 5.4), all 20 macros with
+their masters, the regions in the order of section 5.2, the spare plan of
+section 5.6 and the cycle behaviour of the other databases. ``reg_clk`` and
+the scan shift clocks stay at 10 ns. The three databases of release 1.4 are
+rebuilt and signed off beside it unchanged.
+
+The outline is derived as follows. The die must be between 27,300 and 27,419
+um\ :sup:`2` (85% of 32,257.5 um\ :sup:`2`) with a height over width of 1.38
+to 1.42, and it stays on the site and row grid with the 2.16 um margin of
+section 5.1. The figures are given in the following table.
+
+=====================  =======================================================
+Item                   Value
+=====================  =======================================================
+die                    139.914 x 195.750 um (2,591 sites by 725 rows),
+                       27,388.2 um\ :sup:`2`, 84.9% of the 770 MHz die,
+                       height over width 1.399
+core                   135.594 x 191.430 um (2,511 sites, 709 rows), 2.16 to
+                       137.754 and 2.16 to 193.590, 25,956.8 um\ :sup:`2`
+netlist at 1.25 ns     13,873.5 um\ :sup:`2` (6,429.8 of cells, 7,443.7 of
+                       macros), 49,136 cells
+starting utilization   53.4% (45.2% for the 770 MHz netlist in the 1.4 core)
+room beside macros     about 15,300 um\ :sup:`2` outside the macros and their
+                       2.16 um halos (about 19,400 in the 1.4 core)
+=====================  =======================================================
+
+The starting utilization is the figure that the project's utilization check
+holds the derivative to, within one point, as it holds the outline of section
+5.1 to 46%. The 1.25 ns netlist is 3.6 um\ :sup:`2` larger than the 770 MHz
+one, so the derivative starts 8.2 points above the 1.4 databases, and its
+cells fill about 42% of the room beside the macros at synthesis.
+
+The regions are sized from the cell area of their units at one density,
+rather than scaled from the widths of section 5.2. The bank columns and the
+channel keep their widths, fetch control keeps room for its tag and
+page-version macros, and decode takes the rest. The flow scales the four
+logic regions to the core as in section 5.2. The following table gives the
+planned and placed widths, the free room of each region outside the macro
+halos, and the synthesized cell area of the units planned there.
+
+==================  =======  ======  ==========  ===============  ===========
+Region              Planned  Placed  Free (um2)  Units (um2)      Density
+==================  =======  ======  ==========  ===============  ===========
+west port band      6        5.97    1,150       registers        low
+fetch control       33       32.84   2,820       1,500            53%
+west bank column    17       17      220         none
+bank channel        20       20      3,060       360 to 1,520     12 to 50%
+east bank column    17       17      220         none
+decode              40       39.80   7,270       3,390 to 4,540   47 to 62%
+east port band      3        2.99    570         registers        low
+==================  =======  ======  ==========  ===============  ===========
+
+Fetch control holds the redirect queue, address generation, the micro-TLB,
+the stitch decision and the fill and snoop units (about 1,500 um\ :sup:`2`).
+Decode holds the predecoders, boundary marking, cut control, the trace buffer
+and the register block (3,390 um\ :sup:`2`). The back end's own pipeline
+(1,150 um\ :sup:`2`) places between the channel and decode, which gives the
+ranges of the table. Decode is the densest region and the one whose static IR
+drop rises most. These figures
+are estimates for the first floorplan, and they are corrected from the cells
+that each unit places.
+
+The bank columns keep four 42 um macros each, spread over the 191.43 um of
+the core at a pitch of 49.79 um, which leaves 7.79 um between macros where the
+1.4 core had 13.10 um. In fetch control the tag column (63.12 um) and the
+page-version columns (69.36 um) leave 58.9 um between them, against 75 um in
+the 1.4 core.
+
+The macros block M1 to M4, M5 and M7 run north and south and M8 carries
+power, so the 512 fill bits and the 368 bits of window and look-ahead cross
+their bank columns on M6 alone. Over the 168 um of banks in each column M6
+has 2,625 tracks at its 0.064 um pitch, so the fill takes one track in five
+over the west column and the window one in seven over the east column. The
+macro grid keeps its straps on M5 and reaches M8 through single-cut stacks,
+which leave M6 to the crossings.
+
+The pins keep their edges and thirds. The following table gives the spacing
+on each edge of the derivative. The pins of the short north and south edges
+are spread along the edge.
+
+=====  ====  =====  ===========  =====================
+Edge   Pins  Layer  Edge (um)    Tracks a pin
+=====  ====  =====  ===========  =====================
+west   715   M4     195.750      5.7
+east   418   M4     195.750      9.8
+north  86    M5     139.914      33.9
+south  20    M5     139.914      145.8
+=====  ====  =====  ===========  =====================
+
+The port budgets are the shares of section 6.2 at 1.25 ns, as for the 800 MHz
+database: 562.5 ps outside for ``redirect_*``, 625 ps for ``tlb_fill_*`` and
+``snoop_*``, 687.5 ps for ``fill_*`` and 500 ps for ``window_*`` and
+``invalidate_*``, which leaves 687.5, 625, 562.5 and 750 ps inside. ``csr_*``
+keeps 4,000 ps of ``reg_clk``. The setup uncertainty is 39 ps, as for the
+800 MHz database of release 1.3, and hold 8 ps. Crossings and the reset
+bounds are 1.25 ns in both modes, including the ``rst_n`` path through the
+synchronizer bypass in shift, which had 118.5 ps to spare at 1.25 ns in the
+800 MHz database of release 1.3. The power workload runs ``clk`` at 1.25 ns.
+SLVT is held to 32% of the cells, static IR drop to 3% a rail, and signals to
+M1 to M7.
+
+Detailed routing starts only when global routing ends with no overflow and
+placed timing at SS, with scan flops, clock gates, OCV and uncertainty, is
+within 5% of the period. The outline is not relaxed. If three different
+floorplans miss that gate or the timing, the best of them is routed past the
+gate and signed off as it stands, and the outline that it would need is found
+by the same floorplan at larger outlines through global routing only. The
+derivative's digest is committed with release 1.5 in the form of release
+1.2's.
+
+
 7. Resets
 =========
 
@@ -1111,6 +1230,9 @@ Release   Change                                                              Re
           made on metal alone on the spare cells of 1.2                       version check if the compare is in doubt
 1.4       900 MHz grade laid out anew on all layers from the 1.3 RTL          top bin of the part (C-stepping)
           (section 6.5); the 770 and 800 MHz databases of 1.3 unchanged
+1.5       compact 800 MHz derivative in 85% of the area, laid out anew on     smaller tile for another part
+          all layers from the 1.3 RTL (section 6.6); the databases of 1.4
+          unchanged
 ========  ==================================================================  =========================================
 
 Release 1.3 is the only change of the RTL after its freeze. It adds the
