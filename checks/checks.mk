@@ -8,7 +8,7 @@
 
 include tools/checks.mk
 
-CHECKS_DIR    := $(if $(filter 900,$(GRADE)),build/checks900,build/checks)
+CHECKS_DIR    := build/checks$(filter-out 770,$(GRADE))
 CHECK_MODELS  := $(sort $(wildcard tb/models/*.sv))
 CELL_LIBS      = $(filter-out $(foreach macro,$(MACROS),%/$(macro).lib),$(SLOW_LIBS))
 
@@ -55,7 +55,9 @@ UTILIZATION_PLACE_DEF ?= $(BUILD)/$(TOP).place.def
 
 utilization: $(UTILIZATION_DEF) $(UTILIZATION_PLACE_DEF) $(SYNTH_DIR)/$(TOP).v
 	python3 checks/utilization.py --def $< --place-def $(UTILIZATION_PLACE_DEF) \
-	    --netlist $(SYNTH_DIR)/$(TOP).v --platform $(PLATFORM_DIR)
+	    --netlist $(SYNTH_DIR)/$(TOP).v --platform $(PLATFORM_DIR) \
+	    --target $(START_UTILIZATION) --region-widths "$(REGION_WIDTHS)" \
+	    --halo $(MACRO_HALO_UM)
 
 vt-share: $(CHECK_DEF)
 	python3 checks/vt_share.py --def $< --platform $(PLATFORM_DIR) --database $(VT_DATABASE)
@@ -101,8 +103,9 @@ own-checks-eco: $(ECO_FINAL)/$(TOP).odb
 	done; \
 	exit $$status
 
-# The 900 MHz grade, in its own make call (GRADE=900): scan shift on its
-# netlist, reset state, utilization, SLVT share, floorplan and its digest
+# The 900 MHz and derivative grades, each in its own make call (GRADE=900 or
+# GRADE=c800): scan shift on its netlist, reset state, utilization, SLVT
+# share, floorplan and its digest
 GRADE_CHECK_TARGETS := scan-shift reset-x utilization vt-share check-floorplan digest-check
 
 .PHONY: own-checks-grade

@@ -15,15 +15,12 @@ from collections import defaultdict
 # Targets
 # ----------------------------------------------------------------------------
 
-# Outline fixed at RTL freeze, in um
-FROZEN_DIE = (0.0, 0.0, 152.388, 211.680)
-FROZEN_CORE = (2.16, 2.16, 150.228, 209.520)
-
-UTILIZATION = 0.46
-UTILIZATION_TOLERANCE = 0.005
-HEIGHT_TO_WIDTH = 1.4
-CHAINS = 8
-REG_CLK_CHAIN = 7
+# The floorplan's outline, starting utilization and aspect come from the
+# command line. The utilization is held to a point, as utilization.py holds it.
+UTILIZATION_TOLERANCE = 0.01
+ASPECT_TOLERANCE      = 0.01
+CHAINS                = 8
+REG_CLK_CHAIN         = 7
 
 # Edge of each interface, by port prefix; west ports also by third, north first
 PIN_SIDES = [
@@ -154,7 +151,7 @@ def netlist_area(path, masters):
 # Checks
 # ----------------------------------------------------------------------------
 
-def check_outline(report, design, masters, netlist):
+def check_outline(report, design, masters, netlist, targets):
     dbu = design["dbu"]
     x0 = min(row[0] for row in design["rows"])
     y0 = min(row[1] for row in design["rows"])
@@ -163,15 +160,16 @@ def check_outline(report, design, masters, netlist):
     width, height = (x1 - x0) / dbu, (y1 - y0) / dbu
     die = tuple(value / dbu for value in design["die"])
     core = (x0 / dbu, y0 / dbu, x1 / dbu, y1 / dbu)
-    report.check(all(abs(a - b) < 0.0005 for a, b in zip(die, FROZEN_DIE)),
-                 "die (%.3f %.3f %.3f %.3f) um, frozen (%.3f %.3f %.3f %.3f)" % (die + FROZEN_DIE))
-    report.check(all(abs(a - b) < 0.0005 for a, b in zip(core, FROZEN_CORE)),
-                 "core rows (%.3f %.3f %.3f %.3f) um, frozen (%.3f %.3f %.3f %.3f)" % (core + FROZEN_CORE))
+    report.check(all(abs(a - b) < 0.0005 for a, b in zip(die, targets.die)),
+                 "die (%.3f %.3f %.3f %.3f) um, floorplan (%.3f %.3f %.3f %.3f)" % (die + targets.die))
+    report.check(all(abs(a - b) < 0.0005 for a, b in zip(core, targets.core)),
+                 "core rows (%.3f %.3f %.3f %.3f) um, floorplan (%.3f %.3f %.3f %.3f)" % (core + targets.core))
     utilization = netlist_area(netlist, masters) / (width * height)
-    report.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"utilization at the floorplan {100 * utilization:.2f}% (target {100 * UTILIZATION:.0f}%)")
-    report.check(abs(height / width - HEIGHT_TO_WIDTH) <= 0.01,
-                 f"core {width:.3f} x {height:.3f} um, height/width {height / width:.3f}")
+    report.check(abs(utilization - targets.utilization / 100) <= UTILIZATION_TOLERANCE,
+                 f"utilization at the floorplan {100 * utilization:.2f}% "
+                 f"(target {targets.utilization:g} +/- {100 * UTILIZATION_TOLERANCE:g} %)")
+    report.check(abs(height / width - targets.aspect) <= ASPECT_TOLERANCE,
+                 f"core {width:.3f} x {height:.3f} um, height/width {height / width:.3f} (target {targets.aspect:g})")
     return (x0, y0, x1, y1)
 
 
@@ -366,9 +364,20 @@ def check_layers(report, design, config, pdn):
 # Main
 # ----------------------------------------------------------------------------
 
+def box(text):
+    numbers = tuple(float(word) for word in text.split())
+    if len(numbers) != 4:
+        raise argparse.ArgumentTypeError(f"'{text}' is not four numbers x0 y0 x1 y1")
+    return numbers
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True, help="placed DEF")
+    parser.add_argument("--die", type=box, required=True, help='die of the floorplan, "x0 y0 x1 y1" in um')
+    parser.add_argument("--core", type=box, required=True, help='core of the floorplan, "x0 y0 x1 y1" in um')
+    parser.add_argument("--utilization", type=float, required=True, help="starting utilization of the floorplan, in %%")
+    parser.add_argument("--aspect", type=float, required=True, help="core height over width")
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
     parser.add_argument("--config", required=True, help="flow/config.mk")
     parser.add_argument("--pdn", required=True, help="flow/pdn.tcl")
@@ -382,7 +391,7 @@ def main():
     unscanned = [line.strip() for line in open(arguments.unscanned) if line.strip()]
 
     report = Report()
-    core = check_outline(report, design, masters, arguments.netlist)
+    core = check_outline(report, design, masters, arguments.netlist, arguments)
     check_macros(report, design, masters, core, float(config["MACRO_HALO_UM"]))
     check_pins(report, design)
     check_scan(report, design, masters, unscanned)

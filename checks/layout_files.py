@@ -36,8 +36,8 @@ def read_lef(platform):
 
 
 def read_def(path):
-    """Units, rows and components of a DEF, without nets or wiring."""
-    design = {"dbu": 1000, "rows": [], "components": []}
+    """Units, rows, components and their places in a DEF, without nets or wiring."""
+    design = {"dbu": 1000, "rows": [], "components": [], "places": {}}
     inside = False
     statement = ""
     with open(path) as lines:
@@ -52,6 +52,10 @@ def read_def(path):
                 statement = ""
                 if words and words[0] == "-":
                     design["components"].append((words[1], words[2]))
+                    for at, word in enumerate(words):
+                        if word in ("PLACED", "FIXED", "COVER"):
+                            design["places"][words[1]] = (int(words[at + 2]), int(words[at + 3]), words[at + 5])
+                            break
             elif line.startswith("UNITS DISTANCE MICRONS"):
                 design["dbu"] = int(line.split()[3])
             elif line.startswith("ROW "):
