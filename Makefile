@@ -5,6 +5,8 @@
 
 include tools/tools.mk
 
+.SECONDEXPANSION:
+
 TOP          := restharrow_ifu
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -13,36 +15,56 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 # Speed grade
 # ----------------------------------------------------------------------------
 
-# The flow serves each grade with its clk period (ps) and build folder.
-# Grade 770 is the RTL's own layout at 770 MHz; the delivered 770 and 800 MHz
-# databases are the patched 1.2 base (BASE_COMMIT). Grade 900 is laid out
-# from the RTL on all layers. SHIFT_BOUND bounds the asynchronous paths in
-# shift mode, where the clocks run at 10 ns whatever the grade.
+# The flow serves each grade with its clk period (ps), build folder and
+# floorplan. Grade 770 is the RTL's own layout at 770 MHz; the delivered 770
+# and 800 MHz databases are the patched 1.2 base (BASE_COMMIT). Grade 900 is
+# the database of release 1.4, rebuilt from that release's commit in a folder
+# of its own (GRADE_COMMIT), so that the flow at the head can change without
+# moving it. Grade c800 is the compact derivative at 800 MHz, laid out from
+# the RTL on all layers in its own outline (FLOORPLAN). SHIFT_BOUND bounds
+# the asynchronous paths in shift mode, where the clocks run at 10 ns.
 GRADE ?= 770
 
 ifeq ($(GRADE),900)
-BUILD         := build/flow900
+GRADE_COMMIT  := 1ba8dfc
+GRADE_DIR     := build/base900
+GRADE_SOURCE  := $(GRADE_DIR)/source
+BUILD         := $(GRADE_SOURCE)/build/flow900
 CLK_PERIOD    := 1111.1
 SHIFT_BOUND   := 1298.7
 BASE_COMMIT   :=
-PIN_LEF       := views/770/$(TOP).lef
+FLOORPLAN     := 770
 SIGNOFF_NAME  := $(TOP)-s900
 TIMING_PERIODS := 1111.1
+else ifeq ($(GRADE),c800)
+BUILD         := build/flowc800
+CLK_PERIOD    := 1250
+SHIFT_BOUND   := 1250
+BASE_COMMIT   :=
+FLOORPLAN     := c800
+SIGNOFF_NAME  := $(TOP)-c800
+TIMING_PERIODS := 1250
 else ifeq ($(GRADE),770)
 BUILD         := build/flow
 CLK_PERIOD    := 1298.7
 SHIFT_BOUND   := 1298.7
+FLOORPLAN     := 770
 SIGNOFF_NAME  := $(TOP)
 TIMING_PERIODS := 1298.7 1250
 else
-$(error GRADE is 770 or 900)
+$(error GRADE is 770, 900 or c800)
 endif
+
+# Outline, regions and starting utilization of the grade's floorplan
+include flow/floorplans.mk
 
 # The constraints read both from the environment of each command
 GRADE_ENV     := CLK_PERIOD=$(CLK_PERIOD) SHIFT_BOUND=$(SHIFT_BOUND)
 
-# The 900 MHz grade's folder, which the 770 grade's targets also read
-GRADE_900_BUILD := build/flow900
+# The folders of the 900 MHz and derivative grades, which the 770 grade's
+# targets also read
+GRADE_900_BUILD  := build/base900/source/build/flow900
+GRADE_c800_BUILD := build/flowc800
 SYNTH_DIR    := $(BUILD)/synth
 RESULTS      := $(BUILD)/results/asap7/$(TOP)/base
 LOGS         := $(BUILD)/logs/asap7/$(TOP)/base
@@ -65,7 +87,7 @@ FAST_LIBS     = $(foreach flavour,$(VT_FLAVOURS),$(wildcard $(PLATFORM_DIR)/lib/
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) THREADS=$(THREADS) \
-       FLOW_BUILD=$(BUILD) CLK_PERIOD=$(CLK_PERIOD) SHIFT_BOUND=$(SHIFT_BOUND) \
+       FLOW_BUILD=$(BUILD) CLK_PERIOD=$(CLK_PERIOD) SHIFT_BOUND=$(SHIFT_BOUND) FLOORPLAN=$(FLOORPLAN) \
        $(if $(PIN_LEF),PIN_LEF=$(CURDIR)/$(PIN_LEF))
 
 .PHONY: synth floorplan place check-place check-floorplan timing equivalence early FORCE \
@@ -92,14 +114,15 @@ endef
 config_section = awk -v want='$(1)' 'previous ~ /^\# -+$$/ && /^\# [A-Z]/ { section = substr($$0, 3) } \
                      { previous = $$0 } section ~ "^(" want ")$$"' flow/config.mk
 
+ifeq ($(GRADE_COMMIT),)
 $(BUILD)/synth.key: FORCE
 	$(call write_key, sha256sum $(RTL_FILES) tools/synth.tcl constraints/func.sdc; \
 	                  echo $(VT_FLAVOURS) $(MACROS) $(CLK_PERIOD); $(SYNTH_VERSION) 2>&1 | head -1)
 
 $(BUILD)/floorplan.key: $(SYNTH_DIR)/$(TOP).v FORCE
 	$(call write_key, sha256sum $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/reset_synchronizers.txt \
-	                  flow/floorplan.tcl flow/pins.tcl flow/pins_fixed.tcl flow/pdn.tcl flow/scan.tcl \
-	                  constraints/flow.sdc constraints/func.sdc $(PIN_LEF); echo $(CLK_PERIOD) $(SHIFT_BOUND); \
+	                  flow/floorplan.tcl flow/floorplans.mk flow/pins.tcl flow/pins_fixed.tcl flow/pdn.tcl flow/scan.tcl \
+	                  constraints/flow.sdc constraints/func.sdc $(PIN_LEF); echo $(CLK_PERIOD) $(SHIFT_BOUND) $(FLOORPLAN); \
 	                  $(call config_section,Design|Libraries|Floorplan|Power grid); $(LAYOUT_VERSION) 2>&1 | head -1)
 
 $(BUILD)/place.key: $(RESULTS)/2_floorplan.odb FORCE
@@ -118,6 +141,7 @@ $(BUILD)/route.key: $(RESULTS)/5_1_grt.odb FORCE
 
 $(BUILD)/final.key: $(RESULTS)/5_route.odb FORCE
 	$(call write_key, cat $(BUILD)/route.key; sha256sum flow/final_report.tcl; $(call config_section,Finish))
+endif
 
 # ----------------------------------------------------------------------------
 # Base release
@@ -133,6 +157,7 @@ BASE_COMMIT ?= a1e0029
 # Synthesis
 # ----------------------------------------------------------------------------
 
+ifeq ($(GRADE_COMMIT),)
 synth: $(SYNTH_DIR)/$(TOP).v
 
 $(SYNTH_DIR)/$(TOP).v: $(BUILD)/synth.key
@@ -161,11 +186,13 @@ $(RESULTS)/3_place.odb: $(BUILD)/place.key
 
 $(BUILD)/$(TOP).place.def: $(RESULTS)/3_place.odb
 	ODB=$< DEF=$@ $(LAYOUT_CMD) flow/write_def.tcl > $(BUILD)/write_def.log 2>&1
+endif
 
 # ----------------------------------------------------------------------------
 # Clock tree, routing and finish
 # ----------------------------------------------------------------------------
 
+ifeq ($(GRADE_COMMIT),)
 cts: $(RESULTS)/4_cts.odb
 
 $(RESULTS)/4_cts.odb: $(BUILD)/cts.key
@@ -208,6 +235,32 @@ $(FINAL)/$(TOP).gds: $(RESULTS)/6_final.gds
 $(FINAL)/$(TOP).v: $(RESULTS)/6_final.odb
 	@mkdir -p $(@D)
 	cp $(RESULTS)/6_final.v $@
+endif
+endif
+
+# ----------------------------------------------------------------------------
+# Released grade
+# ----------------------------------------------------------------------------
+
+# A grade with a GRADE_COMMIT is rebuilt by that commit's own files in a
+# folder of its own, and the targets below read its netlist, placement and
+# routed database as they read the flow's. Its digest is checked among its
+# own checks (digest-check).
+ifneq ($(GRADE_COMMIT),)
+GRADE_TARGETS := $(SYNTH_DIR)/$(TOP).v $(BUILD)/$(TOP).place.def \
+                 $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v
+
+$(GRADE_DIR)/commit.key: FORCE
+	$(call write_key, echo $(GRADE_COMMIT) $(GRADE))
+
+$(GRADE_TARGETS) $(RESULTS)/3_place.odb $(RESULTS)/6_final.odb &: $(GRADE_DIR)/commit.key
+	rm -rf $(GRADE_SOURCE) && mkdir -p $(GRADE_SOURCE)/build
+	git archive $(GRADE_COMMIT) | tar -x -C $(GRADE_SOURCE)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -C $(GRADE_SOURCE) GRADE=$(GRADE) THREADS=$(THREADS) \
+	    $(patsubst $(GRADE_SOURCE)/%,%,$(GRADE_TARGETS)) > $(GRADE_DIR)/build.log 2>&1; status=$$?; \
+	echo "grade-$(GRADE) $$(( $$(date +%s) - start )) s" >> $(GRADE_DIR)/run_times.txt; \
+	if [ $$status -ne 0 ]; then tail -5 $(GRADE_DIR)/build.log; exit 1; fi
 endif
 
 # ----------------------------------------------------------------------------
@@ -332,16 +385,16 @@ doc/layout.png: $(FINAL)/$(TOP).def flow/layout_image.tcl
 	DEF=$< PNG=$@ PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" SPARE_LIST=$(BUILD)/spares.txt QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit flow/layout_image.tcl > $(BUILD)/layout_image.log 2>&1
 
-# The 900 MHz database, from its own make call
-.PHONY: image-900
+# The 900 MHz and derivative databases, each from its own make call
+.PHONY: image-900 image-c800
 
 ifeq ($(GRADE),770)
-image-900: grade-900
-	$(MAKE) --no-print-directory doc/layout_900.png
+image-900 image-c800: image-%: grade-%
+	$(MAKE) --no-print-directory doc/layout_$*.png
 
-doc/layout_900.png: $(GRADE_900_BUILD)/final/$(TOP).def flow/layout_image.tcl
-	DEF=$< PNG=$@ PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" QT_QPA_PLATFORM=offscreen \
-	    openroad -no_splash -exit flow/layout_image.tcl > $(GRADE_900_BUILD)/layout_image.log 2>&1
+doc/layout_900.png doc/layout_c800.png: doc/layout_%.png: $$(GRADE_$$*_BUILD)/final/$(TOP).def flow/layout_image.tcl
+	DEF=$< PNG=$@ PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" $(if $(filter c800,$*),SPARE_LIST=$(GRADE_c800_BUILD)/spares.txt) \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/layout_image.tcl > $(GRADE_$*_BUILD)/layout_image.log 2>&1
 endif
 
 # Setup slack of each interface's input and output paths at SS in func,
@@ -357,6 +410,23 @@ port-slack:
 	@cat $(BUILD)/port_slack.txt
 
 .PHONY: port-slack
+
+# Global-route usage of M2 to M7 in each floorplan region, from the guide
+# lengths of the grade's global routes, with the router's own figures. It
+# reads the database as it stands.
+MACRO_HALO_UM = $(shell awk '$$2 == "MACRO_HALO_UM" { print $$4 }' flow/config.mk)
+
+congestion:
+	@MACRO_HALO_UM=$(MACRO_HALO_UM) REGION_WIDTHS="$(REGION_WIDTHS)" ODB=$(RESULTS)/5_1_grt.odb \
+	    REPORT=$(BUILD)/congestion.txt $(LAYOUT_CMD) flow/congestion.tcl > $(BUILD)/congestion.log 2>&1 \
+	    || { tail -5 $(BUILD)/congestion.log; exit 1; }
+	@sed -n '/Final congestion report/,/^Total/p' $(LOGS)/5_1_grt.log | tail -n +2
+	@grep -h "Tightest area" $(LOGS)/5_1_grt.log | tail -1
+	@grep -h "exceed the adjusted capacity" $(LOGS)/5_1_grt.log | tail -1
+	@echo "Guide length against track length, by region:"
+	@cat $(BUILD)/congestion.txt
+
+.PHONY: congestion
 
 # Setup ends within PATH_GROUP_REACH ps of failing at SS, grouped by cause,
 # on the placed (ideal clocks) and routed (extracted) database, in both modes.
@@ -397,7 +467,9 @@ check-place: $(RESULTS)/3_place.odb
 
 check-floorplan: $(BUILD)/$(TOP).place.def
 	python3 checks/floorplan_check.py --def $< --netlist $(SYNTH_DIR)/$(TOP).v --config flow/config.mk \
-	    --pdn flow/pdn.tcl --unscanned $(SYNTH_DIR)/reset_synchronizers.txt --platform $(PLATFORM_DIR)
+	    --pdn flow/pdn.tcl --unscanned $(SYNTH_DIR)/reset_synchronizers.txt --platform $(PLATFORM_DIR) \
+	    --die "$(FLOORPLAN_DIE)" --core "$(FLOORPLAN_CORE)" --utilization $(START_UTILIZATION) \
+	    --aspect $(FLOORPLAN_ASPECT)
 
 # Placed timing at the slow corner, at the grade's periods
 timing: $(RESULTS)/3_place.odb
@@ -474,15 +546,15 @@ include flow/reset_reach.mk
 # ----------------------------------------------------------------------------
 
 # Built by a make call of its own, with its period and build folder
-.PHONY: grade-900 own-checks-900
+.PHONY: grade-900 grade-c800 own-checks-900 own-checks-c800
 
 ifeq ($(GRADE),770)
-grade-900:
-	$(MAKE) --no-print-directory GRADE=900 THREADS=$(THREADS) $(GRADE_900_BUILD)/final/$(TOP).def \
-	    $(GRADE_900_BUILD)/final/$(TOP).gds $(GRADE_900_BUILD)/final/$(TOP).v
+grade-900 grade-c800: grade-%:
+	$(MAKE) --no-print-directory GRADE=$* THREADS=$(THREADS) $(GRADE_$*_BUILD)/final/$(TOP).def \
+	    $(GRADE_$*_BUILD)/final/$(TOP).gds $(GRADE_$*_BUILD)/final/$(TOP).v
 
-own-checks-900: grade-900
-	$(MAKE) --no-print-directory GRADE=900 THREADS=$(THREADS) own-checks-grade
+own-checks-900 own-checks-c800: own-checks-%: grade-%
+	$(MAKE) --no-print-directory GRADE=$* THREADS=$(THREADS) own-checks-grade
 endif
 
 # Every level from its sources to GDS, the ECO and the hand-off views, then
@@ -492,14 +564,16 @@ endif
 SIGNOFF_ARGS ?=
 
 signoff: $(SYNTH_DIR)/$(TOP).v $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v \
-         $(ECO_FINAL)/$(TOP).odb grade-900 handoff
+         $(ECO_FINAL)/$(TOP).odb grade-900 grade-c800 handoff
 	@status=0; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/$(TOP)-eco800.toml $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/$(TOP)-s900.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(TOP)-c800.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-eco || status=1; \
 	$(MAKE) --no-print-directory own-checks-900 || status=1; \
+	$(MAKE) --no-print-directory own-checks-c800 || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -519,19 +593,22 @@ base-digest: $(FINAL)/$(TOP).def $(ECO_FINAL)/$(TOP).odb
 	python3 checks/base_digest.py write --def $(ECO_FINAL)/$(TOP).def --out base/$(TOP)_800.digest \
 	    --label "release $(BASE_RELEASE), 800 MHz"
 
-# The 900 MHz database is a base of its own from release 1.4, laid out on all
-# layers; its digest is written by make base-digest-900 and checked among the
-# grade's own checks (digest-check)
-GRADE_900_RELEASE ?= 1.4
-GRADE_900_DIGEST  := base/$(TOP)_900.digest
+# The 900 MHz database (release 1.4) and the derivative (release 1.5) are
+# bases of their own, laid out on all layers. Each digest is written by make
+# base-digest-900 or base-digest-c800 and checked among the grade's own
+# checks (digest-check).
+GRADE_900_RELEASE  ?= 1.4
+GRADE_900_LABEL    := 900 MHz
+GRADE_c800_RELEASE ?= 1.5
+GRADE_c800_LABEL   := compact 800 MHz
 
-.PHONY: base-digest-900 digest-check
+.PHONY: base-digest-900 base-digest-c800 digest-check
 
 ifeq ($(GRADE),770)
-base-digest-900: grade-900
-	python3 checks/base_digest.py write --def $(GRADE_900_BUILD)/final/$(TOP).def --out $(GRADE_900_DIGEST) \
-	    --label "release $(GRADE_900_RELEASE), 900 MHz"
+base-digest-900 base-digest-c800: base-digest-%: grade-%
+	python3 checks/base_digest.py write --def $(GRADE_$*_BUILD)/final/$(TOP).def --out base/$(TOP)_$*.digest \
+	    --label "release $(GRADE_$*_RELEASE), $(GRADE_$*_LABEL)"
 endif
 
 digest-check: $(FINAL)/$(TOP).def
-	python3 checks/base_digest.py check --def $< --digest $(GRADE_900_DIGEST)
+	python3 checks/base_digest.py check --def $< --digest base/$(TOP)_$(GRADE).digest

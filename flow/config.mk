@@ -58,13 +58,17 @@ export DONT_USE_CELLS
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Outline fixed at RTL freeze: 46% starting utilization of the frozen
-# netlist at a height/width of 1.4, with a 2.16 um margin. The floorplan
-# script reports what the first two give for the netlist at hand.
-export DIE_AREA                = 0 0 152.388 211.680
-export CORE_AREA               = 2.16 2.16 150.228 209.520
-export CORE_UTILIZATION_TARGET = 46
-export CORE_HEIGHT_TO_WIDTH    = 1.4
+# Outline, regions and starting utilization of the grade's floorplan (the
+# Makefile's FLOORPLAN). The floorplan script reports the core that the
+# starting utilization gives for the netlist at hand, so that a change of
+# synthesis that moves it is seen.
+include $(FLOW_DIR)/floorplans.mk
+
+export DIE_AREA                = $(FLOORPLAN_DIE)
+export CORE_AREA               = $(FLOORPLAN_CORE)
+export CORE_UTILIZATION_TARGET = $(START_UTILIZATION)
+export CORE_HEIGHT_TO_WIDTH    = $(FLOORPLAN_ASPECT)
+export REGION_WIDTHS
 export MACRO_HALO_UM           = 2.16
 
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl

@@ -63,12 +63,20 @@ puts [format "Floorplan: die %.3f x %.3f um" $die_x1 $die_y1]
 # Regions, west to east
 # ----------------------------------------------------------------------------
 
-# Widths in um of the planned 147 um core; the logic regions scale with the
-# core, the bank columns and the channel between them do not
-set scale [expr {($core_w - 17.0 - 20.0 - 17.0) / (147.0 - 17.0 - 20.0 - 17.0)}]
-set fetch_x1      [expr {$core_x0 + (15.0 + 33.0) * $scale}]
+# Planned widths in um, west to east (REGION_WIDTHS): west port band, fetch
+# control, west bank column, bank channel, east bank column, decode, east
+# port band. The logic regions scale with the core; the bank columns and the
+# channel between them do not.
+lassign $::env(REGION_WIDTHS) west_band_w fetch_w west_column_w channel_w east_column_w decode_w east_band_w
+set fixed_w [expr {$west_column_w + $channel_w + $east_column_w}]
+set scale   [expr {($core_w - $fixed_w) / ($west_band_w + $fetch_w + $decode_w + $east_band_w)}]
+set fetch_x1      [expr {$core_x0 + ($west_band_w + $fetch_w) * $scale}]
 set west_banks_x0 $fetch_x1
-set east_banks_x0 [expr {$west_banks_x0 + 17.0 + 20.0}]
+set east_banks_x0 [expr {$west_banks_x0 + $west_column_w + $channel_w}]
+
+puts [format "Floorplan: regions west to east from x = %.3f um: port band %.2f, fetch control %.2f, banks from %.3f and %.3f, decode %.2f, port band %.2f um" \
+          $core_x0 [expr {$west_band_w * $scale}] [expr {$fetch_w * $scale}] $west_banks_x0 $east_banks_x0 \
+          [expr {$decode_w * $scale}] [expr {$east_band_w * $scale}]]
 
 # ----------------------------------------------------------------------------
 # Macros

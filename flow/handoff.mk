@@ -1,6 +1,6 @@
 # ============================================================================
 # handoff.mk
-# Hand-off views of the 770, 800 and 900 MHz databases
+# Hand-off views of every delivered database
 # ============================================================================
 
 # Included by the Makefile after its own variables, which the rules below
@@ -29,7 +29,18 @@ HANDOFF_900_GDS    ?= $(GRADE_900_BUILD)/final/$(TOP).gds
 HANDOFF_900_PERIOD ?= 1111.1
 HANDOFF_900_BOUND  ?= 1298.7
 
-HANDOFF_DATABASES  := 770 800 900
+HANDOFF_c800_ODB    ?= $(GRADE_c800_BUILD)/results/asap7/$(TOP)/base/6_final.odb
+HANDOFF_c800_GDS    ?= $(GRADE_c800_BUILD)/final/$(TOP).gds
+HANDOFF_c800_PERIOD ?= 1250
+HANDOFF_c800_BOUND  ?= 1250
+
+HANDOFF_DATABASES  := 770 800 900 c800
+
+# The name of each database in the views' headers
+HANDOFF_770_NAME   := 770 MHz
+HANDOFF_800_NAME   := 800 MHz
+HANDOFF_900_NAME   := 900 MHz
+HANDOFF_c800_NAME  := compact 800 MHz
 
 # ----------------------------------------------------------------------------
 # Libraries by corner
@@ -67,8 +78,10 @@ $(HANDOFF)/770/database.key: $(HANDOFF_770_ODB) $(HANDOFF_770_GDS)
 # The ECO writes its GDS beside its database, without a rule of its own
 $(HANDOFF)/800/database.key: $(HANDOFF_800_ODB) $(wildcard $(HANDOFF_800_GDS))
 
-# The 900 MHz grade is built by its own make call (the Makefile's grade-900)
+# The 900 MHz and derivative grades are built by their own make calls (the
+# Makefile's grade-900 and grade-c800)
 $(HANDOFF)/900/database.key: grade-900
+$(HANDOFF)/c800/database.key: grade-c800
 
 $(HANDOFF)/%/database.key: FORCE
 	$(call write_key, echo $(HANDOFF_$*_PERIOD) $(HANDOFF_$*_BOUND); sha256sum $(HANDOFF_$*_ODB) $(HANDOFF_$*_GDS) \
@@ -77,6 +90,7 @@ $(HANDOFF)/%/database.key: FORCE
 $(addprefix $(HANDOFF)/770/,$(HANDOFF_VIEWS)): $(HANDOFF)/770/database.key
 $(addprefix $(HANDOFF)/800/,$(HANDOFF_VIEWS)): $(HANDOFF)/800/database.key
 $(addprefix $(HANDOFF)/900/,$(HANDOFF_VIEWS)): $(HANDOFF)/900/database.key
+$(addprefix $(HANDOFF)/c800/,$(HANDOFF_VIEWS)): $(HANDOFF)/c800/database.key
 
 # The database of a view's folder, its clk period and shift-mode bound
 handoff_database = ODB=$(HANDOFF_$*_ODB) CLK_PERIOD=$(HANDOFF_$*_PERIOD) SHIFT_BOUND=$(HANDOFF_$*_BOUND)
@@ -99,7 +113,7 @@ endef
 # that names the make target, the command and the script: the comment's
 # opening and closing, then the command and script
 define handoff_header
-	@{ printf '%s\n' '$(1) Written by make handoff-$*: $(3), on the $* MHz database$(if $(2), $(2))'; \
+	@{ printf '%s\n' '$(1) Written by make handoff-$*: $(3), on the $(HANDOFF_$*_NAME) database$(if $(2), $(2))'; \
 	   sed '1{/$(LAYOUT_STAMP)/d}' $@; } > $@.header && mv $@.header $@
 endef
 

@@ -8,11 +8,12 @@ design  = "design.json"
 patience = 3
 
 # Laid out from the 1.3 RTL on all layers, and proved against the netlist
-# synthesized at 1.1111 ns in the grade's own build folder
+# synthesized at 1.1111 ns in the grade's own build folder. The database is
+# rebuilt from the commit of release 1.4 (the Makefile's GRADE_COMMIT).
 [files]
-synth = "build/flow900/synth/restharrow_ifu.v"
-def   = "build/flow900/final/restharrow_ifu.def"
-gds   = "build/flow900/final/restharrow_ifu.gds"
+synth = "build/base900/source/build/flow900/synth/restharrow_ifu.v"
+def   = "build/base900/source/build/flow900/final/restharrow_ifu.def"
+gds   = "build/base900/source/build/flow900/final/restharrow_ifu.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
