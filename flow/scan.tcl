@@ -61,6 +61,13 @@ if {[llength $plain_flops]} {
         [$scan findITerm SE] connect $scan_enable
     }
     puts "Scan: [llength $plain_flops] flops replaced by their scan twins"
+
+    # Destroying a flop takes its pins out of every exception, and an
+    # exception left with no end is dropped: the hold false paths of the
+    # reset bypass ends went so, and floorplan and placement then checked
+    # those ends for hold from the reset pins. The constraints are read again
+    # so that they name the scan twins.
+    read_sdc $::env(FLOW_SDC_FILE)
     return
 }
 
