@@ -855,38 +855,41 @@ die                    139.914 x 195.750 um (2,591 sites by 725 rows),
                        height over width 1.399
 core                   135.594 x 191.430 um (2,511 sites, 709 rows), 2.16 to
                        137.754 and 2.16 to 193.590, 25,956.8 um\ :sup:`2`
-netlist at 1.25 ns     13,873.5 um\ :sup:`2` (6,429.8 of cells, 7,443.7 of
+netlist at 1.25 ns     14,110.8 um\ :sup:`2` (6,667.0 of cells, 7,443.7 of
                        macros), 49,136 cells
-starting utilization   53.4% (45.2% for the 770 MHz netlist in the 1.4 core)
-room beside macros     about 15,300 um\ :sup:`2` outside the macros and their
-                       2.16 um halos (about 19,400 in the 1.4 core)
+starting utilization   54.4% (46.0% for the 770 MHz netlist in the 1.4 core)
+room beside macros     15,290 um\ :sup:`2` outside the macros and their
+                       2.16 um halos (20,060 in the 1.4 core)
 =====================  =======================================================
 
 The starting utilization is the figure that the project's utilization check
 holds the derivative to, within one point, as it holds the outline of section
-5.1 to 46%. The 1.25 ns netlist is 3.6 um\ :sup:`2` larger than the 770 MHz
-one, so the derivative starts 8.2 points above the 1.4 databases, and its
-cells fill about 42% of the room beside the macros at synthesis.
+5.1 to 46%. Areas are those of the cells' and macros' abstracts. The 1.25 ns
+netlist is 7.3 um\ :sup:`2` smaller than the 770 MHz one, so the derivative
+starts 8.4 points above the 1.4 databases through its core alone, and its
+cells fill 43.6% of the room beside the macros at synthesis, against 33.2% in
+the 1.4 core.
 
 The regions are sized from the cell area of their units at one density,
 rather than scaled from the widths of section 5.2. The bank columns and the
 channel keep their widths, fetch control keeps room for its tag and
 page-version macros, and decode takes the rest. The flow scales the four
 logic regions to the core as in section 5.2. The following table gives the
-planned and placed widths, the free room of each region outside the macro
+planned widths, the widths in the core (a bank column with its halos, the
+channel between the halos), the free room of each region outside the macro
 halos, and the synthesized cell area of the units planned there.
 
-==================  =======  ======  ==========  ===============  ===========
-Region              Planned  Placed  Free (um2)  Units (um2)      Density
-==================  =======  ======  ==========  ===============  ===========
-west port band      6        5.97    1,150       registers        low
-fetch control       33       32.84   2,820       1,500            53%
-west bank column    17       17      220         none
-bank channel        20       20      3,060       360 to 1,520     12 to 50%
-east bank column    17       17      220         none
-decode              40       39.80   7,270       3,390 to 4,540   47 to 62%
-east port band      3        2.99    570         registers        low
-==================  =======  ======  ==========  ===============  ===========
+==================  =======  ========  ==========  ===============  ===========
+Region              Planned  In core   Free (um2)  Units (um2)      Density
+==================  =======  ========  ==========  ===============  ===========
+west port band      6        5.97      1,150       registers        low
+fetch control       33       30.68     2,820       1,500            53%
+west bank column    17       21.04     220         none
+bank channel        20       15.96     3,060       360 to 1,520     12 to 50%
+east bank column    17       21.04     220         none
+decode              40       37.92     7,270       3,390 to 4,540   47 to 62%
+east port band      3        2.99      570         registers        low
+==================  =======  ========  ==========  ===============  ===========
 
 Fetch control holds the redirect queue, address generation, the micro-TLB,
 the stitch decision and the fill and snoop units (about 1,500 um\ :sup:`2`).
