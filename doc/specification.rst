@@ -775,8 +775,15 @@ with a synchronous reset through the synchronizer bypass. Those paths keep the
 770 MHz bound of 1.2987 ns, because nothing in shift needs a shorter one. The
 bypass path is the longest path in shift, with about 1,131 ps of delay and
 uncertainty in release 1.3, so a bound of 1.1111 ns would fail it by about
-20 ps for no reason that shift gives. The layout flow times the bypass ends
-against the same 1.2987 ns.
+20 ps for no reason that shift gives. The layout flow of the grade bounds the
+bypass ends to the same 1.2987 ns for setup at every stage. At the floorplan
+and placement stages of release 1.4 it lost their hold false paths, so that
+937 of the 941 ends were checked for hold from the reset pins against
+``clk``. With ideal clocks every such path had at least 86 ps of hold slack,
+and those stages repair no hold. From the clock tree on, the
+constraints are read again and name all of them. From release 1.5 the scan
+step reads the constraints again after it replaces the flops, and the
+database of release 1.4 is rebuilt from its own commit, as it was laid out.
 
 The port budgets are the same shares of the shorter period as in section 6.2.
 The following table gives them in ps at 900 MHz, with the time that each
