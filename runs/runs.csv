@@ -28,3 +28,4 @@ run,date,commit,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc_count,area_
 26,2026-12-24,03287ff,detailed route and finish,52.0,0.0,3.2,0,0,7987.1,56346,"900 MHz on the released pins (views/770 LEF), repair with 20 ps setup and 15 ps hold in hand; sign-off slack and frozen pass, slew fails on one hold cell at 347 ps (26_released_pins_900.rst)"
 27,2026-12-24,7a56a7b,detailed route and finish,45.7,0.0,11.6,7,0,8095.2,57853,"900 MHz with 40 ps of slew in hand during repair: sign-off timing and frozen pass, setup 55.0 ps, hold 11.3 ps; the database of release 1.4; 7 edges over the derated capacity by one track (27_slew_margin_900.rst)"
 28,2026-12-24,77ecc73,clean make signoff with --record,105.6 / 56.9 / 55.0,0.0,4.9 / 4.9 / 11.3,0,0,8095.2,57853,"release 1.4: SIGNOFF PASS for restharrow_ifu, restharrow_ifu-eco800 and restharrow_ifu-s900 (30 checks each), own checks pass on all three, 900 MHz digest matches, 90 minutes; then signoff run --release at 1ba8dfc: SIGNOFF PASS for all three (31 checks each) (28_release_1_4.rst)"
+29,2026-12-24,a94b6da,global route (read before any change),35.5,0.0,14.9,2,,8125.9,58572,"compact 800 MHz derivative, first placement: starting utilization 54.36%, region densities 46 to 53%, placed slack 70.7 ps at SS; 3 edges over the derated capacity after the first global route, 2 after repair, in the predecode (29_first_placement_c800.rst)"
