@@ -115,8 +115,14 @@ export GPL_ROUTABILITY_DRIVEN        = 1
 
 # Cells swell until the global routes need 90% of the tracks, not 100%, so
 # that the repair after placement, which widens the dense mux trees of the
-# micro-TLB, leaves no edge over the derated capacity
+# micro-TLB, leaves no edge over the derated capacity. The derivative's
+# denser core aims at 85%, the share of M3 to M7 that global routing gives
+# to signals.
+ifeq ($(FLOORPLAN),c800)
+export GLOBAL_PLACEMENT_ARGS         = -routability_target_rc_metric 0.85
+else
 export GLOBAL_PLACEMENT_ARGS         = -routability_target_rc_metric 0.9
+endif
 export SKIP_REPORT_METRICS           = 1
 
 # ----------------------------------------------------------------------------

@@ -21,7 +21,9 @@ ifeq ($(FLOORPLAN),c800)
 FLOORPLAN_DIE        := 0 0 139.914 195.750
 FLOORPLAN_CORE       := 2.16 2.16 137.754 193.590
 FLOORPLAN_ASPECT     := 1.412
-REGION_WIDTHS        := 6 33 17 20 17 40 3
+# Widths corrected from the cells that each region placed in the first
+# placement, so that the four logic regions start at one density
+REGION_WIDTHS        := 5.3 33.3 17 20 17 40.3 2.7
 START_UTILIZATION    := 54.4
 else ifeq ($(FLOORPLAN),770)
 # Outline fixed at RTL freeze: 46% starting utilization of the frozen
