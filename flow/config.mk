@@ -82,6 +82,10 @@ export IO_CONSTRAINTS      = $(FLOW_DIR)/pins.tcl
 ifneq ($(PIN_LEF),)
 export PIN_LEF
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins_fixed.tcl
+# The derivative spreads the pins of its short edges, north and south,
+# over their whole width
+else ifeq ($(FLOORPLAN),c800)
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins_spread.tcl
 endif
 export IO_PLACER_H         = M4
 export IO_PLACER_V         = M5
