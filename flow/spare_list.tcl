@@ -14,7 +14,7 @@ foreach {cluster x y kind} [spare_clusters] {
 }
 
 # A spare flop's output that reaches only scan inputs and scan outputs,
-# through buffers
+# through buffers and inverters, which timing repair may put on a chain
 proc scan_only {net} {
     foreach bterm [$net getBTerms] {
         if {![string match scan_out* [$bterm getName]]} { return 0 }
@@ -23,7 +23,7 @@ proc scan_only {net} {
         if {![$load isInputSignal]} continue
         set inst [$load getInst]
         if {[[$load getMTerm] getName] eq "SI"} continue
-        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { return 0 }
+        if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} { return 0 }
         foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && ![scan_only [$output getNet]]} { return 0 }
         }
