@@ -400,6 +400,74 @@ the same form.
 +------+------------------------------------+----------+------------------------------------+----------------------------------+
 
 
+A review of the plan for the compact 800 MHz derivative of release 1.5
+(specification, section 6.6), on the figures of release 1.4 and the kit's
+abstracts, found D1 to D7. D4 changed nothing. The findings are listed in the
+following table in the same form.
+
++------+------------------------------------+----------+------------------------------------+----------------------------------+
+| ID   | Failing case                       | Severity | Fix, or reason for none            | Covered by                       |
++======+====================================+==========+====================================+==================================+
+| D1   | The starting utilization was       | serious  | The check takes each floorplan's   | Run 29: the check on the first   |
+|      | misstated, and the project's       |          | starting target from               | placement; run 32: the check on  |
+|      | utilization check held every       |          | flow/floorplans.mk: 46% for the    | all four databases               |
+|      | outline to 46%. The same netlist   |          | 1.4 outline, 54.4% for the         |                                  |
+|      | fills about 54.4% of the           |          | derivative, the figure measured at |                                  |
+|      | derivative's core, not the 53% of  |          | its first floorplan (54.36%), each |                                  |
+|      | the first draft, so the check      |          | within one point. It also reports  |                                  |
+|      | would fail the derivative whatever |          | the cell density of each region. A |                                  |
+|      | its floorplan.                     |          | target of 54.4% on the 770 MHz     |                                  |
+|      |                                    |          | database fails it.                 |                                  |
++------+------------------------------------+----------+------------------------------------+----------------------------------+
+| D2   | A proportional cut of the region   | serious  | Each region is sized from its      | Runs 29 and 30: region densities |
+|      | widths packs fetch control and     |          | units' cell area at one density    | of the placements and the        |
+|      | decode and leaves the port bands   |          | (6, 33, 40 and 3 um for the logic  | congestion map by region         |
+|      | empty. Fetch control would come    |          | regions), then corrected from the  |                                  |
+|      | out near 29 um wide, at 64% or     |          | cells that each region placed in   |                                  |
+|      | more, and decode at 68%.           |          | run 29 (5.3, 33.3, 40.3 and 2.7    |                                  |
+|      |                                    |          | um). Fetch control placed at 53.0% |                                  |
+|      |                                    |          | and decode at 52.1% in run 29, and |                                  |
+|      |                                    |          | at 51.8% and 52.2% in run 30.      |                                  |
++------+------------------------------------+----------+------------------------------------+----------------------------------+
+| D3   | The fallback for a miss needed a   | serious  | After a third miss the best        | Run 32: the derivative's closing |
+|      | routed database that the routing   |          | floorplan is routed past the gate  | run, with no overflow and no DRC |
+|      | gate never lets through, so make   |          | and signed off as it stands, with  | marker                           |
+|      | signoff of the derivative would    |          | its overflow, DRC count and routed |                                  |
+|      | stop short of GDS.                 |          | timing recorded and listed as      |                                  |
+|      |                                    |          | pending, and the needed outline is |                                  |
+|      |                                    |          | found at larger outlines through   |                                  |
+|      |                                    |          | global routing only                |                                  |
+|      |                                    |          | (specification, section 6.6). It   |                                  |
+|      |                                    |          | was not needed: run 30 passed the  |                                  |
+|      |                                    |          | gate at the second floorplan.      |                                  |
++------+------------------------------------+----------+------------------------------------+----------------------------------+
+| D4   | Committing the views was read as   | minor    | No change. Only the abstract views | Run 32: rebuilt passes for all   |
+|      | committing GDS, netlist and SPEF,  |          | (LEF, Liberty at SS, TT and FF,    | four configurations              |
+|      | which the repository never holds.  |          | SDC by mode) are committed in      |                                  |
+|      |                                    |          | views/c800 and compared by         |                                  |
+|      |                                    |          | [[rebuilt]]. GDS, netlist and SPEF |                                  |
+|      |                                    |          | are rebuilt by make handoff.       |                                  |
++------+------------------------------------+----------+------------------------------------+----------------------------------+
+| D5   | A setup uncertainty floor of 37.5  | minor    | The derivative's locked limits     | Run 32: the uncertainty items of |
+|      | ps (3% of 1.25 ns) would hold the  |          | keep 39 ps at 1.25 ns, and its     | the sdc check on                 |
+|      | derivative to less than the 800    |          | constraints apply the same 39 ps   | restharrow_ifu-c800              |
+|      | MHz database of 1.3, which was     |          | as the other grades.               |                                  |
+|      | signed off with 39 ps.             |          |                                    |                                  |
++------+------------------------------------+----------+------------------------------------+----------------------------------+
+| D6   | The crossings over the banks have  | serious  | The crossing room is budgeted on   | Run 29: M6 over the west column  |
+|      | M6 alone, not M5 to M7. The macros |          | M6 (specification, section 6.6),   | at 26.3% and over the east       |
+|      | block M1 to M4, M5 and M7 run      |          | and the macro grid keeps its       | column at 18.8% of its tracks    |
+|      | north and south and M8 carries     |          | straps on M5. M6 over the bank     |                                  |
+|      | power, so 512 fill and 368 window  |          | columns is read at the first       |                                  |
+|      | bits cross each column on about    |          | placement (make congestion).       |                                  |
+|      | 2,600 M6 tracks.                   |          |                                    |                                  |
++------+------------------------------------+----------+------------------------------------+----------------------------------+
+| D7   | The power workload would run at    | minor    | signoff/restharrow_ifu-c800.toml   | Runs 30 and 32: the power        |
+|      | 770 MHz, so power and static IR    |          | runs the workload with clk at 1.25 | check's period item, clk at 1.25 |
+|      | drop would come from 1.2987 ns     |          | ns (+period_ns=1.25), as the 900   | ns in the workload and in func   |
+|      | activity, about 4% low.            |          | MHz configuration runs its own.    |                                  |
++------+------------------------------------+----------+------------------------------------+----------------------------------+
+
 The 800 MHz ECO and the hand-off views change no part of the architecture:
 the ECO sizes, swaps and buffers cells of the frozen netlist under the
 limits of R9, so no further review was needed.

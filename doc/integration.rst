@@ -166,21 +166,26 @@ each interface loses 75 ps (windows and invalidates) to 103 ps (fill) against
 interface's input and output paths (input / output, ps), so that the core can
 see how much of a shortfall outside the block the block could absorb. The
 figures are those of ``make port-slack`` (the flow's extraction), on the
-databases of release 1.3 rebuilt in run 25 and on the 900 MHz database of
-run 27.
+databases of release 1.3 rebuilt in run 25, on the 900 MHz database of run 27
+and on the compact 800 MHz derivative of run 31, which has the 800 MHz
+budgets.
 
-==================  ===============  ===============  ===============
-Ports               770 MHz          800 MHz          900 MHz
-==================  ===============  ===============  ===============
-``redirect_*``      161.2 / 175.1    134.4 / 148.3    55.0 / 97.2
-``tlb_fill_*``      272.8 / 215.3    248.6 / 191.0    161.9 / 131.5
-``fill_*``          131.8 / 142.3    109.8 / 120.4    54.1 / 105.4
-``snoop_*``         195.9 / 148.8    171.6 / 124.5    81.1 / 108.1
-``window_*``        165.2 / 349.9    136.0 / 320.7    76.8 / 174.1
-``invalidate_*``    442.8 / 257.8    413.6 / 228.5    314.5 / 163.4
-``csr_*``           5,548.8 /        5,548.8 /        5,530.2 /
-                    5,377.1          5,377.1          5,394.3
-==================  ===============  ===============  ===============
+==================  ===============  ===============  ===============  ===============
+Ports               770 MHz          800 MHz          900 MHz          800 MHz compact
+==================  ===============  ===============  ===============  ===============
+``redirect_*``      161.2 / 175.1    134.4 / 148.3    55.0 / 97.2      67.6 / 167.7
+``tlb_fill_*``      272.8 / 215.3    248.6 / 191.0    161.9 / 131.5    212.1 / 204.4
+``fill_*``          131.8 / 142.3    109.8 / 120.4    54.1 / 105.4     62.6 / 80.9
+``snoop_*``         195.9 / 148.8    171.6 / 124.5    81.1 / 108.1     96.5 / 112.5
+``window_*``        165.2 / 349.9    136.0 / 320.7    76.8 / 174.1     84.1 / 332.3
+``invalidate_*``    442.8 / 257.8    413.6 / 228.5    314.5 / 163.4    417.1 / 202.7
+``csr_*``           5,548.8 /        5,548.8 /        5,530.2 /        5,472.8 /
+                    5,377.1          5,377.1          5,394.3          5,421.8
+==================  ===============  ===============  ===============  ===============
+
+The derivative has less slack on its west inputs than the 800 MHz database of
+1.3, because its pins stand closer together and its registers sit in a
+denser fetch control.
 
 The block's slack is not a budget that the core may spend. A core whose wires
 to the block need more than the 900 MHz shares must shorten them or register
@@ -273,6 +278,30 @@ Signals route on M1 to M7 and the power grid uses M8 and M9. The abstract
 blocks every layer from M1 to M9 over the whole die, so the core's signals
 must route around the block. The pin order within each edge is that of the
 abstract, and it does not change in the 800 MHz database.
+
+The compact 800 MHz derivative of release 1.5 is 139.914 um wide and 195.750
+um tall, with the same port list, pin shapes, edges and interface regions.
+Its west and east pins are placed by the pin placer in the same thirds, and
+the pins of its north and south edges are spread evenly over the core's
+width. Its pins are listed in the following table, read from its abstract
+(``views/c800``).
+
+===================================  =====  =====  =====  ======================
+Pins                                 Edge   Count  Layer  Position (um)
+===================================  =====  =====  =====  ======================
+``redirect_*``, ``tlb_fill_*``       west   127    M4     y 130.57 to 173.48
+``fill_*``                           west   547    M4     y 65.29 to 130.48
+``snoop_*``                          west   41     M4     y 0.78 to 65.20
+``window_*``, ``invalidate_*``       east   418    M4     y 10.48 to 172.04
+``csr_*``, ``reg_clk``,              north  86     M5     x 2.94 to 136.96,
+``reg_rst_n``                                             about 1.58 um apart
+``clk``, ``rst_n``, ``scan_en``,     south  20     M5     x 5.53 to 134.36,
+``test_mode``, ``scan_in``,                               about 6.78 um apart
+``scan_out``
+===================================  =====  =====  =====  ======================
+
+Its supply pins are 12 VDD and 13 VSS straps on M9, 1.6 um wide at a pitch of
+10.8 um (VSS from x 4.06 um, VDD from x 7.66 um), from y 2.12 to 193.63 um.
 
 
 6. Power

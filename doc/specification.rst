@@ -904,9 +904,12 @@ Decode holds the predecoders, boundary marking, cut control, the trace buffer
 and the register block (3,390 um\ :sup:`2`). The back end's own pipeline
 (1,150 um\ :sup:`2`) places between the channel and decode, which gives the
 ranges of the table. Decode is the densest region and the one whose static IR
-drop rises most. These figures
-are estimates for the first floorplan, and they are corrected from the cells
-that each unit places.
+drop rises most. These figures are estimates for the first floorplan, and they are corrected from the cells
+that each unit places. The first placement put the logic regions' cells at
+45.7 to 53.0% of their room, and the planned widths of the west port band,
+fetch control, decode and the east port band were then set to 5.3, 33.3,
+40.3 and 2.7 um, which places them at one density. The register block and
+bridge placed in the channel under the register port, not in decode.
 
 The bank columns keep four 42 um macros each, spread over the 191.43 um of
 the core at a pitch of 49.79 um, which leaves 7.79 um between macros where the
