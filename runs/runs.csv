@@ -29,3 +29,5 @@ run,date,commit,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc_count,area_
 27,2026-12-24,7a56a7b,detailed route and finish,45.7,0.0,11.6,7,0,8095.2,57853,"900 MHz with 40 ps of slew in hand during repair: sign-off timing and frozen pass, setup 55.0 ps, hold 11.3 ps; the database of release 1.4; 7 edges over the derated capacity by one track (27_slew_margin_900.rst)"
 28,2026-12-24,77ecc73,clean make signoff with --record,105.6 / 56.9 / 55.0,0.0,4.9 / 4.9 / 11.3,0,0,8095.2,57853,"release 1.4: SIGNOFF PASS for restharrow_ifu, restharrow_ifu-eco800 and restharrow_ifu-s900 (30 checks each), own checks pass on all three, 900 MHz digest matches, 90 minutes; then signoff run --release at 1ba8dfc: SIGNOFF PASS for all three (31 checks each) (28_release_1_4.rst)"
 29,2026-12-24,a94b6da,global route (read before any change),35.5,0.0,14.9,2,,8125.9,58572,"compact 800 MHz derivative, first placement: starting utilization 54.36%, region densities 46 to 53%, placed slack 70.7 ps at SS; 3 edges over the derated capacity after the first global route, 2 after repair, in the predecode (29_first_placement_c800.rst)"
+30,2026-12-24,64aeb64,detailed route and finish,54.2,0.0,8.5,0,0,8099.8,58431,"derivative: region widths from the placed cells (5.3 / 33.3 / 40.3 / 2.7 um) and routability at 85% of the tracks: no edge over the derated capacity; sign-off passes 30 checks, record not yet (setup 71.5 ps, hold 9.9 ps) (30_region_widths_c800.rst)"
+31,2026-12-24,025f107,detailed route and finish,38.6,0.0,10.3,0,0,8133.3,58727,"derivative with the short edges' pins spread over the core's width: the delivered database of 1.5; sign-off passes 30 checks, record not yet (setup 46.5 ps, hold 9.9 ps); 2,895 hold buffers (31_pins_spread_c800.rst)"
