@@ -16,6 +16,23 @@ restharrow_ifu,setup_slack_ns,0.105573
 restharrow_ifu,synth_cells,49318
 restharrow_ifu,timed_endpoints,39024
 restharrow_ifu,wire_length_um,501961
+restharrow_ifu-c800,bench_cycles,1724
+restharrow_ifu-c800,bench_redirect_latency_cycles,9
+restharrow_ifu-c800,bench_window_throughput_pct,100
+restharrow_ifu-c800,cell_area_um2,8133.28
+restharrow_ifu-c800,core_area_um2,25956.8
+restharrow_ifu-c800,die_area_um2,27388.2
+restharrow_ifu-c800,die_aspect,1.39907
+restharrow_ifu-c800,excepted_endpoints,2942
+restharrow_ifu-c800,exceptions,16
+restharrow_ifu-c800,hold_slack_ns,0.009892
+restharrow_ifu-c800,max_delays_ns,1.25
+restharrow_ifu-c800,period_ns,1.25
+restharrow_ifu-c800,power_mw,101.617
+restharrow_ifu-c800,setup_slack_ns,0.046486
+restharrow_ifu-c800,synth_cells,49116
+restharrow_ifu-c800,timed_endpoints,39026
+restharrow_ifu-c800,wire_length_um,497552
 restharrow_ifu-eco800,bench_cycles,1724
 restharrow_ifu-eco800,bench_redirect_latency_cycles,9
 restharrow_ifu-eco800,bench_window_throughput_pct,100
