@@ -31,3 +31,4 @@ run,date,commit,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc_count,area_
 29,2026-12-24,a94b6da,global route (read before any change),35.5,0.0,14.9,2,,8125.9,58572,"compact 800 MHz derivative, first placement: starting utilization 54.36%, region densities 46 to 53%, placed slack 70.7 ps at SS; 3 edges over the derated capacity after the first global route, 2 after repair, in the predecode (29_first_placement_c800.rst)"
 30,2026-12-24,64aeb64,detailed route and finish,54.2,0.0,8.5,0,0,8099.8,58431,"derivative: region widths from the placed cells (5.3 / 33.3 / 40.3 / 2.7 um) and routability at 85% of the tracks: no edge over the derated capacity; sign-off passes 30 checks, record not yet (setup 71.5 ps, hold 9.9 ps) (30_region_widths_c800.rst)"
 31,2026-12-24,025f107,detailed route and finish,38.6,0.0,10.3,0,0,8133.3,58727,"derivative with the short edges' pins spread over the core's width: the delivered database of 1.5; sign-off passes 30 checks, record not yet (setup 46.5 ps, hold 9.9 ps); 2,895 hold buffers (31_pins_spread_c800.rst)"
+32,2026-12-24,db752ae,clean make signoff with --record,105.6 / 56.9 / 55.0 / 46.5,0.0,4.9 / 4.9 / 11.3 / 9.9,0,0,8133.3,58727,"release 1.5: SIGNOFF PASS for restharrow_ifu, restharrow_ifu-eco800, restharrow_ifu-s900 and restharrow_ifu-c800 (30 checks each), own checks pass on all four, 900 MHz and derivative digests match, 112 minutes at the default job count; then signoff run --release at e62bc74 (32_release_1_5.rst)"
