@@ -24,7 +24,8 @@ Item                        Value
 ==========================  ===================================================
 Main clock (``clk``)        1.2987 ns (770 MHz), 1.25 ns (800 MHz) after the ECO,
                             1.1111 ns in the 900 MHz grade (section 6.5),
-                            1.25 ns in the compact derivative (section 6.6)
+                            1.25 ns in the compact and register-file
+                            derivatives (sections 6.6 and 6.7)
 Register clock              10 ns, asynchronous to ``clk``
 Redirect to first window    9 cycles planned, 10 at most
 Throughput                  one window a cycle without a fill or snoop,
@@ -36,7 +37,8 @@ Code buffer                 16 KB, 4 ways, 64 sets of 64-byte lines,
 Micro-TLB                   16 entries in flops
 Page-version table          two copies of 1,024 entries of 16 bits
 Macros                      20 (8 ``fakeram_256x64``, 8 ``fakeram7_64x28``,
-                            4 ``fakeregfile_128x64``)
+                            4 ``fakeregfile_128x64``), 28 in the
+                            register-file derivative (section 4.1)
 Cells                       49,064 at the first synthesis at depth 6
                             (section 9.1)
 Outline                     about 148 um by 207 um in the first plan
@@ -363,18 +365,36 @@ code buffer tags    ``ifu_ram_tag``      ``fakeram7_64x28``      8      14.63 x 
 page versions       ``ifu_ram_version``  ``fakeregfile_128x64``  4      8.36 x 33.6
 ==================  ===================  ======================  =====  ============
 
-The floorplan finds the macros by master and index. Their instance paths are
-given in the following table.
+The register-file derivative (section 6.7) uses 28 macros. Its own
+``ifu_ram_bank`` holds each bank in two ``fakeregfile_128x64``, and the tag and
+page-version macros are those of the other databases. The two sets are
+compared in the following table.
 
-=====================================================================  ==============
+==================  ======================  ===============  ===================
+Function            Macro                   Other databases  Register-file
+                                                             derivative
+==================  ======================  ===============  ===================
+code buffer data    ``fakeram_256x64``      8                none
+code buffer data    ``fakeregfile_128x64``  none             16
+code buffer tags    ``fakeram7_64x28``      8                8
+page versions       ``fakeregfile_128x64``  4                4
+all                                         20               28
+==================  ======================  ===============  ===================
+
+The floorplan finds the macros by master and index. Their instance paths are
+given in the following table, the second row for the register-file derivative.
+
+=====================================================================  ==================
 Instance                                                               Index
-=====================================================================  ==============
+=====================================================================  ==================
 ``u_front.u_code_buffer.g_bank[b].u_bank.u_macro``                     b 0 to 7
+``u_front.u_code_buffer.g_bank[b].u_bank.g_half[h].u_macro``           b 0 to 7, h 0 to 1
 ``u_front.u_code_buffer.g_tag_copy[c].g_tag_way[w].u_tag.u_macro``     c 0 to 1, w 0 to 3
 ``u_front.u_page_versions.g_copy[c].g_half[h].u_ram.u_macro``          c 0 to 1, h 0 to 1
-=====================================================================  ==============
+=====================================================================  ==================
 
-The macros take 7,444 um\ :sup:`2` in all. From the typical views, each macro
+The macros take 7,444 um\ :sup:`2` in all, and 6,320 um\ :sup:`2` in the
+register-file derivative. From the typical views, each macro
 gives read data 218 ps after its clock and needs 50 ps of setup and 50 ps of
 hold on its inputs. Its clock pin loads 25 fF. These timing figures are
 estimates.
@@ -960,6 +980,194 @@ derivative's digest is committed with release 1.5 in the form of release
 1.2's.
 
 
+6.7 Register-file 800 MHz derivative
+------------------------------------
+
+Release 1.6 adds a second derivative at 800 MHz (``clk`` at 1.25 ns), which
+turns the macro area that register-file banks give back into an outline of 80%
+of the 770 MHz area. It is laid out anew on all layers from the RTL of release
+1.3 with a second bank wrapper, synthesized at 1.25 ns into its own netlist and
+build folder, and signed off as ``restharrow_ifu-rf800``. It keeps the port
+list, the pin sides and interface regions of section 5.4, the spare plan of
+section 5.6 and the cycle behaviour of release 1.3 at the ports (100 windows
+in 100 cycles, 9 cycles from a redirect to its first window), with ``reg_clk``
+and the scan shift clocks at 10 ns. The four databases of release 1.5 are
+rebuilt and signed off beside it unchanged.
+
+The kit's ``fakeregfile_128x64`` is 8.36 by 33.6 um (280.9 um\ :sup:`2`), and
+two of them hold a bank in 561.8 um\ :sup:`2` against 702.2 um\ :sup:`2` for
+one ``fakeram_256x64`` (16.72 by 42.0 um). The bank row {set[5:0], way[1:0]}
+is split on its bit 7 (set bit 5), and half h holds rows 128h to 128h+127 in
+``g_half[h].u_macro``. The wrapper keeps the module name ``ifu_ram_bank``, its
+ports and its cycle behaviour, and only the derivative's file list reads it.
+The modules above it, the rotator included, are those of release 1.3, and the
+other databases' netlists must stay byte-identical. The register files are
+connected as listed in the following table.
+
+==========================  ===================================================
+Register file pin           Connection
+==========================  ===================================================
+``rclk``, ``wclk``          bank clock
+``ren_in``                  bank enable, not write, and the half addressed
+``wen_in``                  bank enable, write and the half addressed
+``raddr_in``, ``waddr_in``  row bits 6:0
+``wdata_in``                bank write data
+``wmask_in``                the half's write enable on all 64 bits
+``rdata_out``               2:1 select to the bank's read data
+==========================  ===================================================
+
+An unread register file drives X (section 4.3), so a flop loaded on each read
+holds the half bit that steers the select in the next cycle. The select cannot
+move into the rotator without changing the rotator's ports, so the bank data
+of stage 4 passes one more gate (512 AO32 gates of 59.7 um\ :sup:`2`). Reads
+and writes of a bank never share a cycle.
+
+The derivative has 28 macros (section 4.1). A register file has all 210 signal
+pins on its west edge in R0, on M4, at 6.25 a micron or one every 3.3 tracks
+of the 0.048 um pitch, where the ``fakeram_256x64`` has 139 on 42 um, one
+every 6.3 tracks. Every register file must therefore face a channel, and two
+cannot stand side by side facing the same way. The macro clock pins rise from
+24 to 48, each joined to the register tree as in section 5.5. The macro power
+of section 9.2 stays at 38 mW (20 x 1.5 and 8 x 1.0 mW), but the banks'
+24 mW sit on 4,494.3 instead of 5,617.9 um\ :sup:`2`, which raises their power
+density from 4,272 to 5,340 mW/mm\ :sup:`2`.
+
+The die must be between 25,700 and 25,806 um\ :sup:`2` (80% of
+32,257.5 um\ :sup:`2`) with a height over width of 1.38 to 1.42, on the site
+and row grid with the 2.16 um margin of section 5.1. The figures are given in
+the following table.
+
+=====================  =======================================================
+Item                   Value
+=====================  =======================================================
+die                    135.756 x 190.080 um (2,514 sites by 704 rows),
+                       25,804.5 um\ :sup:`2`, height over width 1.400
+core                   131.436 x 185.760 um (2,434 sites, 688 rows), 2.16 to
+                       133.596 and 2.16 to 187.920, 24,415.6 um\ :sup:`2`,
+                       height over width 1.413
+netlist at 1.25 ns     13,100.2 um\ :sup:`2` (6,780.0 of cells, 6,320.2 of
+                       macros), 50,310 cells
+starting utilization   53.7% (54.4% in the compact derivative)
+room beside macros     14,138 um\ :sup:`2` outside the macros and their
+                       2.16 um halos (15,290 in the compact derivative)
+=====================  =======================================================
+
+The utilization check holds the derivative to its starting utilization within
+one point. The room beside the macros counts the union of the halos, which
+overlap where macros stand 2.16 um apart. The cells, 113.0 um\ :sup:`2` more
+than in the compact derivative, fill 48.0% of it at synthesis against 43.6%.
+
+The banks stand in four sub-columns of five register files, A to D from west
+to east, as listed in the following table. A and B face each other across the
+west channel, C and D across the east channel, and the pinless backs of B
+and C are one halo apart. A bank's halves stand at one height, bank 0 southmost, with
+its slice and select between them. The places are spread over the core height
+at a pitch of 38.03 um, 4.43 um apart, where 2.16 um gaps would take 176.64 of
+the 185.76 um. Banks take places 1, 2, 4 and 5 from the south and the
+page-version macros place 3, with copy 1, which the stitch decision reads,
+nearest fetch control.
+
+==========  ======================================  ===========  =========
+Sub-column  Register files                          Orientation  Pins face
+==========  ======================================  ===========  =========
+A           half 0 of banks 0 to 3, version copy 1  MY           east
+B           half 1 of banks 0 to 3, version copy 1  R0           west
+C           half 0 of banks 4 to 7, version copy 0  MY           east
+D           half 1 of banks 4 to 7, version copy 0  R0           west
+==========  ======================================  ===========  =========
+
+Fetch control holds only the tag column, the eight ``fakeram7_64x28`` 2.16 um
+apart (63.12 um tall, 18.95 um wide with its halos), against A's west halo
+with its pins west. It stands at mid-height (63.48 to 126.60 um) beside the
+fill pins, between address generation and the snoop unit, which both read it.
+The north third is left to the redirect queue, address generation and the
+micro-TLB (1,248 um\ :sup:`2`) beside their pins. A tag column there would
+have left them about 190 um\ :sup:`2` of room (750 um\ :sup:`2` in the
+compact derivative).
+
+The bank block is 63.36 um wide (four register files of 8.36 um, seven halos
+and the two channels), and the flow scales the four logic regions to the
+68.076 um that it leaves (68.1 um planned). The following table gives the
+planned widths, the widths in the core, the free room outside the macro halos
+and the synthesized cell area of the units planned there.
+
+==================  =======  =======  ==========  ===============  ==========
+Part                Planned  In core  Free (um2)  Units (um2)      Density
+==================  =======  =======  ==========  ===============  ==========
+west port band      5.3      5.30     984         registers        low
+fetch control       22       21.99    2,807       1,520 to 1,840   54 to 66%
+A with halos        12.68    12.68    none        none
+west channel        4.9      4.90     910         160 to 490       18 to 53%
+B and C with halos  23.2     23.20    none        none
+east channel        9.9      9.90     1,839       550 to 1,310     30 to 71%
+D with halos        12.68    12.68    none        none
+decode              38.1     38.09    7,075       3,430 to 4,190   48 to 59%
+east port band      2.7      2.70     501         registers        low
+core                131.46   131.44   14,138      6,780            48%
+==================  =======  =======  ==========  ===============  ==========
+
+Fetch control holds the redirect queue, address generation, the micro-TLB,
+the stitch decision, the page-version control and the fill and snoop units.
+The code buffer's tag compare and valid state (320 um\ :sup:`2`) place there
+or in the west channel. Each channel holds four bank slices and wrappers
+(160 um\ :sup:`2`), and the east channel also the rotator and the stage 5
+window register (390 um\ :sup:`2`), next to decode. The back end's other
+pipeline registers (760 um\ :sup:`2`) place between it and decode. The core's
+room includes 21 um\ :sup:`2` of rowless strips between register-file halos.
+These figures are estimates for the first floorplan, and they are corrected
+from the cells that each unit places.
+
+The macros block M1 to M4, M5 and M7 run north and south and M8 carries power,
+so the bank block is crossed on M6, and the macro straps stay on M5. At the
+0.064 um pitch M6 has 2,625 tracks over the 168 um of register files in a
+sub-column and 986 over the 63.12 um tag column. The 512 fill bits take 52% of
+them over the tag column and 20% over A. Over B and C the 256 fill bits for
+banks 4 to 7 and the 256 read-data bits of banks 0 to 3 take 20%, and over D
+the 368 window bits take 14%. With the other signals between the regions the
+netlist has about 1,150 nets over A, 1,030 over B and C and 840 over D (44, 39
+and 32%), counting the page-version reads at 128 bits a copy, which fall to 16
+where a copy's lane select places beside its macros.
+
+The read data of banks 0 to 3 crosses B and C to the rotator, about 31 um from
+channel middle to channel middle, after one more gate. The stitch loop crosses
+two macros. The copy-1 version registers sit in the west channel level with
+the north end of the tag column, which fills fetch control at copy 1's height,
+and the registered version crosses A to fetch control in 13 to 18 um of M6
+with a via stack at each end. The 46 lane enables run from fetch control over
+A, B and C to the rotator, 41 to 51 um. At mid-range the loop has about 32 um
+more wire than in the compact derivative. It kept 204.7 ps at 1.25 ns at SS in
+release 1.3, and an estimated 20 to 30 ps of that will go, to be recovered by
+placement and sizing alone. Both paths are read at the first placement.
+
+The register files cut the rows' M1 and M2 rails into segments as short as the
+west channel, and no row is left between B and C. A segment narrower than the
+10.8 um pitch of the M9 straps can miss a strap of one net, so the grid must
+put a via stack of each net on every rail segment between macros, and the
+sign-off grid check judges it. The grid takes the M9 offset nearest 2.7 um,
+on the site grid, at which every rail segment lies under a strap of each net
+by at least 0.6 um, and stops if there is none. The tag column is placed from
+A as placed, so that its halo meets A's and leaves no strip of row between
+them.
+
+The pins keep their edges and thirds, and the north and south pins are spread
+along the edge as in the compact derivative. The following table gives the
+spacing on each edge.
+
+=====  ====  =====  ===========  =====================
+Edge   Pins  Layer  Edge (um)    Tracks a pin
+=====  ====  =====  ===========  =====================
+west   715   M4     190.080      5.5
+east   418   M4     190.080      9.5
+north  86    M5     135.756      32.9
+south  20    M5     135.756      141.4
+=====  ====  =====  ===========  =====================
+
+The port budgets, uncertainties, crossing and reset bounds, power workload,
+SLVT share, IR drop limit, signal layers, routing gate and floorplan fallback
+are those of section 6.6, and the outline is not relaxed. The derivative's
+digest is committed with release 1.6 in the form of release 1.2's.
+
+
 7. Resets
 =========
 
@@ -1246,6 +1454,9 @@ Release   Change                                                              Re
 1.5       compact 800 MHz derivative in 85% of the area, laid out anew on     smaller tile for another part
           all layers from the 1.3 RTL (section 6.6); the databases of 1.4
           unchanged
+1.6       register-file derivative at 800 MHz in 80% of the area, with its    smaller tile from the register files'
+          own bank wrapper on two register files a bank (section 6.7); the    macro area
+          databases of 1.5 unchanged
 ========  ==================================================================  =========================================
 
 Release 1.3 is the only change of the RTL after its freeze. It adds the
@@ -1253,6 +1464,8 @@ register and the bypass term of section 2.3 and changes nothing else. With the
 bit at 0 every window is stitched or cut in the same cycle as in release 1.1.
 The only other difference is an access to 0x0030, which release 1.1 refused
 as unmapped.
+Release 1.6 adds a bank wrapper that only the register-file derivative's
+file list reads, and the RTL of the other databases is unchanged.
 
 
 12. References
