@@ -20,9 +20,12 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 # and 800 MHz databases are the patched 1.2 base (BASE_COMMIT). Grade 900 is
 # the database of release 1.4, rebuilt from that release's commit in a folder
 # of its own (GRADE_COMMIT), so that the flow at the head can change without
-# moving it. Grade c800 is the compact derivative at 800 MHz, laid out from
-# the RTL on all layers in its own outline (FLOORPLAN). SHIFT_BOUND bounds
-# the asynchronous paths in shift mode, where the clocks run at 10 ns.
+# moving it. Grade c800 is the compact derivative at 800 MHz of release 1.5,
+# rebuilt in the same way from that release's commit. Grade rf800 is the
+# register-file derivative at 800 MHz, laid out on all layers in its own
+# outline (FLOORPLAN) from its own file list, which takes the bank wrapper of
+# rtl/rf800. SHIFT_BOUND bounds the asynchronous paths in shift mode, where
+# the clocks run at 10 ns.
 GRADE ?= 770
 
 ifeq ($(GRADE),900)
@@ -37,13 +40,25 @@ FLOORPLAN     := 770
 SIGNOFF_NAME  := $(TOP)-s900
 TIMING_PERIODS := 1111.1
 else ifeq ($(GRADE),c800)
-BUILD         := build/flowc800
+GRADE_COMMIT  := e62bc74
+GRADE_DIR     := build/basec800
+GRADE_SOURCE  := $(GRADE_DIR)/source
+BUILD         := $(GRADE_SOURCE)/build/flowc800
 CLK_PERIOD    := 1250
 SHIFT_BOUND   := 1250
 BASE_COMMIT   :=
 FLOORPLAN     := c800
 SIGNOFF_NAME  := $(TOP)-c800
 TIMING_PERIODS := 1250
+else ifeq ($(GRADE),rf800)
+BUILD         := build/flowrf800
+CLK_PERIOD    := 1250
+SHIFT_BOUND   := 1250
+BASE_COMMIT   :=
+FLOORPLAN     := rf800
+SIGNOFF_NAME  := $(TOP)-rf800
+TIMING_PERIODS := 1250
+RTL_FILES     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_rf800.json"))["files"]))')
 else ifeq ($(GRADE),770)
 BUILD         := build/flow
 CLK_PERIOD    := 1298.7
@@ -52,7 +67,7 @@ FLOORPLAN     := 770
 SIGNOFF_NAME  := $(TOP)
 TIMING_PERIODS := 1298.7 1250
 else
-$(error GRADE is 770, 900 or c800)
+$(error GRADE is 770, 900, c800 or rf800)
 endif
 
 # Outline, regions and starting utilization of the grade's floorplan
@@ -64,7 +79,8 @@ GRADE_ENV     := CLK_PERIOD=$(CLK_PERIOD) SHIFT_BOUND=$(SHIFT_BOUND)
 # The folders of the 900 MHz and derivative grades, which the 770 grade's
 # targets also read
 GRADE_900_BUILD  := build/base900/source/build/flow900
-GRADE_c800_BUILD := build/flowc800
+GRADE_c800_BUILD := build/basec800/source/build/flowc800
+GRADE_rf800_BUILD := build/flowrf800
 SYNTH_DIR    := $(BUILD)/synth
 RESULTS      := $(BUILD)/results/asap7/$(TOP)/base
 LOGS         := $(BUILD)/logs/asap7/$(TOP)/base
@@ -386,14 +402,14 @@ doc/layout.png: $(FINAL)/$(TOP).def flow/layout_image.tcl
 	    openroad -no_splash -exit flow/layout_image.tcl > $(BUILD)/layout_image.log 2>&1
 
 # The 900 MHz and derivative databases, each from its own make call
-.PHONY: image-900 image-c800
+.PHONY: image-900 image-c800 image-rf800
 
 ifeq ($(GRADE),770)
-image-900 image-c800: image-%: grade-%
+image-900 image-c800 image-rf800: image-%: grade-%
 	$(MAKE) --no-print-directory doc/layout_$*.png
 
-doc/layout_900.png doc/layout_c800.png: doc/layout_%.png: $$(GRADE_$$*_BUILD)/final/$(TOP).def flow/layout_image.tcl
-	DEF=$< PNG=$@ PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" $(if $(filter c800,$*),SPARE_LIST=$(GRADE_c800_BUILD)/spares.txt) \
+doc/layout_900.png doc/layout_c800.png doc/layout_rf800.png: doc/layout_%.png: $$(GRADE_$$*_BUILD)/final/$(TOP).def flow/layout_image.tcl
+	DEF=$< PNG=$@ PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" $(if $(filter c800 rf800,$*),SPARE_LIST=$(GRADE_$*_BUILD)/spares.txt) \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/layout_image.tcl > $(GRADE_$*_BUILD)/layout_image.log 2>&1
 endif
 
@@ -410,6 +426,32 @@ port-slack:
 	@cat $(BUILD)/port_slack.txt
 
 .PHONY: port-slack
+
+# Setup of the stitch loop at SS at 1.25 ns, from the registered version and
+# micro-TLB result to the replay decision, with the ten worst ends of clk, on
+# the placed (estimates, ideal clocks) and the routed (extracted) database of
+# a grade laid out from the RTL. The patched bases have their own target
+# (flow/patch.mk). It reads the databases as they stand.
+ifeq ($(BASE_COMMIT),)
+STITCH_LOOP_DIR := $(BUILD)/stitch_loop
+
+stitch-loop:
+	@mkdir -p $(STITCH_LOOP_DIR)
+	@for entry in place:$(RESULTS)/3_place.odb:placement final:$(RESULTS)/6_final.odb:extraction; do \
+	    stage=$${entry%%:*}; rest=$${entry#*:}; odb=$${rest%%:*}; parasitics=$${rest#*:}; \
+	    if [ ! -f $$odb ]; then echo "Stitch loop: $$stage: no database yet ($$odb)"; continue; fi; \
+	    ODB=$$odb STAGE=$$stage PARASITICS=$$parasitics SDC=constraints/func.sdc CLK_PERIOD=1250 \
+	    SHIFT_BOUND=$(SHIFT_BOUND) SLOW_LIBS="$(SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	    SPEF=$(STITCH_LOOP_DIR)/$$stage.spef REPORT=$(STITCH_LOOP_DIR)/$$stage.txt \
+	    BASE_GATE= PATCHED_GATE= PATCH_FLOP= \
+	    $(LAYOUT_CMD) flow/stitch_loop.tcl > $(STITCH_LOOP_DIR)/$$stage.log 2>&1 \
+	        || { tail -5 $(STITCH_LOOP_DIR)/$$stage.log; exit 1; }; \
+	    sed -n '1,/^Startpoint/p' $(STITCH_LOOP_DIR)/$$stage.txt | grep -v "^Startpoint"; \
+	    sed -n '/^Worst ends of clk/,$$p' $(STITCH_LOOP_DIR)/$$stage.txt; \
+	done
+
+.PHONY: stitch-loop
+endif
 
 # Global-route usage of M2 to M7 in each floorplan region, from the guide
 # lengths of the grade's global routes, with the router's own figures. It
@@ -535,6 +577,9 @@ endif
 # The project's own checks, beside those of the sign-off command
 include checks/checks.mk
 
+# Unit testbench of the register-file derivative's bank wrapper
+include checks/bank_bench.mk
+
 # Hand-off views of both databases
 include flow/handoff.mk
 
@@ -542,38 +587,41 @@ include flow/handoff.mk
 include flow/reset_reach.mk
 
 # ----------------------------------------------------------------------------
-# 900 MHz grade
+# Other grades
 # ----------------------------------------------------------------------------
 
-# Built by a make call of its own, with its period and build folder
-.PHONY: grade-900 grade-c800 own-checks-900 own-checks-c800
+# The 900 MHz database and the two derivatives, each built by a make call of
+# its own, with its period and build folder
+.PHONY: grade-900 grade-c800 grade-rf800 own-checks-900 own-checks-c800 own-checks-rf800
 
 ifeq ($(GRADE),770)
-grade-900 grade-c800: grade-%:
+grade-900 grade-c800 grade-rf800: grade-%:
 	$(MAKE) --no-print-directory GRADE=$* THREADS=$(THREADS) $(GRADE_$*_BUILD)/final/$(TOP).def \
 	    $(GRADE_$*_BUILD)/final/$(TOP).gds $(GRADE_$*_BUILD)/final/$(TOP).v
 
-own-checks-900 own-checks-c800: own-checks-%: grade-%
+own-checks-900 own-checks-c800 own-checks-rf800: own-checks-%: grade-%
 	$(MAKE) --no-print-directory GRADE=$* THREADS=$(THREADS) own-checks-grade
 endif
 
 # Every level from its sources to GDS, the ECO and the hand-off views, then
-# the sign-off command on the three databases and the project's own checks;
+# the sign-off command on the five databases and the project's own checks;
 # all run, and any failing fails the target. SIGNOFF_ARGS passes options to
 # the sign-off command, such as --record or --release.
 SIGNOFF_ARGS ?=
 
 signoff: $(SYNTH_DIR)/$(TOP).v $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v \
-         $(ECO_FINAL)/$(TOP).odb grade-900 grade-c800 handoff
+         $(ECO_FINAL)/$(TOP).odb grade-900 grade-c800 grade-rf800 handoff
 	@status=0; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/$(TOP)-eco800.toml $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/$(TOP)-s900.toml $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/$(TOP)-c800.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(TOP)-rf800.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-eco || status=1; \
 	$(MAKE) --no-print-directory own-checks-900 || status=1; \
 	$(MAKE) --no-print-directory own-checks-c800 || status=1; \
+	$(MAKE) --no-print-directory own-checks-rf800 || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -593,19 +641,21 @@ base-digest: $(FINAL)/$(TOP).def $(ECO_FINAL)/$(TOP).odb
 	python3 checks/base_digest.py write --def $(ECO_FINAL)/$(TOP).def --out base/$(TOP)_800.digest \
 	    --label "release $(BASE_RELEASE), 800 MHz"
 
-# The 900 MHz database (release 1.4) and the derivative (release 1.5) are
-# bases of their own, laid out on all layers. Each digest is written by make
-# base-digest-900 or base-digest-c800 and checked among the grade's own
-# checks (digest-check).
-GRADE_900_RELEASE  ?= 1.4
-GRADE_900_LABEL    := 900 MHz
-GRADE_c800_RELEASE ?= 1.5
-GRADE_c800_LABEL   := compact 800 MHz
+# The 900 MHz database (release 1.4) and the compact (release 1.5) and
+# register-file (release 1.6) derivatives are bases of their own, laid out on
+# all layers. Each digest is written by make base-digest-GRADE and checked
+# among the grade's own checks (digest-check).
+GRADE_900_RELEASE   ?= 1.4
+GRADE_900_LABEL     := 900 MHz
+GRADE_c800_RELEASE  ?= 1.5
+GRADE_c800_LABEL    := compact 800 MHz
+GRADE_rf800_RELEASE ?= 1.6
+GRADE_rf800_LABEL   := register-file 800 MHz
 
-.PHONY: base-digest-900 base-digest-c800 digest-check
+.PHONY: base-digest-900 base-digest-c800 base-digest-rf800 digest-check
 
 ifeq ($(GRADE),770)
-base-digest-900 base-digest-c800: base-digest-%: grade-%
+base-digest-900 base-digest-c800 base-digest-rf800: base-digest-%: grade-%
 	python3 checks/base_digest.py write --def $(GRADE_$*_BUILD)/final/$(TOP).def --out base/$(TOP)_$*.digest \
 	    --label "release $(GRADE_$*_RELEASE), $(GRADE_$*_LABEL)"
 endif

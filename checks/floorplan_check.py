@@ -185,19 +185,11 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
-def check_macros(report, design, masters, core, halo):
-    dbu = design["dbu"]
-    macros = {name: component for name, component in design["components"].items()
-              if component["master"].startswith(("fakeram", "fakeregfile"))}
+def check_bank_columns(report, macros, tags, index):
+    """Two columns of 256x64 banks with the page versions in fetch control."""
     report.check(len(macros) == 20, f"{len(macros)} macros")
-
-    def index(name, pattern):
-        numbers = [int(number) for number in re.search(pattern, name.replace("\\", "")).groups()]
-        return numbers[0] * 4 + numbers[-1] if len(numbers) > 1 else numbers[0]
-
     banks = {index(name, r"g_bank\[(\d+)\]"): component for name, component in macros.items()
              if component["master"] == "fakeram_256x64"}
-    tags = [component for component in macros.values() if component["master"] == "fakeram7_64x28"]
     versions = [component for component in macros.values() if component["master"] == "fakeregfile_128x64"]
 
     west = [banks[b] for b in range(4)]
@@ -212,6 +204,57 @@ def check_macros(report, design, masters, core, halo):
     report.check(min(tag["at"][1] for tag in tags) > max(version["at"][1] for version in versions)
                  and max(version["at"][0] for version in versions) < west[0]["at"][0],
                  "page versions south of the tags, west of the banks")
+
+
+def check_file_banks(report, design, macros, files, tags, core, index):
+    """Four sub-columns of register files, A to D, and the tag column in fetch control."""
+    report.check(len(macros) == 28, f"{len(macros)} macros")
+    report.check(sorted(files) == [(bank, half) for bank in range(8) for half in range(2)],
+                 f"{len(files)} bank register files, two halves of each of banks 0 to 7")
+    versions = {(index(name, r"g_copy\[(\d+)\]"), index(name, r"g_half\[(\d+)\]")): component
+                for name, component in macros.items() if "g_copy" in name}
+    column = {"A": [files[(bank, 0)] for bank in range(4)] + [versions.get((1, 0))],
+              "B": [files[(bank, 1)] for bank in range(4)] + [versions.get((1, 1))],
+              "C": [files[(bank, 0)] for bank in range(4, 8)] + [versions.get((0, 0))],
+              "D": [files[(bank, 1)] for bank in range(4, 8)] + [versions.get((0, 1))]}
+    report.check(all(None not in members for members in column.values()),
+                 "page-version copy 1 in sub-columns A and B, copy 0 in C and D")
+    if not all(None not in members for members in column.values()):
+        return
+    orientation = {"A": BANK_WEST, "B": BANK_EAST, "C": BANK_WEST, "D": BANK_EAST}
+    report.check(all(member["orient"] == orientation[name] for name, members in column.items() for member in members),
+                 "sub-columns A and C mirrored (MY), B and D unmirrored (R0)")
+    x = {name: {member["at"][0] for member in members} for name, members in column.items()}
+    report.check(all(len(places) == 1 for places in x.values())
+                 and min(x["A"]) < min(x["B"]) < min(x["C"]) < min(x["D"]),
+                 "register files in four sub-columns A to D, west to east")
+    report.check(all(files[(bank, 0)]["at"][1] == files[(bank, 1)]["at"][1] for bank in range(8)),
+                 "each bank's two halves at one height")
+    report.check(all(tag["orient"] == OTHER for tag in tags) and len({tag["at"][0] for tag in tags}) == 1
+                 and tags[0]["at"][0] < min(x["A"]), "tags unmirrored in one column west of the bank block")
+    third = (core[3] - core[1]) / 3
+    report.check(core[1] + third <= min(tag["at"][1] for tag in tags)
+                 and max(tag["at"][1] for tag in tags) <= core[1] + 2 * third,
+                 "tag column in the middle third of the core's height")
+
+
+def check_macros(report, design, masters, core, halo):
+    dbu = design["dbu"]
+    macros = {name: component for name, component in design["components"].items()
+              if component["master"].startswith(("fakeram", "fakeregfile"))}
+
+    def index(name, pattern):
+        numbers = [int(number) for number in re.search(pattern, name.replace("\\", "")).groups()]
+        return numbers[0] * 4 + numbers[-1] if len(numbers) > 1 else numbers[0]
+
+    tags = [component for component in macros.values() if component["master"] == "fakeram7_64x28"]
+    files = {(index(name, r"g_bank\[(\d+)\]"), index(name, r"g_half\[(\d+)\]")): component
+             for name, component in macros.items()
+             if component["master"] == "fakeregfile_128x64" and "g_bank" in name}
+    if files:
+        check_file_banks(report, design, macros, files, tags, core, index)
+    else:
+        check_bank_columns(report, macros, tags, index)
 
     boxes = [footprint(macro, masters, dbu) for macro in macros.values()]
     report.check(all(core[0] <= box[0] and core[1] <= box[1] and box[2] <= core[2] and box[3] <= core[3]

@@ -13,8 +13,14 @@ from layout_files import core_box, is_macro, physical_only, read_def, read_lef
 
 TOLERANCE_PCT = 1.0
 BANK_MASTER   = "fakeram_256x64"
+FILE_MASTER   = "fakeregfile_128x64"
 REGIONS       = ("west port band", "fetch control", "west bank column", "bank channel",
                  "east bank column", "decode", "east port band")
+
+# Register-file banks: four sub-columns A to D with a channel between A and
+# B and one between C and D
+FILE_REGIONS  = ("west port band", "fetch control", "sub-column A", "west channel", "sub-columns B, C",
+                 "east channel", "sub-column D", "decode", "east port band")
 
 
 def netlist_area(path, masters):
@@ -83,34 +89,68 @@ def union_area(boxes):
 
 
 def region_edges(design, masters, core, widths, halo):
-    """x of the eight region edges, west to east, in database units."""
+    """Names of the regions west to east, and x of their edges in database units."""
     dbu = design["dbu"]
     pad = round(halo * dbu)
     banks = {}
+    files = {}
     for name, master in design["components"]:
-        match = re.search(r"g_bank\[(\d+)\]", name.replace("\\", ""))
-        if master == BANK_MASTER and match and name in design["places"]:
+        if name not in design["places"]:
+            continue
+        plain = name.replace("\\", "")
+        match = re.search(r"g_bank\[(\d+)\]", plain)
+        half = re.search(r"g_bank\[(\d+)\]\.u_bank\.g_half\[(\d+)\]", plain)
+        if master == BANK_MASTER and match:
             banks[int(match.group(1))] = footprint(design["places"][name], masters[master]["size"], dbu)
-    if sorted(banks) != list(range(8)):
-        raise ValueError(f"banks {sorted(banks)} of {BANK_MASTER} found, not 0 to 7")
-
-    west_band, fetch, west_column, channel, east_column, decode, east_band = widths
+        elif master == FILE_MASTER and half:
+            files[(int(half.group(1)), int(half.group(2)))] = footprint(design["places"][name],
+                                                                       masters[master]["size"], dbu)
     core_width = (core[2] - core[0]) / dbu
-    scale = (core_width - (west_column + channel + east_column)) / (west_band + fetch + decode + east_band)
 
-    west = [banks[bank] for bank in range(4)]
-    east = [banks[bank] for bank in range(4, 8)]
-    edges = [core[0],
-             core[0] + round(west_band * scale * dbu),
-             max(min(box[0] for box in west) - pad, core[0]),
-             min(max(box[2] for box in west) + pad, core[2]),
-             max(min(box[0] for box in east) - pad, core[0]),
-             min(max(box[2] for box in east) + pad, core[2]),
-             core[2] - round(east_band * scale * dbu),
-             core[2]]
+    if files:
+        if sorted(files) != [(bank, half) for bank in range(8) for half in range(2)]:
+            raise ValueError(f"bank register files {sorted(files)} found, not 0 to 7 in two halves")
+        if len(widths) != 6:
+            raise ValueError(f"{len(widths)} region widths given for register-file banks, not 6")
+        west_band, fetch, west_channel, east_channel, decode, east_band = widths
+        file_width = masters[FILE_MASTER]["size"][0]
+        fixed = 4 * file_width + 7 * halo + west_channel + east_channel
+        scale = (core_width - fixed) / (west_band + fetch + decode + east_band)
+        column = {name: [files[(bank, half_of)] for bank in banks_of]
+                  for name, banks_of, half_of in (("A", range(4), 0), ("B", range(4), 1),
+                                                  ("C", range(4, 8), 0), ("D", range(4, 8), 1))}
+        names = FILE_REGIONS
+        edges = [core[0],
+                 core[0] + round(west_band * scale * dbu),
+                 max(min(box[0] for box in column["A"]) - pad, core[0]),
+                 max(box[2] for box in column["A"]) + pad,
+                 min(box[0] for box in column["B"]) - pad,
+                 max(box[2] for box in column["C"]) + pad,
+                 min(box[0] for box in column["D"]) - pad,
+                 min(max(box[2] for box in column["D"]) + pad, core[2]),
+                 core[2] - round(east_band * scale * dbu),
+                 core[2]]
+    else:
+        if sorted(banks) != list(range(8)):
+            raise ValueError(f"banks {sorted(banks)} of {BANK_MASTER} found, not 0 to 7")
+        if len(widths) != 7:
+            raise ValueError(f"{len(widths)} region widths given for bank columns, not 7")
+        west_band, fetch, west_column, channel, east_column, decode, east_band = widths
+        scale = (core_width - (west_column + channel + east_column)) / (west_band + fetch + decode + east_band)
+        west = [banks[bank] for bank in range(4)]
+        east = [banks[bank] for bank in range(4, 8)]
+        names = REGIONS
+        edges = [core[0],
+                 core[0] + round(west_band * scale * dbu),
+                 max(min(box[0] for box in west) - pad, core[0]),
+                 min(max(box[2] for box in west) + pad, core[2]),
+                 max(min(box[0] for box in east) - pad, core[0]),
+                 min(max(box[2] for box in east) + pad, core[2]),
+                 core[2] - round(east_band * scale * dbu),
+                 core[2]]
     if edges != sorted(edges):
         raise ValueError("regions out of order, edges at " + " ".join(f"{edge / dbu:.3f}" for edge in edges))
-    return edges
+    return names, edges
 
 
 def region_density(design, masters, core, edges, halo):
@@ -118,7 +158,7 @@ def region_density(design, masters, core, edges, halo):
     dbu = design["dbu"]
     pad = round(halo * dbu)
     keep_outs = []
-    cells = [0.0] * len(REGIONS)
+    cells = [0.0] * (len(edges) - 1)
     for name, master in design["components"]:
         place = design["places"].get(name)
         if place is None:
@@ -132,7 +172,7 @@ def region_density(design, masters, core, edges, halo):
         elif not physical_only(master, masters):
             box = footprint(place, size, dbu)
             centre = (box[0] + box[2]) / 2
-            region = min(max(bisect.bisect_right(edges, centre) - 1, 0), len(REGIONS) - 1)
+            region = min(max(bisect.bisect_right(edges, centre) - 1, 0), len(cells) - 1)
             cells[region] += size[0] * size[1]
 
     free = []
@@ -143,14 +183,14 @@ def region_density(design, masters, core, edges, halo):
     return free, cells
 
 
-def print_regions(stage, design, edges, free, cells):
+def print_regions(stage, design, names, edges, free, cells):
     dbu = design["dbu"]
     print()
     print(f"{stage} cell density by region (standard cells without taps, fill and decap, each in the region "
           f"of its centre)")
     print(f"  {'region':<18} {'x from':>8} {'x to':>8} {'free um2':>10} {'cell um2':>10} {'density':>9}")
-    rows = [(REGIONS[index], edges[index], edges[index + 1], free[index], cells[index])
-            for index in range(len(REGIONS))]
+    rows = [(names[index], edges[index], edges[index + 1], free[index], cells[index])
+            for index in range(len(names))]
     rows.append(("core", edges[0], edges[-1], sum(free), sum(cells)))
     for name, left, right, free_area, cell_area in rows:
         density = f"{100.0 * cell_area / free_area:7.2f} %" if free_area > 0 else "      - "
@@ -163,8 +203,8 @@ def print_regions(stage, design, edges, free, cells):
 
 def widths_of(text):
     widths = [float(word) for word in text.split()]
-    if len(widths) != len(REGIONS):
-        raise argparse.ArgumentTypeError(f"'{text}' is not {len(REGIONS)} widths")
+    if len(widths) not in (6, 7):
+        raise argparse.ArgumentTypeError(f"'{text}' is not 6 or 7 widths")
     return widths
 
 
@@ -215,12 +255,12 @@ def main():
         dbu = layout["dbu"]
         core = tuple(round(value * dbu) for value in core_box(layout, sites))
         try:
-            edges = region_edges(layout, masters, core, arguments.region_widths, arguments.halo)
+            names, edges = region_edges(layout, masters, core, arguments.region_widths, arguments.halo)
         except ValueError as error:
             print(f"CHECK utilization FAIL {stage}: no regions ({error})")
             return 1
         free, cells = region_density(layout, masters, core, edges, arguments.halo)
-        print_regions(stage, layout, edges, free, cells)
+        print_regions(stage, layout, names, edges, free, cells)
 
     passed = abs(start_pct - arguments.target) <= TOLERANCE_PCT
     print(f"CHECK utilization {'PASS' if passed else 'FAIL'} starting {start_pct:.2f} %, final {final_pct:.2f} % "

@@ -12,7 +12,7 @@ from collections import Counter
 from layout_files import is_macro, physical_only, read_def, read_lef
 
 # The 770 MHz database keeps room for the ECO's touches below the 32% limit
-LIMIT_PCT = {"770": 29.0, "800": 32.0, "900": 32.0, "c800": 32.0}
+LIMIT_PCT = {"770": 29.0, "800": 32.0, "900": 32.0, "c800": 32.0, "rf800": 32.0}
 
 
 def main():
@@ -20,7 +20,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="placed or routed DEF")
     parser.add_argument("--platform", required=True, help="the kit's platform folder")
     parser.add_argument("--database", choices=sorted(LIMIT_PCT), required=True,
-                        help="770 for the database before the ECO, 800 after it, 900 and c800 for those grades")
+                        help="770 for the database before the ECO, 800 after it, 900, c800 and rf800 for those grades")
     arguments = parser.parse_args()
     limit = LIMIT_PCT[arguments.database]
 

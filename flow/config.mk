@@ -84,7 +84,7 @@ export PIN_LEF
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins_fixed.tcl
 # The derivative spreads the pins of its short edges, north and south,
 # over their whole width
-else ifeq ($(FLOORPLAN),c800)
+else ifneq ($(filter c800 rf800,$(FLOORPLAN)),)
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins_spread.tcl
 endif
 export IO_PLACER_H         = M4
@@ -122,7 +122,7 @@ export GPL_ROUTABILITY_DRIVEN        = 1
 # micro-TLB, leaves no edge over the derated capacity. The derivative's
 # denser core aims at 85%, the share of M3 to M7 that global routing gives
 # to signals.
-ifeq ($(FLOORPLAN),c800)
+ifneq ($(filter c800 rf800,$(FLOORPLAN)),)
 export GLOBAL_PLACEMENT_ARGS         = -routability_target_rc_metric 0.85
 else
 export GLOBAL_PLACEMENT_ARGS         = -routability_target_rc_metric 0.9

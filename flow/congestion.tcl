@@ -15,35 +15,81 @@ set halo  [expr {round($::env(MACRO_HALO_UM) * $dbu)}]
 # Regions
 # ----------------------------------------------------------------------------
 
-# Bank columns from the placed banks with their keep-outs; the port bands
-# from their planned widths, scaled as the floorplan scales them
-set columns {west {} east {}}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
-    regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> index
-    set side [expr {$index < 4 ? "west" : "east"}]
-    dict lappend columns $side [$inst getBBox]
-}
-foreach side {west east} {
-    set boxes [dict get $columns $side]
-    set x0($side) [expr {[tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]] - $halo}]
-    set x1($side) [expr {[tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]] + $halo}]
-}
-
-lassign $::env(REGION_WIDTHS) west_band_w fetch_w west_column_w channel_w east_column_w decode_w east_band_w
+# Bank columns from the placed banks with their keep-outs, or the register
+# files' sub-columns and the channels between their pin edges; the port
+# bands from their planned widths, scaled as the floorplan scales them
 set core_w [expr {double([$core dx]) / $dbu}]
-set scale  [expr {($core_w - $west_column_w - $channel_w - $east_column_w) / ($west_band_w + $fetch_w + $decode_w + $east_band_w)}]
-set west_band_x1 [expr {[$core xMin] + round($west_band_w * $scale * $dbu)}]
-set east_band_x0 [expr {[$core xMax] - round($east_band_w * $scale * $dbu)}]
+set files {A {} B {} C {} D {}}
+set tags {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [string map {\\ {}} [$inst getName]]
+    if {$master eq "fakeram7_64x28"} {
+        lappend tags [$inst getBBox]
+    } elseif {[regexp {g_bank\[(\d+)\]\.u_bank\.g_half\[(\d+)\]} $name -> bank half]} {
+        dict lappend files [lindex {A B C D} [expr {2 * ($bank / 4) + $half}]] [$inst getBBox]
+    }
+}
 
-set regions [list \
-    "west port band"   [$core xMin]  $west_band_x1 [$core yMin] [$core yMax] \
-    "fetch control"    $west_band_x1 $x0(west)     [$core yMin] [$core yMax] \
-    "west bank column" $x0(west)     $x1(west)     [$core yMin] [$core yMax] \
-    "bank channel"     $x1(west)     $x0(east)     [$core yMin] [$core yMax] \
-    "east bank column" $x0(east)     $x1(east)     [$core yMin] [$core yMax] \
-    "decode"           $x1(east)     $east_band_x0 [$core yMin] [$core yMax] \
-    "east port band"   $east_band_x0 [$core xMax]  [$core yMin] [$core yMax]]
+if {[llength [dict get $files A]] == 0} {
+    set columns {west {} east {}}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+        regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> index
+        set side [expr {$index < 4 ? "west" : "east"}]
+        dict lappend columns $side [$inst getBBox]
+    }
+    foreach side {west east} {
+        set boxes [dict get $columns $side]
+        set x0($side) [expr {[tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]] - $halo}]
+        set x1($side) [expr {[tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]] + $halo}]
+    }
+
+    lassign $::env(REGION_WIDTHS) west_band_w fetch_w west_column_w channel_w east_column_w decode_w east_band_w
+    set scale  [expr {($core_w - $west_column_w - $channel_w - $east_column_w) / ($west_band_w + $fetch_w + $decode_w + $east_band_w)}]
+    set west_band_x1 [expr {[$core xMin] + round($west_band_w * $scale * $dbu)}]
+    set east_band_x0 [expr {[$core xMax] - round($east_band_w * $scale * $dbu)}]
+
+    set regions [list \
+        "west port band"   [$core xMin]  $west_band_x1 [$core yMin] [$core yMax] \
+        "fetch control"    $west_band_x1 $x0(west)     [$core yMin] [$core yMax] \
+        "west bank column" $x0(west)     $x1(west)     [$core yMin] [$core yMax] \
+        "bank channel"     $x1(west)     $x0(east)     [$core yMin] [$core yMax] \
+        "east bank column" $x0(east)     $x1(east)     [$core yMin] [$core yMax] \
+        "decode"           $x1(east)     $east_band_x0 [$core yMin] [$core yMax] \
+        "east port band"   $east_band_x0 [$core xMax]  [$core yMin] [$core yMax]]
+} else {
+    foreach column {A B C D} {
+        set boxes [dict get $files $column]
+        set x0($column) [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
+        set x1($column) [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
+    }
+    set tag_x0 [expr {[tcl::mathfunc::min {*}[lmap box $tags { $box xMin }]] - $halo}]
+    set tag_x1 [expr {[tcl::mathfunc::max {*}[lmap box $tags { $box xMax }]] + $halo}]
+    set tag_y0 [expr {[tcl::mathfunc::min {*}[lmap box $tags { $box yMin }]] - $halo}]
+    set tag_y1 [expr {[tcl::mathfunc::max {*}[lmap box $tags { $box yMax }]] + $halo}]
+
+    lassign $::env(REGION_WIDTHS) west_band_w fetch_w west_channel_w east_channel_w decode_w east_band_w
+    set file_w [expr {double($x1(A) - $x0(A)) / $dbu}]
+    set fixed_w [expr {4 * $file_w + 7 * $::env(MACRO_HALO_UM) + $west_channel_w + $east_channel_w}]
+    set scale  [expr {($core_w - $fixed_w) / ($west_band_w + $fetch_w + $decode_w + $east_band_w)}]
+    set west_band_x1 [expr {[$core xMin] + round($west_band_w * $scale * $dbu)}]
+    set east_band_x0 [expr {[$core xMax] - round($east_band_w * $scale * $dbu)}]
+
+    # The channels run from pin edge to pin edge, halos included
+    set regions [list \
+        "west port band"   [$core xMin]  $west_band_x1 [$core yMin] [$core yMax] \
+        "fetch control"    $west_band_x1 [expr {$x0(A) - $halo}] [$core yMin] [$core yMax] \
+        "tag column"       $tag_x0       $tag_x1       $tag_y0      $tag_y1 \
+        "sub-column A"     $x0(A)        $x1(A)        [$core yMin] [$core yMax] \
+        "west channel"     $x1(A)        $x0(B)        [$core yMin] [$core yMax] \
+        "sub-column B"     $x0(B)        $x1(B)        [$core yMin] [$core yMax] \
+        "sub-column C"     $x0(C)        $x1(C)        [$core yMin] [$core yMax] \
+        "east channel"     $x1(C)        $x0(D)        [$core yMin] [$core yMax] \
+        "sub-column D"     $x0(D)        $x1(D)        [$core yMin] [$core yMax] \
+        "decode"           [expr {$x1(D) + $halo}] $east_band_x0 [$core yMin] [$core yMax] \
+        "east port band"   $east_band_x0 [$core xMax]  [$core yMin] [$core yMax]]
+}
 
 # ----------------------------------------------------------------------------
 # Guide length by layer and region

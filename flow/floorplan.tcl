@@ -63,20 +63,47 @@ puts [format "Floorplan: die %.3f x %.3f um" $die_x1 $die_y1]
 # Regions, west to east
 # ----------------------------------------------------------------------------
 
-# Planned widths in um, west to east (REGION_WIDTHS): west port band, fetch
-# control, west bank column, bank channel, east bank column, decode, east
-# port band. The logic regions scale with the core; the bank columns and the
-# channel between them do not.
-lassign $::env(REGION_WIDTHS) west_band_w fetch_w west_column_w channel_w east_column_w decode_w east_band_w
-set fixed_w [expr {$west_column_w + $channel_w + $east_column_w}]
-set scale   [expr {($core_w - $fixed_w) / ($west_band_w + $fetch_w + $decode_w + $east_band_w)}]
-set fetch_x1      [expr {$core_x0 + ($west_band_w + $fetch_w) * $scale}]
-set west_banks_x0 $fetch_x1
-set east_banks_x0 [expr {$west_banks_x0 + $west_column_w + $channel_w}]
+# The banks are either one 256x64 macro each, in two columns, or two
+# register files each, in a block of four sub-columns (section 6.7 of the
+# specification); the register files of the banks are found by their names
+set bank_files {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_128x64" && [regexp {g_bank} [$inst getName]]} {
+        lappend bank_files $inst
+    }
+}
+set register_file_banks [expr {[llength $bank_files] > 0}]
 
-puts [format "Floorplan: regions west to east from x = %.3f um: port band %.2f, fetch control %.2f, banks from %.3f and %.3f, decode %.2f, port band %.2f um" \
-          $core_x0 [expr {$west_band_w * $scale}] [expr {$fetch_w * $scale}] $west_banks_x0 $east_banks_x0 \
-          [expr {$decode_w * $scale}] [expr {$east_band_w * $scale}]]
+if {!$register_file_banks} {
+    # Planned widths in um, west to east (REGION_WIDTHS): west port band, fetch
+    # control, west bank column, bank channel, east bank column, decode, east
+    # port band. The logic regions scale with the core; the bank columns and the
+    # channel between them do not.
+    lassign $::env(REGION_WIDTHS) west_band_w fetch_w west_column_w channel_w east_column_w decode_w east_band_w
+    set fixed_w [expr {$west_column_w + $channel_w + $east_column_w}]
+    set scale   [expr {($core_w - $fixed_w) / ($west_band_w + $fetch_w + $decode_w + $east_band_w)}]
+    set fetch_x1      [expr {$core_x0 + ($west_band_w + $fetch_w) * $scale}]
+    set west_banks_x0 $fetch_x1
+    set east_banks_x0 [expr {$west_banks_x0 + $west_column_w + $channel_w}]
+
+    puts [format "Floorplan: regions west to east from x = %.3f um: port band %.2f, fetch control %.2f, banks from %.3f and %.3f, decode %.2f, port band %.2f um" \
+              $core_x0 [expr {$west_band_w * $scale}] [expr {$fetch_w * $scale}] $west_banks_x0 $east_banks_x0 \
+              [expr {$decode_w * $scale}] [expr {$east_band_w * $scale}]]
+} else {
+    # Planned widths in um, west to east (REGION_WIDTHS): west port band, fetch
+    # control, west channel, east channel, decode, east port band. The bank
+    # block is four register files wide with seven halos and the two
+    # channels; the logic regions scale to what it leaves.
+    lassign $::env(REGION_WIDTHS) west_band_w fetch_w west_channel_w east_channel_w decode_w east_band_w
+    set file_w  [expr {double([[[lindex $bank_files 0] getMaster] getWidth]) / $dbu}]
+    set fixed_w [expr {4 * $file_w + 7 * $::env(MACRO_HALO_UM) + $west_channel_w + $east_channel_w}]
+    set scale   [expr {($core_w - $fixed_w) / ($west_band_w + $fetch_w + $decode_w + $east_band_w)}]
+    set fetch_x1 [expr {$core_x0 + ($west_band_w + $fetch_w) * $scale}]
+
+    puts [format "Floorplan: regions west to east from x = %.3f um: port band %.2f, fetch control %.2f, bank block from %.3f (%.2f), decode %.2f, port band %.2f um" \
+              $core_x0 [expr {$west_band_w * $scale}] [expr {$fetch_w * $scale}] $fetch_x1 $fixed_w \
+              [expr {$decode_w * $scale}] [expr {$east_band_w * $scale}]]
+}
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -85,12 +112,13 @@ puts [format "Floorplan: regions west to east from x = %.3f um: port band %.2f, 
 set halo $::env(MACRO_HALO_UM)
 
 # Instances of a master in the order of the index that their name gives
-proc macros_by_index {block master pattern} {
+proc macros_by_index {block master pattern {others error}} {
     set found {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $master} continue
         set name [string map {\\ {}} [$inst getName]]
         if {![regexp $pattern $name -> major minor]} {
+            if {$others eq "skip"} continue
             error "macro [$inst getName] does not match $pattern"
         }
         if {$minor eq ""} { set minor 0 }
@@ -144,42 +172,98 @@ proc place_on_grid {inst x y orientation origin pitch} {
         }
     }
     place_macro -macro_name [$inst getName] -location [list $best $y] -orientation $orientation
+    return $best
 }
 set track 0.048
 
-# Code buffer banks: 0 to 3 in the west column, pins east into the channel;
-# 4 to 7 in the east column, pins west into the channel
-set banks [macros_by_index $block fakeram_256x64 {g_bank\[(\d+)\]()}]
-set bank_height [expr {double([[[lindex $banks 0] getMaster] getHeight]) / $dbu}]
-set bank_pitch  [expr {($core_h - $bank_height - $track) / 3.0}]
-foreach bank $banks index {0 1 2 3 4 5 6 7} {
-    set y [expr {$core_y0 + ($index % 4) * $bank_pitch}]
-    if {$index < 4} {
-        place_on_grid $bank $west_banks_x0 $y MY $core_x0 $site_width
-    } else {
-        place_on_grid $bank $east_banks_x0 $y R0 $core_x0 $site_width
+if {!$register_file_banks} {
+    # Code buffer banks: 0 to 3 in the west column, pins east into the channel;
+    # 4 to 7 in the east column, pins west into the channel
+    set banks [macros_by_index $block fakeram_256x64 {g_bank\[(\d+)\]()}]
+    set bank_height [expr {double([[[lindex $banks 0] getMaster] getHeight]) / $dbu}]
+    set bank_pitch  [expr {($core_h - $bank_height - $track) / 3.0}]
+    foreach bank $banks index {0 1 2 3 4 5 6 7} {
+        set y [expr {$core_y0 + ($index % 4) * $bank_pitch}]
+        if {$index < 4} {
+            place_on_grid $bank $west_banks_x0 $y MY $core_x0 $site_width
+        } else {
+            place_on_grid $bank $east_banks_x0 $y R0 $core_x0 $site_width
+        }
     }
-}
 
-# Tag ways: one column at the north end of fetch control, against the west
-# bank column, pins west into the fetch logic
-set tags [macros_by_index $block fakeram7_64x28 {g_tag_copy\[(\d+)\]\.g_tag_way\[(\d+)\]}]
-set tag_width  [expr {double([[[lindex $tags 0] getMaster] getWidth]) / $dbu}]
-set tag_height [expr {double([[[lindex $tags 0] getMaster] getHeight]) / $dbu}]
-set tag_x [expr {$west_banks_x0 - 2 * $halo - $tag_width}]
-foreach tag $tags index {0 1 2 3 4 5 6 7} {
-    place_on_grid $tag $tag_x [expr {$core_y1 - $track - ($index + 1) * $tag_height - $index * $halo}] R0 $core_x0 $site_width
-}
+    # Tag ways: one column at the north end of fetch control, against the west
+    # bank column, pins west into the fetch logic
+    set tags [macros_by_index $block fakeram7_64x28 {g_tag_copy\[(\d+)\]\.g_tag_way\[(\d+)\]}]
+    set tag_width  [expr {double([[[lindex $tags 0] getMaster] getWidth]) / $dbu}]
+    set tag_height [expr {double([[[lindex $tags 0] getMaster] getHeight]) / $dbu}]
+    set tag_x [expr {$west_banks_x0 - 2 * $halo - $tag_width}]
+    foreach tag $tags index {0 1 2 3 4 5 6 7} {
+        place_on_grid $tag $tag_x [expr {$core_y1 - $track - ($index + 1) * $tag_height - $index * $halo}] R0 $core_x0 $site_width
+    }
 
-# Page-version halves: two columns of two at the south end of fetch control
-set versions [macros_by_index $block fakeregfile_128x64 {g_copy\[(\d+)\]\.g_half\[(\d+)\]}]
-set version_width  [expr {double([[[lindex $versions 0] getMaster] getWidth]) / $dbu}]
-set version_height [expr {double([[[lindex $versions 0] getMaster] getHeight]) / $dbu}]
-foreach version $versions index {0 1 2 3} {
-    set column [expr {$index / 2}]
-    set x [expr {$west_banks_x0 - ($column + 1) * (2 * $halo + $version_width)}]
-    set y [expr {$core_y0 + ($index % 2) * ($version_height + $halo)}]
-    place_on_grid $version $x $y R0 $core_x0 $site_width
+    # Page-version halves: two columns of two at the south end of fetch control
+    set versions [macros_by_index $block fakeregfile_128x64 {g_copy\[(\d+)\]\.g_half\[(\d+)\]}]
+    set version_width  [expr {double([[[lindex $versions 0] getMaster] getWidth]) / $dbu}]
+    set version_height [expr {double([[[lindex $versions 0] getMaster] getHeight]) / $dbu}]
+    foreach version $versions index {0 1 2 3} {
+        set column [expr {$index / 2}]
+        set x [expr {$west_banks_x0 - ($column + 1) * (2 * $halo + $version_width)}]
+        set y [expr {$core_y0 + ($index % 2) * ($version_height + $halo)}]
+        place_on_grid $version $x $y R0 $core_x0 $site_width
+    }
+} else {
+    # Bank block: four sub-columns of five register files, A to D from west
+    # to east. A (mirrored) and B face each other across the west channel and
+    # hold banks 0 to 3, C (mirrored) and D across the east channel banks 4
+    # to 7, half 0 west and half 1 east at one height. B's and C's backs are
+    # one halo apart. Page-version copy 1, which the stitch decision reads,
+    # takes the middle place of A and B, nearest fetch control, and copy 0
+    # that of C and D.
+    set banks    [macros_by_index $block fakeregfile_128x64 {g_bank\[(\d+)\]\.u_bank\.g_half\[(\d+)\]} skip]
+    set versions [macros_by_index $block fakeregfile_128x64 {g_copy\[(\d+)\]\.g_half\[(\d+)\]} skip]
+    set file_h     [expr {double([[[lindex $banks 0] getMaster] getHeight]) / $dbu}]
+    set file_pitch [expr {($core_h - $file_h - $track) / 4.0}]
+
+    # Each sub-column starts from where the one west of it was placed
+    set column_x(A) [expr {$fetch_x1 + $halo}]
+    set column_x(A) [place_on_grid [lindex $versions 2] $column_x(A) [expr {$core_y0 + 2 * $file_pitch}] MY $core_x0 $site_width]
+    set column_x(B) [expr {$column_x(A) + $file_w + 2 * $halo + $west_channel_w}]
+    set column_x(B) [place_on_grid [lindex $versions 3] $column_x(B) [expr {$core_y0 + 2 * $file_pitch}] R0 $core_x0 $site_width]
+    set column_x(C) [expr {$column_x(B) + $file_w + $halo}]
+    set column_x(C) [place_on_grid [lindex $versions 0] $column_x(C) [expr {$core_y0 + 2 * $file_pitch}] MY $core_x0 $site_width]
+    set column_x(D) [expr {$column_x(C) + $file_w + 2 * $halo + $east_channel_w}]
+    set column_x(D) [place_on_grid [lindex $versions 1] $column_x(D) [expr {$core_y0 + 2 * $file_pitch}] R0 $core_x0 $site_width]
+
+    set orientation(A) MY
+    set orientation(B) R0
+    set orientation(C) MY
+    set orientation(D) R0
+    set position 0
+    foreach file $banks {
+        set bank [expr {$position / 2}]
+        set half [expr {$position % 2}]
+        incr position
+        set column [lindex {A B C D} [expr {2 * ($bank / 4) + $half}]]
+        set place  [lindex {0 1 3 4} [expr {$bank % 4}]]
+        place_on_grid $file $column_x($column) [expr {$core_y0 + $place * $file_pitch}] $orientation($column) $core_x0 $site_width
+    }
+
+    puts [format "Floorplan: sub-columns at x = %.3f, %.3f, %.3f and %.3f um, channels %.3f and %.3f um between halos" \
+              $column_x(A) $column_x(B) $column_x(C) $column_x(D) \
+              [expr {$column_x(B) - $column_x(A) - $file_w - 2 * $halo}] \
+              [expr {$column_x(D) - $column_x(C) - $file_w - 2 * $halo}]]
+
+    # Tag ways: one column in the middle third of fetch control, against
+    # sub-column A as placed, pins west into the fetch logic. Its halo meets
+    # A's, since a strip of row between them could take no supply stack.
+    set tags [macros_by_index $block fakeram7_64x28 {g_tag_copy\[(\d+)\]\.g_tag_way\[(\d+)\]}]
+    set tag_width  [expr {double([[[lindex $tags 0] getMaster] getWidth]) / $dbu}]
+    set tag_height [expr {double([[[lindex $tags 0] getMaster] getHeight]) / $dbu}]
+    set tag_x   [expr {$column_x(A) - 2 * $halo - $tag_width}]
+    set tag_top [expr {$core_y0 + ($core_h + 8 * $tag_height + 7 * $halo) / 2.0}]
+    foreach tag $tags index {0 1 2 3 4 5 6 7} {
+        place_on_grid $tag $tag_x [expr {$tag_top - ($index + 1) * $tag_height - $index * $halo}] R0 $core_x0 $site_width
+    }
 }
 
 # ----------------------------------------------------------------------------

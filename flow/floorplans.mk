@@ -25,6 +25,18 @@ FLOORPLAN_ASPECT     := 1.412
 # placement, so that the four logic regions start at one density
 REGION_WIDTHS        := 5.3 33.3 17 20 17 40.3 2.7
 START_UTILIZATION    := 54.4
+else ifeq ($(FLOORPLAN),rf800)
+# Register-file derivative: 80% of the area of the 770 MHz outline
+# (specification, section 6.7): 2,514 sites by 704 rows, 25,804.5 um2,
+# height/width 1.400. Its bank block is four sub-columns of register files
+# with two channels, so REGION_WIDTHS are the west port band, fetch control,
+# the west channel, the east channel, decode and the east port band; the
+# floorplan scales the four logic regions to what the bank block leaves.
+FLOORPLAN_DIE        := 0 0 135.756 190.080
+FLOORPLAN_CORE       := 2.16 2.16 133.596 187.920
+FLOORPLAN_ASPECT     := 1.413
+REGION_WIDTHS        := 5.3 22 4.9 9.9 38.1 2.7
+START_UTILIZATION    := 53.7
 else ifeq ($(FLOORPLAN),770)
 # Outline fixed at RTL freeze: 46% starting utilization of the frozen
 # netlist at a core height/width of 1.4
@@ -34,5 +46,5 @@ FLOORPLAN_ASPECT     := 1.4
 REGION_WIDTHS        := 15 33 17 20 17 39 6
 START_UTILIZATION    := 46
 else
-$(error FLOORPLAN is 770 or c800)
+$(error FLOORPLAN is 770, c800 or rf800)
 endif

@@ -34,13 +34,19 @@ HANDOFF_c800_GDS    ?= $(GRADE_c800_BUILD)/final/$(TOP).gds
 HANDOFF_c800_PERIOD ?= 1250
 HANDOFF_c800_BOUND  ?= 1250
 
-HANDOFF_DATABASES  := 770 800 900 c800
+HANDOFF_rf800_ODB    ?= $(GRADE_rf800_BUILD)/results/asap7/$(TOP)/base/6_final.odb
+HANDOFF_rf800_GDS    ?= $(GRADE_rf800_BUILD)/final/$(TOP).gds
+HANDOFF_rf800_PERIOD ?= 1250
+HANDOFF_rf800_BOUND  ?= 1250
+
+HANDOFF_DATABASES  := 770 800 900 c800 rf800
 
 # The name of each database in the views' headers
 HANDOFF_770_NAME   := 770 MHz
 HANDOFF_800_NAME   := 800 MHz
 HANDOFF_900_NAME   := 900 MHz
 HANDOFF_c800_NAME  := compact 800 MHz
+HANDOFF_rf800_NAME := register-file 800 MHz
 
 # ----------------------------------------------------------------------------
 # Libraries by corner
@@ -79,9 +85,10 @@ $(HANDOFF)/770/database.key: $(HANDOFF_770_ODB) $(HANDOFF_770_GDS)
 $(HANDOFF)/800/database.key: $(HANDOFF_800_ODB) $(wildcard $(HANDOFF_800_GDS))
 
 # The 900 MHz and derivative grades are built by their own make calls (the
-# Makefile's grade-900 and grade-c800)
+# Makefile's grade-900, grade-c800 and grade-rf800)
 $(HANDOFF)/900/database.key: grade-900
 $(HANDOFF)/c800/database.key: grade-c800
+$(HANDOFF)/rf800/database.key: grade-rf800
 
 $(HANDOFF)/%/database.key: FORCE
 	$(call write_key, echo $(HANDOFF_$*_PERIOD) $(HANDOFF_$*_BOUND); sha256sum $(HANDOFF_$*_ODB) $(HANDOFF_$*_GDS) \
@@ -91,6 +98,7 @@ $(addprefix $(HANDOFF)/770/,$(HANDOFF_VIEWS)): $(HANDOFF)/770/database.key
 $(addprefix $(HANDOFF)/800/,$(HANDOFF_VIEWS)): $(HANDOFF)/800/database.key
 $(addprefix $(HANDOFF)/900/,$(HANDOFF_VIEWS)): $(HANDOFF)/900/database.key
 $(addprefix $(HANDOFF)/c800/,$(HANDOFF_VIEWS)): $(HANDOFF)/c800/database.key
+$(addprefix $(HANDOFF)/rf800/,$(HANDOFF_VIEWS)): $(HANDOFF)/rf800/database.key
 
 # The database of a view's folder, its clk period and shift-mode bound
 handoff_database = ODB=$(HANDOFF_$*_ODB) CLK_PERIOD=$(HANDOFF_$*_PERIOD) SHIFT_BOUND=$(HANDOFF_$*_BOUND)

@@ -46,16 +46,24 @@ set macro_group 7
 # Regions
 # ----------------------------------------------------------------------------
 
-# Bank columns from the code buffer banks on either side of the middle
+# Bank columns from the code buffer banks on either side of the middle, or
+# the block of register-file sub-columns
 set west_x0 $die_x1
 set west_x1 0.0
 set east_x0 $die_x1
 set east_x1 0.0
+set block_x0 $die_x1
+set block_x1 0.0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+    set master [[$inst getMaster] getName]
     set box [$inst getBBox]
     set x0 [expr {double([$box xMin]) / $dbu}]
     set x1 [expr {double([$box xMax]) / $dbu}]
+    if {$master eq "fakeregfile_128x64" && [regexp {g_bank} [$inst getName]]} {
+        set block_x0 [expr {min($block_x0, $x0)}]
+        set block_x1 [expr {max($block_x1, $x1)}]
+    }
+    if {$master ne "fakeram_256x64"} continue
     if {$x1 < $die_x1 / 2} {
         set west_x0 [expr {min($west_x0, $x0)}]
         set west_x1 [expr {max($west_x1, $x1)}]
@@ -64,12 +72,26 @@ foreach inst [$block getInsts] {
         set east_x1 [expr {max($east_x1, $x1)}]
     }
 }
-set regions [list \
-    fetch   $core_x0 $west_x0 \
-    banks   $west_x0 $west_x1 \
-    channel $west_x1 $east_x0 \
-    banks   $east_x0 $east_x1 \
-    decode  $east_x1 $core_x1]
+if {$block_x1 > $block_x0} {
+    set regions [list \
+        fetch        $core_x0  $block_x0 \
+        "bank block" $block_x0 $block_x1 \
+        decode       $block_x1 $core_x1]
+} else {
+    set regions [list \
+        fetch   $core_x0 $west_x0 \
+        banks   $west_x0 $west_x1 \
+        channel $west_x1 $east_x0 \
+        banks   $east_x0 $east_x1 \
+        decode  $east_x1 $core_x1]
+}
+
+# Macros are one highlight group and carry a label by master
+set macro_labels {
+    fakeram_256x64     "256x64"
+    fakeram7_64x28     "tag"
+    fakeregfile_128x64 "rf"
+}
 
 # Layers of the signal pins
 set pin_layers {}
@@ -139,6 +161,16 @@ proc draw {} {
         gui::set_display_controls "Layers/$layer" color white
     }
 
+    # Macro labels by master
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![dict exists $::macro_labels $master]} continue
+        set box [$inst getBBox]
+        add_label -position [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                                 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+            -color white -size 7 [dict get $::macro_labels $master]
+    }
+
     # Region names above the north pins
     foreach {text x0 x1} $regions {
         add_label -position [list [expr {($x0 + $x1) / 2}] [expr {$die_y1 + 9}]] \
@@ -169,7 +201,11 @@ proc draw {} {
     foreach {pattern group color text} $units {
         if {$text ne ""} { lappend legend $color $text }
     }
-    lappend legend white "+ spare cluster" orange "x spare in use" #6060ff macros white "signal pins"
+    lappend legend white "+ spare cluster" orange "x spare in use" #6060ff macros
+    foreach {master label} $::macro_labels {
+        lappend legend #6060ff "  $label: $master"
+    }
+    lappend legend white "signal pins"
     foreach {color text} $legend {
         set y [expr {$y - 8}]
         add_label -position [list $x $y] -anchor "left center" -color $color -size 9 $text

@@ -28,7 +28,8 @@ read_sdc $::env(SDC)
 # The first match wins.
 set groups {
     "stitch loop"                  {^u_front\.u_page_versions\.version_second|^u_front\.u_fetch_control\.stage4_second_}  {.}
-    "bank read through rotator"    {g_bank\[\d+\]\.u_bank\.u_macro/}                    {^u_back\.s5_bytes}
+    "bank read through rotator"    {g_bank\[\d+\]\.u_bank\.(g_half\[\d+\]\.u_macro/|u_macro/|half_q)} {^u_back\.s5_bytes}
+    "tag address"                  {.}                                                  {g_tag_way\[\d+\]\.u_tag\.u_macro/}
     "predecode from s5_bytes"      {^u_back\.s5_bytes}                                  {^u_back\.u_predecode\.}
     "predecode into marking"       {^u_back\.u_predecode\.}                             {^u_back\.u_boundary_marker\.|^u_back\.u_cut_control\.}
     "redirect queue to micro-TLB"  {^u_front\.u_redirect_queue\.|^u_front\.u_fetch_control\.(sequential|replay)_} {^u_front\.u_micro_tlb\.}

@@ -48,7 +48,60 @@ set m8_width   0.12
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch [expr {4 * $row_height}] \
     -offset [expr {$vdd_rail + $row_height / 2}] -spacing [expr {2 * $row_height - $m8_width}] \
     -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 2.7
+
+# The macros cut the rows' rails into segments, and a segment between two
+# macros can be shorter than the M9 pitch, so that no stack of one net lands
+# on it and that piece of the supply floats. The M9 offset is therefore the
+# one nearest 2.7 um, on the site grid, at which every rail segment lies under
+# a strap of each net by at least 0.6 um.
+set m9_width   1.6
+set m9_spacing 2.0
+set m9_pitch   10.8
+set m9_overlap 0.6
+set dbu        [$block getDbUnitsPerMicron]
+set core_x0    [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+set segments   {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set segment [list [expr {double([$box xMin]) / $dbu - $core_x0}] [expr {double([$box xMax]) / $dbu - $core_x0}]]
+    if {$segment ni $segments} {
+        lappend segments $segment
+    }
+}
+
+proc strap_overlap {start x0 x1} {
+    global m9_width m9_pitch
+    set best 0.0
+    for {set k [expr {int(floor(($x0 - $start - $m9_width) / $m9_pitch))}]} {$start + $k * $m9_pitch < $x1} {incr k} {
+        set left [expr {$start + $k * $m9_pitch}]
+        set best [expr {max($best, min($x1, $left + $m9_width) - max($x0, $left))}]
+    }
+    return $best
+}
+
+set m9_offset ""
+for {set step 0} {$step < 200 && $m9_offset eq ""} {incr step} {
+    foreach offset [list [expr {2.7 + $step * 0.054}] [expr {2.7 - $step * 0.054}]] {
+        if {$offset < 0 || $m9_offset ne ""} continue
+        set fed 1
+        foreach segment $segments {
+            lassign $segment x0 x1
+            foreach start [list $offset [expr {$offset + $m9_width + $m9_spacing}]] {
+                if {[strap_overlap $start $x0 $x1] < $m9_overlap} {
+                    set fed 0
+                }
+            }
+        }
+        if {$fed} {
+            set m9_offset $offset
+        }
+    }
+}
+if {$m9_offset eq ""} {
+    error "no M9 offset puts a stack of each net on all [llength $segments] rail segments"
+}
+puts [format "Power grid: M9 straps at offset %.3f um feed all %d rail segments" $m9_offset [llength $segments]]
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset
 
 # Every rail reaches the M9 straps through a stack at each crossing
 add_pdn_connect -grid core -layers {M1 M2}

@@ -8,11 +8,13 @@ design  = "design.json"
 patience = 3
 
 # Laid out from the 1.3 RTL on all layers in its own outline, and proved
-# against the netlist synthesized at 1.25 ns in its own build folder
+# against the netlist synthesized at 1.25 ns in its own build folder. The
+# database is rebuilt from the commit of release 1.5 (the Makefile's
+# GRADE_COMMIT).
 [files]
-synth = "build/flowc800/synth/restharrow_ifu.v"
-def   = "build/flowc800/final/restharrow_ifu.def"
-gds   = "build/flowc800/final/restharrow_ifu.gds"
+synth = "build/basec800/source/build/flowc800/synth/restharrow_ifu.v"
+def   = "build/basec800/source/build/flowc800/final/restharrow_ifu.def"
+gds   = "build/basec800/source/build/flowc800/final/restharrow_ifu.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
