@@ -137,7 +137,7 @@ $(BUILD)/synth.key: FORCE
 
 $(BUILD)/floorplan.key: $(SYNTH_DIR)/$(TOP).v FORCE
 	$(call write_key, sha256sum $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/reset_synchronizers.txt \
-	                  flow/floorplan.tcl flow/floorplans.mk flow/pins.tcl flow/pins_fixed.tcl flow/pins_spread.tcl flow/pdn.tcl flow/scan.tcl \
+	                  flow/floorplan.tcl flow/floorplans.mk flow/anchors.tcl flow/pins.tcl flow/pins_fixed.tcl flow/pins_spread.tcl flow/pdn.tcl flow/scan.tcl \
 	                  constraints/flow.sdc constraints/func.sdc $(PIN_LEF); echo $(CLK_PERIOD) $(SHIFT_BOUND) $(FLOORPLAN); \
 	                  $(call config_section,Design|Libraries|Floorplan|Power grid); $(LAYOUT_VERSION) 2>&1 | head -1)
 

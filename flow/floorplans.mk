@@ -31,11 +31,13 @@ else ifeq ($(FLOORPLAN),rf800)
 # height/width 1.400. Its bank block is four sub-columns of register files
 # with two channels, so REGION_WIDTHS are the west port band, fetch control,
 # the west channel, the east channel, decode and the east port band; the
-# floorplan scales the four logic regions to what the bank block leaves.
+# floorplan scales the four logic regions to what the bank block leaves. The
+# channels are 1 and 2.2 um wider than planned, since they also take
+# each bank's write-data registers (flow/anchors.tcl).
 FLOORPLAN_DIE        := 0 0 135.756 190.080
 FLOORPLAN_CORE       := 2.16 2.16 133.596 187.920
 FLOORPLAN_ASPECT     := 1.413
-REGION_WIDTHS        := 5.3 22 4.9 9.9 38.1 2.7
+REGION_WIDTHS        := 5.3 22 5.9 12.1 38.1 2.7
 START_UTILIZATION    := 53.7
 else ifeq ($(FLOORPLAN),770)
 # Outline fixed at RTL freeze: 46% starting utilization of the frozen

@@ -45,8 +45,23 @@ foreach row [$block getRows] {
 # A row in R0 has VSS at its foot and VDD at its head
 set vdd_rail   [expr {[$bottom_row getOrient] eq "R0" ? $row_height : 2 * $row_height}]
 set m8_width   0.12
-add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch [expr {4 * $row_height}] \
-    -offset [expr {$vdd_rail + $row_height / 2}] -spacing [expr {2 * $row_height - $m8_width}] \
+
+# The register-file derivative crosses its bank block on M6 alone. Every
+# stack from a macro's M5 straps to M8 lands on M6 under the M8 strap, and
+# since the straps run across the whole block, the M6 tracks under them are
+# lost over every register file. At 4 rows they took about a third of M6
+# there and the crossings came out over the router's capacity, so its M8
+# straps are 6 rows apart, VSS three rows above VDD, which still gives every
+# tag macro three or four straps of each net.
+set m8_rows 4
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_128x64" && [string match *g_bank* [$inst getName]]} {
+        set m8_rows 6
+        break
+    }
+}
+add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch [expr {$m8_rows * $row_height}] \
+    -offset [expr {$vdd_rail + $row_height / 2}] -spacing [expr {$m8_rows / 2 * $row_height - $m8_width}] \
     -starts_with POWER
 
 # The macros cut the rows' rails into segments, and a segment between two
