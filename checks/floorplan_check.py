@@ -206,13 +206,14 @@ def check_bank_columns(report, macros, tags, index):
                  "page versions south of the tags, west of the banks")
 
 
-def check_file_banks(report, design, macros, files, tags, core, index):
+def check_file_banks(report, design, masters, macros, files, tags, core, index):
     """Four sub-columns of register files, A to D, and the tag column in fetch control."""
     report.check(len(macros) == 28, f"{len(macros)} macros")
     report.check(sorted(files) == [(bank, half) for bank in range(8) for half in range(2)],
                  f"{len(files)} bank register files, two halves of each of banks 0 to 7")
     versions = {(index(name, r"g_copy\[(\d+)\]"), index(name, r"g_half\[(\d+)\]")): component
-                for name, component in macros.items() if "g_copy" in name}
+                for name, component in macros.items()
+                if component["master"] == "fakeregfile_128x64" and "u_page_versions" in name}
     column = {"A": [files[(bank, 0)] for bank in range(4)] + [versions.get((1, 0))],
               "B": [files[(bank, 1)] for bank in range(4)] + [versions.get((1, 1))],
               "C": [files[(bank, 0)] for bank in range(4, 8)] + [versions.get((0, 0))],
@@ -232,10 +233,14 @@ def check_file_banks(report, design, macros, files, tags, core, index):
                  "each bank's two halves at one height")
     report.check(all(tag["orient"] == OTHER for tag in tags) and len({tag["at"][0] for tag in tags}) == 1
                  and tags[0]["at"][0] < min(x["A"]), "tags unmirrored in one column west of the bank block")
+    # The column (63.12 um) is a little taller than a third of the core, so
+    # it is held to the middle third by its mid-height
     third = (core[3] - core[1]) / 3
-    report.check(core[1] + third <= min(tag["at"][1] for tag in tags)
-                 and max(tag["at"][1] for tag in tags) <= core[1] + 2 * third,
-                 "tag column in the middle third of the core's height")
+    dbu = design["dbu"]
+    low = min(tag["at"][1] for tag in tags)
+    high = max(tag["at"][1] for tag in tags) + round(masters["fakeram7_64x28"]["size"][1] * dbu)
+    report.check(core[1] + third <= (low + high) / 2 <= core[1] + 2 * third,
+                 f"tag column from {low / dbu:.2f} to {high / dbu:.2f} um, its middle in the middle third of the core")
 
 
 def check_macros(report, design, masters, core, halo):
@@ -252,7 +257,7 @@ def check_macros(report, design, masters, core, halo):
              for name, component in macros.items()
              if component["master"] == "fakeregfile_128x64" and "g_bank" in name}
     if files:
-        check_file_banks(report, design, macros, files, tags, core, index)
+        check_file_banks(report, design, masters, macros, files, tags, core, index)
     else:
         check_bank_columns(report, macros, tags, index)
 

@@ -8,10 +8,9 @@
 Restharrow-IFU design review
 ==============================
 
-The plan was reviewed before design work by reviewers who had no part in it and
-were given only the requirements and the plan. They worked concrete cases
-through it, recomputed its budgets and reported only the faults that they could
-show. Their findings are R1 to R12. A second review, of the later changes to the
+The plan was reviewed before design work against the requirements and the plan
+alone. The review worked concrete cases through it, recomputed its budgets and
+kept only the faults that it could show. Its findings are R1 to R12. A second review, of the later changes to the
 plan, found S1 to S6. The protocol models (Restharrow-IFU specification,
 section 10) then found P1 to P5 in the specification as written, each as a
 counterexample. Each fault is listed in the following table with its failing
@@ -466,6 +465,69 @@ following table in the same form.
 |      | 770 MHz, so power and static IR    |          | runs the workload with clk at 1.25 | check's period item, clk at 1.25 |
 |      | drop would come from 1.2987 ns     |          | ns (+period_ns=1.25), as the 900   | ns in the workload and in func   |
 |      | activity, about 4% low.            |          | MHz configuration runs its own.    |                                  |
++------+------------------------------------+----------+------------------------------------+----------------------------------+
+
+A review of the plan for the register-file derivative of release 1.6
+(specification, section 6.7), on the figures of releases 1.3 and 1.5 and the
+kit's abstracts and timing views, found E1 to E6. It found the outline, the
+core, the macro area, the starting utilization, the sub-column height, the
+orientations, the pin escape on M4 and the ports' cycle behaviour as stated.
+E1 to E5 changed the plan and E6 added a check. The findings are listed in
+the following table in the same form.
+
++------+------------------------------------+----------+------------------------------------+----------------------------------+
+| ID   | Failing case                       | Severity | Fix, or reason for none            | Covered by                       |
++======+====================================+==========+====================================+==================================+
+| E1   | The draft's even channels overload | serious  | Each channel is sized from what it | Runs 33 and 36: channel          |
+|      | the east channel. At 8 um each     |          | holds, planned at 4.9 and 9.9 um   | densities and the congestion map |
+|      | between the halos the east         |          | between the halos, and the         | by region                        |
+|      | channel's 1,486 um2 would hold the |          | utilization script reports each    |                                  |
+|      | rotator, the window path and four  |          | channel's density. Run 33 placed   |                                  |
+|      | bank slices (about 70%) and the    |          | them at 52.2% and 54.0%. With each |                                  |
+|      | west channel about 17%.            |          | bank's half-bit flop and write-    |                                  |
+|      |                                    |          | data registers fixed in its        |                                  |
+|      |                                    |          | channel (runs 34 and 36) they were |                                  |
+|      |                                    |          | widened to 5.9 and 12.1 um.        |                                  |
++------+------------------------------------+----------+------------------------------------+----------------------------------+
+| E2   | The half select cannot move into   | serious  | The 2:1 select stays inside the    | Run 33: stage 4 at 271.4 ps      |
+|      | the rotator under the frozen RTL,  |          | wrapper, and each bank's half-bit  | against 385.0 ps placed; run 37: |
+|      | so stage 4 gains a gate and, for   |          | flop is fixed between its halves,  | netlist hashes                   |
+|      | banks 0 to 3, 27 to 35 um over B   |          | which keeps the selects there.     |                                  |
+|      | and C.                             |          | Stage 4 is read at the first       |                                  |
+|      |                                    |          | placement beside the compact       |                                  |
+|      |                                    |          | derivative's. The other netlists   |                                  |
+|      |                                    |          | stay byte-identical.               |                                  |
++------+------------------------------------+----------+------------------------------------+----------------------------------+
+| E3   | The draft misstated the room       | minor    | Section 6.7 gives the room (14,138 | Runs 33 and 36: the utilization  |
+|      | beside the macros, its widths      |          | um2, cells at 48.0% of it at       | check with region and channel    |
+|      | added up to 131.56 um in a 131.436 |          | synthesis) and widths that add up  | densities                        |
+|      | um core, and decode narrows rather |          | to the core. Decode placed at      |                                  |
+|      | than widens.                       |          | 58.1% in run 33 and 58.1% in run   |                                  |
+|      |                                    |          | 36.                                |                                  |
++------+------------------------------------+----------+------------------------------------+----------------------------------+
+| E4   | The stitch loop grows more than    | minor    | The loop is read on the placed and | Run 33: 454.6 ps placed; run 36: |
+|      | the draft said, about 35 um over   |          | routed database by make stitch-    | 243.2 ps routed, against 316.3   |
+|      | two macro crossings, so 20 to 30   |          | loop, with placement and sizing as | ps in the compact derivative     |
+|      | ps of its 204.7 ps would go.       |          | the only means. The copy-1 version |                                  |
+|      |                                    |          | registers placed in the west       |                                  |
+|      |                                    |          | channel, 12 um from the compare.   |                                  |
++------+------------------------------------+----------+------------------------------------+----------------------------------+
+| E5   | The tag column fills the north     | serious  | The tag column stands in the       | Run 33: stage 1 to the tag       |
+|      | third of a 22 um fetch control and |          | middle third of fetch control,     | address pins at 407.5 ps placed, |
+|      | pushes the redirect queue, address |          | against sub-column A, which the    | M6 over the tag column at 29.4%  |
+|      | generation and micro-TLB south of  |          | floorplan check holds.             |                                  |
+|      | it.                                |          |                                    |                                  |
++------+------------------------------------+----------+------------------------------------+----------------------------------+
+| E6   | The 5 um west channel's rail       | serious  | The grid script takes the M9       | Runs 33 and 36: the offset and   |
+|      | segments are shorter than a stack  |          | offset nearest 2.7 um at which     | its five segments; run 37: the   |
+|      | pitch of the 1.5 grid, so a        |          | every rail segment lies under a    | sign-off grid check              |
+|      | segment could take no stack of one |          | strap of each net by 0.6 um, and   |                                  |
+|      | net.                               |          | stops where there is none; it      |                                  |
+|      |                                    |          | stopped on two of the widths tried |                                  |
+|      |                                    |          | in run 36. The tag column is       |                                  |
+|      |                                    |          | placed from A as placed, so no     |                                  |
+|      |                                    |          | strip of row is left between their |                                  |
+|      |                                    |          | halos.                             |                                  |
 +------+------------------------------------+----------+------------------------------------+----------------------------------+
 
 The 800 MHz ECO and the hand-off views change no part of the architecture:

@@ -1117,6 +1117,15 @@ room includes 21 um\ :sup:`2` of rowless strips between register-file halos.
 These figures are estimates for the first floorplan, and they are corrected
 from the cells that each unit places.
 
+The first placement left each bank's write-data registers in fetch control
+and the half-bit flops of banks 4 and 5 in the west channel, so write data
+for the sub-columns whose pins face east crossed the register file itself
+and dropped to its pins inside its edge, and read data crossed B and C
+twice. Each bank's half-bit flop and its 64 write-data registers are
+therefore fixed in the bank's channel, between its halves at their
+mid-height, and the channels are widened to 5.9 and 12.1 um to hold them.
+The logic regions then scale to 5.05, 21.30, 35.67 and 2.57 um.
+
 The macros block M1 to M4, M5 and M7 run north and south and M8 carries power,
 so the bank block is crossed on M6, and the macro straps stay on M5. At the
 0.064 um pitch M6 has 2,625 tracks over the 168 um of register files in a
@@ -1126,7 +1135,12 @@ banks 4 to 7 and the 256 read-data bits of banks 0 to 3 take 20%, and over D
 the 368 window bits take 14%. With the other signals between the regions the
 netlist has about 1,150 nets over A, 1,030 over B and C and 840 over D (44, 39
 and 32%), counting the page-version reads at 128 bits a copy, which fall to 16
-where a copy's lane select places beside its macros.
+where a copy's lane select places beside its macros. Every stack from a macro
+strap to M8 lands on M6 under the M8 strap, and the M8 straps cross the whole
+block, so their pitch sets the M6 tracks lost over every register file. With
+straps of each net 4 rows apart they take about a third of them, and the
+derivative's M8 straps are 6 rows apart, which leaves every tag macro three
+or four straps of each net.
 
 The read data of banks 0 to 3 crosses B and C to the rotator, about 31 um from
 channel middle to channel middle, after one more gate. The stitch loop crosses
