@@ -63,6 +63,32 @@ vt-share: $(CHECK_DEF)
 	python3 checks/vt_share.py --def $< --platform $(PLATFORM_DIR) --database $(VT_DATABASE)
 
 # ----------------------------------------------------------------------------
+# Power and static IR drop, where the sign-off command's checks cannot run
+# ----------------------------------------------------------------------------
+
+# Vectorless at the typical corner with the macros' estimates of the locked
+# limits (mW), against the locked limit of 3% a rail
+POWER_IR_MACRO_MW ?= fakeram_256x64 3.0 fakeram7_64x28 1.0 fakeregfile_128x64 1.5
+POWER_IR_LIMIT    ?= 3
+POWER_IR_ODB      ?= $(RESULTS)/6_final.odb
+
+.PHONY: power-ir
+
+power-ir: $(POWER_IR_ODB)
+	@mkdir -p $(CHECKS_DIR)/power_ir
+	@$(GRADE_ENV) ODB=$< LIBS="$(TYPICAL_LIBS)" SDC=constraints/func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	    MACRO_MW="$(POWER_IR_MACRO_MW)" LIMIT_PCT=$(POWER_IR_LIMIT) VOLTS=0.7 WORK=$(abspath $(CHECKS_DIR)/power_ir) \
+	    REPORT=$(CHECKS_DIR)/power_ir/report.txt $(LAYOUT_CMD) checks/power_ir.tcl > $(CHECKS_DIR)/power_ir/run.log 2>&1; \
+	    status=$$?; \
+	    if [ -f $(CHECKS_DIR)/power_ir/report.txt ] && grep -q "^CHECK power_ir" $(CHECKS_DIR)/power_ir/report.txt; then \
+	        cat $(CHECKS_DIR)/power_ir/report.txt; \
+	    else \
+	        tail -3 $(CHECKS_DIR)/power_ir/run.log; \
+	        echo "CHECK power_ir FAIL could not run (see $(CHECKS_DIR)/power_ir/run.log)"; status=1; \
+	    fi; \
+	    exit $$status
+
+# ----------------------------------------------------------------------------
 # Touch forecast of the 800 MHz ECO
 # ----------------------------------------------------------------------------
 
@@ -103,10 +129,16 @@ own-checks-eco: $(ECO_FINAL)/$(TOP).odb
 	done; \
 	exit $$status
 
-# The 900 MHz and derivative grades, each in its own make call (GRADE=900 or
-# GRADE=c800): scan shift on its netlist, reset state, utilization, SLVT
+# The 900 MHz and derivative grades, each in its own make call (GRADE=900,
+# c800 or rf800): scan shift on its netlist, reset state, utilization, SLVT
 # share, floorplan and its digest
 GRADE_CHECK_TARGETS := scan-shift reset-x utilization vt-share check-floorplan digest-check
+
+# The register-file derivative's power and IR drop stand in for the sign-off
+# command's, which stop on its locked limits (signoff/pending)
+ifeq ($(GRADE),rf800)
+GRADE_CHECK_TARGETS += power-ir
+endif
 
 .PHONY: own-checks-grade
 
