@@ -166,26 +166,26 @@ each interface loses 75 ps (windows and invalidates) to 103 ps (fill) against
 interface's input and output paths (input / output, ps), so that the core can
 see how much of a shortfall outside the block the block could absorb. The
 figures are those of ``make port-slack`` (the flow's extraction), on the
-databases of release 1.3 rebuilt in run 25, on the 900 MHz database of run 27
-and on the compact 800 MHz derivative of run 31, which has the 800 MHz
-budgets.
+databases of release 1.3 rebuilt in run 25, on the 900 MHz database of run
+27, on the compact 800 MHz derivative of run 31 and on the register-file
+derivative of run 36, both of which have the 800 MHz budgets.
 
-==================  ===============  ===============  ===============  ===============
-Ports               770 MHz          800 MHz          900 MHz          800 MHz compact
-==================  ===============  ===============  ===============  ===============
-``redirect_*``      161.2 / 175.1    134.4 / 148.3    55.0 / 97.2      67.6 / 167.7
-``tlb_fill_*``      272.8 / 215.3    248.6 / 191.0    161.9 / 131.5    212.1 / 204.4
-``fill_*``          131.8 / 142.3    109.8 / 120.4    54.1 / 105.4     62.6 / 80.9
-``snoop_*``         195.9 / 148.8    171.6 / 124.5    81.1 / 108.1     96.5 / 112.5
-``window_*``        165.2 / 349.9    136.0 / 320.7    76.8 / 174.1     84.1 / 332.3
-``invalidate_*``    442.8 / 257.8    413.6 / 228.5    314.5 / 163.4    417.1 / 202.7
-``csr_*``           5,548.8 /        5,548.8 /        5,530.2 /        5,472.8 /
-                    5,377.1          5,377.1          5,394.3          5,421.8
-==================  ===============  ===============  ===============  ===============
+==================  =================  =================  =================  =================  =====================
+Ports               770 MHz            800 MHz            900 MHz            800 MHz compact    800 MHz register-file
+==================  =================  =================  =================  =================  =====================
+``redirect_*``      161.2 / 175.1      134.4 / 148.3      55.0 / 97.2        67.6 / 167.7       64.2 / 133.9
+``tlb_fill_*``      272.8 / 215.3      248.6 / 191.0      161.9 / 131.5      212.1 / 204.4      186.9 / 216.0
+``fill_*``          131.8 / 142.3      109.8 / 120.4      54.1 / 105.4       62.6 / 80.9        119.6 / 167.8
+``snoop_*``         195.9 / 148.8      171.6 / 124.5      81.1 / 108.1       96.5 / 112.5       175.3 / 165.2
+``window_*``        165.2 / 349.9      136.0 / 320.7      76.8 / 174.1       84.1 / 332.3       91.1 / 327.7
+``invalidate_*``    442.8 / 257.8      413.6 / 228.5      314.5 / 163.4      417.1 / 202.7      457.9 / 233.4
+``csr_*``           5,548.8 / 5,377.1  5,548.8 / 5,377.1  5,530.2 / 5,394.3  5,472.8 / 5,421.8  5,529.3 / 5,351.4
+==================  =================  =================  =================  =================  =====================
 
-The derivative has less slack on its west inputs than the 800 MHz database of
-1.3, because its pins stand closer together and its registers sit in a
-denser fetch control.
+The compact derivative has less slack on its west inputs than the 800 MHz
+database of 1.3, because its pins stand closer together and its registers
+sit in a denser fetch control. The register-file derivative keeps 57 ps
+more than the compact derivative on its fill inputs.
 
 The block's slack is not a budget that the core may spend. A core whose wires
 to the block need more than the 900 MHz shares must shorten them or register
@@ -302,6 +302,32 @@ Pins                                 Edge   Count  Layer  Position (um)
 
 Its supply pins are 12 VDD and 13 VSS straps on M9, 1.6 um wide at a pitch of
 10.8 um (VSS from x 4.06 um, VDD from x 7.66 um), from y 2.12 to 193.63 um.
+
+The register-file derivative of release 1.6 is 135.756 um wide and 190.080
+um tall, with the same port list, pin shapes, edges and interface regions,
+and the pins of its north and south edges spread evenly over the core's
+width. Its pins are listed in the following table, read from its abstract
+(``views/rf800``).
+
+===================================  =====  =====  =====  ======================
+Pins                                 Edge   Count  Layer  Position (um)
+===================================  =====  =====  =====  ======================
+``redirect_*``, ``tlb_fill_*``       west   127    M4     y 126.73 to 168.11
+``fill_*``                           west   547    M4     y 63.37 to 126.64
+``snoop_*``                          west   41     M4     y 0.78 to 63.28
+``window_*``, ``invalidate_*``       east   418    M4     y 1.55 to 170.51
+``csr_*``, ``reg_clk``,              north  86     M5     x 2.94 to 132.83,
+``reg_rst_n``                                             about 1.53 um apart
+``clk``, ``rst_n``, ``scan_en``,     south  20     M5     x 5.44 to 130.33,
+``test_mode``, ``scan_in``,                               about 6.57 um apart
+``scan_out``
+===================================  =====  =====  =====  ======================
+
+Its supply pins are 12 VDD and 12 VSS straps on M9, 1.6 um wide at a pitch
+of 10.8 um (VSS from x 7.57 um, VDD from x 11.17 um), from y 2.14 to 187.94
+um. The VDD pin also has 31 short M9 pieces, 1.6 by 1.13 um, between x 3.56
+and 5.24 um and y 61.3 and 128.3 um, which the grid generator left west of
+the first strap and which are joined to the grid.
 
 
 6. Power
