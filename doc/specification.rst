@@ -1473,11 +1473,12 @@ Release   Change                                                              Re
           databases of 1.5 unchanged
 ========  ==================================================================  =========================================
 
-Release 1.3 is the only change of the RTL after its freeze. It adds the
+Release 1.3 is the only change of the 20-macro design's RTL after its freeze. It adds the
 register and the bypass term of section 2.3 and changes nothing else. With the
 bit at 0 every window is stitched or cut in the same cycle as in release 1.1.
 The only other difference is an access to 0x0030, which release 1.1 refused
 as unmapped.
+
 Release 1.6 adds a bank wrapper that only the register-file derivative's
 file list reads, and the RTL of the other databases is unchanged.
 

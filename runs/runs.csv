@@ -32,3 +32,8 @@ run,date,commit,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc_count,area_
 30,2026-12-24,64aeb64,detailed route and finish,54.2,0.0,8.5,0,0,8099.8,58431,"derivative: region widths from the placed cells (5.3 / 33.3 / 40.3 / 2.7 um) and routability at 85% of the tracks: no edge over the derated capacity; sign-off passes 30 checks, record not yet (setup 71.5 ps, hold 9.9 ps) (30_region_widths_c800.rst)"
 31,2026-12-24,025f107,detailed route and finish,38.6,0.0,10.3,0,0,8133.3,58727,"derivative with the short edges' pins spread over the core's width: the delivered database of 1.5; sign-off passes 30 checks, record not yet (setup 46.5 ps, hold 9.9 ps); 2,895 hold buffers (31_pins_spread_c800.rst)"
 32,2026-12-24,db752ae,clean make signoff with --record,105.6 / 56.9 / 55.0 / 46.5,0.0,4.9 / 4.9 / 11.3 / 9.9,0,0,8133.3,58727,"release 1.5: SIGNOFF PASS for restharrow_ifu, restharrow_ifu-eco800, restharrow_ifu-s900 and restharrow_ifu-c800 (30 checks each), own checks pass on all four, 900 MHz and derivative digests match, 112 minutes at the default job count; then signoff run --release at e62bc74 (32_release_1_5.rst)"
+33,2026-12-25,71aabdf,global route (read before any change),33.3,0.0,,6,,,,"register-file derivative, first placement: starting utilization 53.66%, densities 46 to 58%, placed slack 33.3 ps at SS; 6 edges over the derated capacity, inside register files at their pin edges; stage 4 271.4 ps, stitch loop 454.6 ps placed (33_first_placement_rf800.rst)"
+34,2026-12-25,71aabdf,global route,,,,10,,,,"register-file derivative: half-bit flops fixed in their channels (working tree); three grid readings tried and taken back (34_half_bit_flops_rf800.rst)"
+35,2026-12-25,71aabdf,global route,,,,5,,,,"register-file derivative: M8 straps 6 rows apart over the bank block (working tree) (35_m8_pitch_rf800.rst)"
+36,2026-12-25,5cba114,detailed route and finish,72.3,0.0,2.7,0,0,8236.1,59756,"register-file derivative: write-data registers fixed in the channels, channels 5.9 and 12.1 um: no edge over the derated capacity, 0 DRC; sign-off passes 28 checks, power and ir stop on the locked limits' fakeram_256x64 estimate, record not yet (36_channel_registers_rf800.rst)"
+37,2026-12-25,f3d0052,clean make signoff with --record,105.6 / 56.9 / 55.0 / 46.5 / 72.3,0.0,4.9 / 4.9 / 11.3 / 9.9 / 2.7,0,0,8236.1,59756,"release 1.6: SIGNOFF PASS for restharrow_ifu, restharrow_ifu-eco800, restharrow_ifu-s900 and restharrow_ifu-c800 (30 checks each), SIGNOFF OPEN for restharrow_ifu-rf800 (28 passed; power and ir open on the pending list); own checks pass on all five, every digest matches, netlists of the four earlier databases byte-identical to 1.5; 128 minutes (37_release_1_6.rst)"

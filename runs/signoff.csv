@@ -51,6 +51,22 @@ restharrow_ifu-eco800,setup_slack_ns,0.056873
 restharrow_ifu-eco800,synth_cells,49318
 restharrow_ifu-eco800,timed_endpoints,39024
 restharrow_ifu-eco800,wire_length_um,501959
+restharrow_ifu-rf800,bench_cycles,1724
+restharrow_ifu-rf800,bench_redirect_latency_cycles,9
+restharrow_ifu-rf800,bench_window_throughput_pct,100
+restharrow_ifu-rf800,cell_area_um2,8236.11
+restharrow_ifu-rf800,core_area_um2,24415.6
+restharrow_ifu-rf800,die_area_um2,25804.5
+restharrow_ifu-rf800,die_aspect,1.40016
+restharrow_ifu-rf800,excepted_endpoints,2942
+restharrow_ifu-rf800,exceptions,16
+restharrow_ifu-rf800,hold_slack_ns,0.002668
+restharrow_ifu-rf800,max_delays_ns,1.25
+restharrow_ifu-rf800,period_ns,1.25
+restharrow_ifu-rf800,setup_slack_ns,0.072252
+restharrow_ifu-rf800,synth_cells,50282
+restharrow_ifu-rf800,timed_endpoints,42482
+restharrow_ifu-rf800,wire_length_um,530160
 restharrow_ifu-s900,bench_cycles,1724
 restharrow_ifu-s900,bench_redirect_latency_cycles,9
 restharrow_ifu-s900,bench_window_throughput_pct,100
