@@ -78,6 +78,7 @@ module ifu_back #(
   logic         s6_trace_start;
   logic         s6_entry_reset;
   logic [191:0] s6_instruction_end;
+  logic [31:0]  s6_decided_in_page;
 
   // Stage 7
   logic         s7_valid;
@@ -226,7 +227,9 @@ module ifu_back #(
   ifu_predecode u_predecode (
     .clk             (stage6_clock),
     .window_bytes    (s5_bytes),
-    .instruction_end (s6_instruction_end)
+    .page_bytes      (s5_page_bytes),
+    .instruction_end (s6_instruction_end),
+    .decided_in_page (s6_decided_in_page)
   );
 
   // Bytes past the window serve only the predecode
@@ -265,6 +268,7 @@ module ifu_back #(
     .stage7_clock       (stage7_clock),
     .stage8_clock       (stage8_clock),
     .s6_instruction_end (s6_instruction_end),
+    .s6_decided_in_page (s6_decided_in_page),
     .s6_page_bytes      (s6_page_bytes),
     .s7_valid           (s7_valid),
     .s7_kind            (s7_kind),

@@ -42,6 +42,7 @@ module ifu_byte_class (
 
   // Byte as ModRM, with the base field of the next byte as SIB
   output logic [2:0] modrm_length,
+  output logic       modrm_sib,
   output logic       modrm_reg_low
 );
 
@@ -204,6 +205,7 @@ module ifu_byte_class (
   assign mode          = byte_value[7:6];
   assign rm            = byte_value[2:0];
   assign modrm_reg_low = byte_value[5:4] == 2'b00;
+  assign modrm_sib     = (mode != 2'd3) & (rm == 3'd4);
 
   // ModRM, SIB and displacement bytes
   always_comb begin

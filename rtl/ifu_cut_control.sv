@@ -13,6 +13,7 @@ module ifu_cut_control (
 
   // Stage 6
   input  logic [191:0] s6_instruction_end,
+  input  logic [31:0]  s6_decided_in_page,
   input  logic [5:0]   s6_page_bytes,
 
   // Stage 7
@@ -47,6 +48,8 @@ module ifu_cut_control (
   logic [5:0]  s7_page_bytes;
   logic [14:0] carry_held;
   logic [14:0] above_page;
+  logic [31:0] below_page;
+  logic        dropped_below;
   logic [3:0]  entry_code;
   logic [3:0]  carry_code;
   logic        record_pending;
@@ -78,11 +81,11 @@ module ifu_cut_control (
   logic [47:0] carried_address;
 
   // ==========================================================================
-  // Stage 6: instructions that end inside the page
+  // Stage 6: instructions that end in the page, decided by its bytes
   // ==========================================================================
 
   for (genvar p = 0; p < 32; p++) begin : g_fits
-    assign fits[p] = s6_instruction_end[6*p +: 6] <= s6_page_bytes;
+    assign fits[p] = (s6_instruction_end[6*p +: 6] <= s6_page_bytes) & s6_decided_in_page[p];
   end
 
   always_ff @(posedge stage7_clock) begin
@@ -136,11 +139,20 @@ module ifu_cut_control (
   // Walk points up to the first one past the window
   assign points = {carry, start_mask};
 
+  // A start below the page end that is not kept ends the kept instructions
+  // there, even when the walk goes on to the page end
+  for (genvar q = 0; q < 32; q++) begin : g_below
+    assign below_page[q] = 6'(q) < s7_page_bytes;
+  end
+
+  assign dropped_below = |(start_mask & ~s7_fits & below_page);
+
   always_comb begin
     page_end = 1'b0;
     for (int q = 0; q < 47; q++) begin
       page_end = page_end | ((s7_page_bytes == 6'(q)) & points[q]);
     end
+    page_end = page_end & ~dropped_below;
   end
 
   // The next-page record after a cut window that ends at the page end leaves

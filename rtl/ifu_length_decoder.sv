@@ -22,9 +22,13 @@ module ifu_length_decoder #(
   input  logic [14:0] body_offset,
   input  logic [14:0] body_vex,
   input  logic [14:0] body_invalid,
+  input  logic [14:0] body_decided_in_page,
+  input  logic [5:0]  page_bytes,
 
-  // Stage 6: window position after the instruction, POSITION + length
-  output logic [5:0]  instruction_end
+  // Stage 6: window position after the instruction, POSITION + length, and
+  // whether the bytes that decide the length lie in the window's page
+  output logic [5:0]  instruction_end,
+  output logic        decided_in_page
 );
 
   localparam logic [5:0] LAST_END = 6'(POSITION + 15);
@@ -43,6 +47,8 @@ module ifu_length_decoder #(
   logic        selected_offset;
   logic        selected_vex;
   logic        selected_invalid;
+  logic        read_in_page;
+  logic        selected_in_page;
 
   logic        decoded_none;
   logic        decoded_operand;
@@ -56,6 +62,7 @@ module ifu_length_decoder #(
   logic        decoded_offset;
   logic        decoded_vex;
   logic        decoded_invalid;
+  logic        decoded_in_page;
 
   logic [5:0]  adjust;
   logic [5:0]  adjusted_end;
@@ -81,6 +88,10 @@ module ifu_length_decoder #(
   assign blocking = |(vex_blocking & run[14:0]);
   assign wide     = |(rex_w & first[14:1]);
 
+  // The bytes that decide the length are the prefixes, escape and VEX bytes,
+  // opcode, ModRM and SIB, and never more than the 15 that the decoder reads
+  assign read_in_page = LAST_END <= page_bytes;
+
   always_comb begin
     selected_fixed_end  = '0;
     selected_modrm_part = '0;
@@ -89,6 +100,7 @@ module ifu_length_decoder #(
     selected_offset  = 1'b0;
     selected_vex     = 1'b0;
     selected_invalid = 1'b0;
+    selected_in_page = read_in_page;
     for (int j = 0; j < 15; j++) begin
       selected_fixed_end  = selected_fixed_end | ({6{first[j]}} & body_fixed_end[6*j +: 6]);
       selected_modrm_part = selected_modrm_part | ({3{first[j]}} & body_modrm_part[3*j +: 3]);
@@ -97,6 +109,7 @@ module ifu_length_decoder #(
       selected_offset  = selected_offset | (first[j] & body_offset[j]);
       selected_vex     = selected_vex | (first[j] & body_vex[j]);
       selected_invalid = selected_invalid | (first[j] & body_invalid[j]);
+      selected_in_page = selected_in_page | (first[j] & body_decided_in_page[j]);
     end
   end
 
@@ -117,6 +130,7 @@ module ifu_length_decoder #(
     decoded_offset   <= selected_offset;
     decoded_vex      <= selected_vex;
     decoded_invalid  <= selected_invalid;
+    decoded_in_page  <= selected_in_page;
   end
 
   // ==========================================================================
@@ -140,5 +154,10 @@ module ifu_length_decoder #(
   assign adjusted_end    = decoded_fixed_end + 6'(decoded_modrm_part) + adjust;
   assign invalid         = decoded_none | decoded_invalid | (decoded_vex & decoded_blocking) | (adjusted_end > LAST_END);
   assign instruction_end = invalid ? 6'(POSITION + 1) : adjusted_end;
+
+  // A valid encoding ends after the bytes that decide its length. A cut
+  // window keeps an invalid one only when those bytes lie in the page, so
+  // that no length read from the zeroed bytes of the next page is kept.
+  assign decided_in_page = ~invalid | decoded_in_page;
 
 endmodule

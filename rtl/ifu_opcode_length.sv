@@ -26,14 +26,18 @@ module ifu_opcode_length #(
   input  logic       second_two_byte_modrm,
   input  logic [2:0] second_two_byte_fixed,
   input  logic [2:0] second_modrm_length,
+  input  logic       second_modrm_sib,
   input  logic       second_modrm_reg_low,
   input  logic       third_vex_modrm,
   input  logic       third_vex_immediate,
   input  logic [2:0] third_modrm_length,
+  input  logic       third_modrm_sib,
   input  logic       fourth_vex_modrm,
   input  logic       fourth_vex_immediate,
   input  logic [2:0] fourth_modrm_length,
+  input  logic       fourth_modrm_sib,
   input  logic [2:0] fifth_modrm_length,
+  input  logic       fifth_modrm_sib,
 
   // Window position after the instruction without prefixes, as the position
   // after the opcode and immediate plus the ModRM part, and what the prefixes
@@ -44,7 +48,11 @@ module ifu_opcode_length #(
   output logic       move,
   output logic       offset,
   output logic       vex,
-  output logic       invalid
+  output logic       invalid,
+
+  // Bytes from this position on that decide the length: escape and VEX
+  // bytes, opcode, ModRM and SIB
+  output logic [2:0] deciding_length
 );
 
   logic       one_byte;
@@ -55,6 +63,8 @@ module ifu_opcode_length #(
   logic [3:0] fixed;
   logic       modrm;
   logic [2:0] modrm_length;
+  logic       sib;
+  logic [2:0] form_length;
 
   // ==========================================================================
   // Opcode form
@@ -123,6 +133,48 @@ module ifu_opcode_length #(
     end
     if (first_vex_three_byte) begin
       modrm_length = fifth_modrm_length;
+    end
+  end
+
+  always_comb begin
+    sib = second_modrm_sib;
+    if (two_byte) begin
+      sib = third_modrm_sib;
+    end
+    if (three_byte | first_vex_two_byte) begin
+      sib = fourth_modrm_sib;
+    end
+    if (first_vex_three_byte) begin
+      sib = fifth_modrm_sib;
+    end
+  end
+
+  // ==========================================================================
+  // Bytes that decide the length
+  // ==========================================================================
+
+  // An invalid opcode ends with itself and an invalid VEX map with its map
+  // byte, so that a cut window keeps them only when that byte is in the page
+  always_comb begin
+    form_length = 3'd1;
+    if (two_byte) begin
+      form_length = 3'd2;
+    end
+    if (three_byte | first_vex_two_byte) begin
+      form_length = 3'd3;
+    end
+    if (first_vex_three_byte) begin
+      form_length = 3'd4;
+    end
+  end
+
+  always_comb begin
+    deciding_length = form_length + 3'(modrm) + 3'(modrm & sib);
+    if ((one_byte & first_one_byte_invalid) | (two_byte & second_two_byte_invalid)) begin
+      deciding_length = form_length;
+    end
+    if (first_vex_three_byte & (second_vex_map == 2'd0)) begin
+      deciding_length = 3'd2;
     end
   end
 

@@ -6,12 +6,15 @@
 module ifu_predecode (
   input  logic         clk,
 
-  // Stage 5: the window and the 14 bytes after it
+  // Stage 5: the window and the 14 bytes after it, and the number of them
+  // in the window's page
   input  logic [367:0] window_bytes,
+  input  logic [5:0]   page_bytes,
 
   // Stage 6: window position after the instruction at byte p, in bits 6p+5
-  // to 6p
-  output logic [191:0] instruction_end
+  // to 6p, and whether the bytes that decide its length lie in the page
+  output logic [191:0] instruction_end,
+  output logic [31:0]  decided_in_page
 );
 
   localparam int BYTES = 46;
@@ -42,6 +45,7 @@ module ifu_predecode (
   logic [BYTES+2:0]    vex_modrm;
   logic [BYTES+2:0]    vex_immediate;
   logic [3*BYTES+11:0] modrm_length;
+  logic [BYTES+3:0]    modrm_sib;
   logic [BYTES:0]      modrm_reg_low;
   logic                unused_roles;
 
@@ -53,6 +57,8 @@ module ifu_predecode (
   logic [BYTES-1:0]    body_offset;
   logic [BYTES-1:0]    body_vex;
   logic [BYTES-1:0]    body_invalid;
+  logic [3*BYTES-1:0]  body_deciding_length;
+  logic [BYTES-1:0]    body_decided_in_page;
 
   // ==========================================================================
   // Byte classes
@@ -94,6 +100,7 @@ module ifu_predecode (
       .vex_modrm          (vex_modrm[j]),
       .vex_immediate      (vex_immediate[j]),
       .modrm_length       (modrm_length[3*j +: 3]),
+      .modrm_sib          (modrm_sib[j]),
       .modrm_reg_low      (modrm_reg_low[j])
     );
   end
@@ -110,13 +117,15 @@ module ifu_predecode (
   assign vex_modrm[BYTES +: 3]        = 3'd0;
   assign vex_immediate[BYTES +: 3]    = 3'd0;
   assign modrm_length[3*BYTES +: 12]  = {4{3'd1}};
+  assign modrm_sib[BYTES +: 4]        = 4'd0;
   assign modrm_reg_low[BYTES]         = 1'b0;
 
   // Roles that no byte position needs: byte 0 never follows an opcode start,
   // and the last byte never stands before an opcode
   assign unused_roles = ^{escape_38[0], escape_3a[0], vex_map[1:0], two_byte_invalid[0],
                           two_byte_modrm[0], two_byte_fixed[2:0], vex_modrm[1:0],
-                          vex_immediate[1:0], modrm_length[2:0], modrm_reg_low[0], rex_w[BYTES-1]};
+                          vex_immediate[1:0], modrm_length[2:0], modrm_sib[0], modrm_reg_low[0],
+                          rex_w[BYTES-1]};
 
   // ==========================================================================
   // Ends by opcode position
@@ -143,22 +152,32 @@ module ifu_predecode (
       .second_two_byte_modrm     (two_byte_modrm[k+1]),
       .second_two_byte_fixed     (two_byte_fixed[3*k+3 +: 3]),
       .second_modrm_length       (modrm_length[3*k+3 +: 3]),
+      .second_modrm_sib          (modrm_sib[k+1]),
       .second_modrm_reg_low      (modrm_reg_low[k+1]),
       .third_vex_modrm           (vex_modrm[k+2]),
       .third_vex_immediate       (vex_immediate[k+2]),
       .third_modrm_length        (modrm_length[3*k+6 +: 3]),
+      .third_modrm_sib           (modrm_sib[k+2]),
       .fourth_vex_modrm          (vex_modrm[k+3]),
       .fourth_vex_immediate      (vex_immediate[k+3]),
       .fourth_modrm_length       (modrm_length[3*k+9 +: 3]),
+      .fourth_modrm_sib          (modrm_sib[k+3]),
       .fifth_modrm_length        (modrm_length[3*k+12 +: 3]),
+      .fifth_modrm_sib           (modrm_sib[k+4]),
       .fixed_end                 (body_fixed_end[6*k +: 6]),
       .modrm_part                (body_modrm_part[3*k +: 3]),
       .sized                     (body_sized[k]),
       .move                      (body_move[k]),
       .offset                    (body_offset[k]),
       .vex                       (body_vex[k]),
-      .invalid                   (body_invalid[k])
+      .invalid                   (body_invalid[k]),
+      .deciding_length           (body_deciding_length[3*k +: 3])
     );
+  end
+
+  // An opcode form at byte k whose deciding bytes end inside the page
+  for (genvar k = 0; k < BYTES; k++) begin : g_decided
+    assign body_decided_in_page[k] = 6'(k) + 6'(body_deciding_length[3*k +: 3]) <= page_bytes;
   end
 
   // ==========================================================================
@@ -169,20 +188,23 @@ module ifu_predecode (
     ifu_length_decoder #(
       .POSITION (p)
     ) u_decoder (
-      .clk             (clk),
-      .prefix          (prefix[p +: 15]),
-      .operand_size    (operand_size[p +: 15]),
-      .address_size    (address_size[p +: 15]),
-      .vex_blocking    (vex_blocking[p +: 15]),
-      .rex_w           (rex_w[p +: 14]),
-      .body_fixed_end  (body_fixed_end[6*p +: 90]),
-      .body_modrm_part (body_modrm_part[3*p +: 45]),
-      .body_sized      (body_sized[p +: 15]),
-      .body_move       (body_move[p +: 15]),
-      .body_offset     (body_offset[p +: 15]),
-      .body_vex        (body_vex[p +: 15]),
-      .body_invalid    (body_invalid[p +: 15]),
-      .instruction_end (instruction_end[6*p +: 6])
+      .clk                  (clk),
+      .prefix               (prefix[p +: 15]),
+      .operand_size         (operand_size[p +: 15]),
+      .address_size         (address_size[p +: 15]),
+      .vex_blocking         (vex_blocking[p +: 15]),
+      .rex_w                (rex_w[p +: 14]),
+      .body_fixed_end       (body_fixed_end[6*p +: 90]),
+      .body_modrm_part      (body_modrm_part[3*p +: 45]),
+      .body_sized           (body_sized[p +: 15]),
+      .body_move            (body_move[p +: 15]),
+      .body_offset          (body_offset[p +: 15]),
+      .body_vex             (body_vex[p +: 15]),
+      .body_invalid         (body_invalid[p +: 15]),
+      .body_decided_in_page (body_decided_in_page[p +: 15]),
+      .page_bytes           (page_bytes),
+      .instruction_end      (instruction_end[6*p +: 6]),
+      .decided_in_page      (decided_in_page[p])
     );
   end
 
