@@ -272,7 +272,12 @@ PPN. A stitched window is delivered as kind 0 like any other.
 A window that is not stitched is a cut window. Its bytes from page_bytes on are
 zero in ``window_data``, and the lengths of section 4.1 are decoded with those
 bytes at zero. The kept instructions are the starts p for which
-p + len[p] <= page_bytes. The unit then acts on the first of the following
+p + len[p] <= page_bytes and every byte that decides len[p] lies below
+page_bytes. The bytes that decide a length are defined in the Restharrow-IFU
+guest instruction lengths, section 7. A valid encoding that ends in the page
+always meets the second condition, so it matters only for the length-1
+results of invalid and over-long encodings. A start that is not kept is never
+followed by a kept one. The unit then acts on the first of the following
 cases that applies. In cases (a) and (b), and in case (c) when the last kept
 instruction ends at the page end, the cut is followed by a next-page record for
 VPN(A)+1. Fetch then waits for a micro-TLB fill or a redirect and, after the
@@ -283,11 +288,10 @@ fill, restarts at the restart point.
     delivered, and only the record is sent. The restart point is the carried
     instruction's address.
 
-(b) There is no kept instruction, because the instruction at e ends beyond
-    the page or starts at its end. The cut window is not delivered, and only
-    the record is sent. The restart point is A + e. When the cut window was
-    the first window of a trace, the record carries ``window_trace_start`` at
-    1 in its place.
+(b) There is no kept instruction, because the instruction at e is not kept.
+    The cut window is not delivered, and only the record is sent. The restart
+    point is A + e. When the cut window was the first window of a trace, the
+    record carries ``window_trace_start`` at 1 in its place.
 
 (c) There is at least one kept instruction. The window is delivered as kind 1,
     with a boundary bit at each kept start. With L the end of the last kept
@@ -311,6 +315,17 @@ window has page_bytes 2, and its first instruction crosses the page, so a
 next-page record is sent in its place with ``window_trace_start`` at 1, and
 fetch waits. After the micro-TLB fill, a new trace starts at offset 4094, and
 its stitched window delivers the instruction whole.
+
+As a second example, a window at page offset 4070 (page_bytes 26) holds
+one-byte instructions at bytes 0 to 24 and C4 at byte 25, the first byte of
+the 9-byte VEX instruction C4 E2 79 18 05 11 22 33 44, and the stitch fails.
+With the zero byte in place of E2, C4 decodes as a VEX prefix with an invalid
+map, of length 1. Its map byte decides that length and lies in the next page,
+so the start at byte 25 is not kept. The window is delivered with starts 0 to
+24, and fetch re-steers to page offset 4095 as a new trace. That window has
+page_bytes 1 and no kept instruction, so a next-page record replaces it, and
+after the micro-TLB fill the stitched window at offset 4095 delivers the
+instruction whole.
 
 The version check can be turned off by ``STITCH_CONTROL.version_check_disable``
 (section 6). With the bit at 1, a window that needs the next page is stitched

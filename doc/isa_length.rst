@@ -169,6 +169,26 @@ A decoder never needs a byte beyond p+14, because an encoding that reaches
 further is over 15 bytes long. Positions from 32 upwards are not decoded, and
 p+14 is at most 45, so the zero bytes beyond the 46 fetched never matter.
 
+The bytes that decide the length of an encoding are its prefixes, its escape
+and VEX bytes, its opcode and its ModRM and SIB bytes where it has them, as
+far as they lie in bytes p to p+14. For an invalid opcode they end with the
+opcode, and for a C4 VEX prefix with an invalid map they end with its map
+byte. Displacement and immediate bytes never decide a length. Of a valid
+encoding, all of them lie within its length. A cut window keeps an
+instruction only when these bytes lie in the window's page (Restharrow-IFU
+interface, section 4.4), so that a length that rests on the zeroed bytes of
+the next page is never kept. The following table gives examples at the end of
+a page, with the last page byte at p+1.
+
+==================================  ==============================  ============
+Bytes from p                        Bytes that decide the length    Kept
+==================================  ==============================  ============
+90 C4 and the next page             C4 and its map byte (xx)        the 90 only
+90 06                               each opcode                     both
+2E 2E and the next page             the prefixes, the opcode and    none
+                                    any ModRM and SIB
+==================================  ==============================  ============
+
 
 8. Worked examples
 ==================
