@@ -118,8 +118,9 @@ port can then hang. The reset sequence is as follows.
 3. Release the resets in either order. ``csr_req`` must be low when
    ``reg_rst_n`` is released.
 4. Wait for ``redirect_ready``. The block clears its page-version table in the
-   128 cycles after ``rst_n`` and raises its west ready outputs about 131
-   ``clk`` cycles after the release.
+   128 cycles after ``rst_n`` is released. Its west ready outputs rise together
+   at the 130th ``clk`` edge after the first edge that follows the release, or
+   one edge later when the release is too close to that edge to be sampled.
 
 A reset of one domain alone may be applied in the same way at any time. The
 outcome at each port, for transfers open when a reset takes effect, is given in
@@ -229,11 +230,11 @@ and the core must answer them. The duties are listed below.
    fetch, and each of them must be answered. ``tlb_fill_version`` is bits 11:0
    of the page version under which the translator holds the page.
 5. When a next-page record carries a ``window_version_second`` that is not 0,
-   that value is the page's current table version. Pages whose physical page
-   numbers share a hash share a version, so a store to one of them changes the
-   others' version without an invalidate for them. The record is how the
-   translator learns the current version, and a micro-TLB fill with its bits
-   11:0 lets the next stitch pass.
+   that value is the next page's version as read for the cut window. Pages
+   whose physical page numbers share a hash share a version, so a store to one
+   of them changes the others' version without an invalidate for them. The
+   record is how the translator learns that version, and a micro-TLB fill
+   with its bits 11:0 lets the next stitch pass.
 6. The translator opens a trace at every item whose ``window_trace_start`` is
    set, which is a window or a record that replaced a trace's first window.
    Each accepted redirect opens exactly one trace, in the order of acceptance.

@@ -112,11 +112,11 @@ Output                  High when
 ======================  ========================================================
 
 A redirect is held from its transfer until its first window or record has
-passed stage 4. How long a fill or a snoop keeps the port busy is not part of
-the interface. A fill keeps ``fill_ready`` low for the two cycles after its
-transfer. A snoop holds fetch for 32 cycles, most of them for the sweep of the
-64 sets, and keeps ``snoop_ready`` low for about 34 cycles when its invalidate
-is taken at once.
+passed stage 4. A fill keeps ``fill_ready`` and ``snoop_ready`` low for the
+two cycles after its transfer. How long a snoop keeps them low is not part of
+the interface. A snoop holds fetch for 32 cycles, most of them for the sweep of
+the 64 sets, and keeps ``snoop_ready`` low for about 34 cycles when its
+invalidate is taken at once.
 
 2.2 Register port
 -----------------
@@ -154,6 +154,9 @@ bytes. The definitions below are used throughout.
 * Page versions are 16-bit counts kept per hash of the physical page number
   (Restharrow-IFU specification, section 4.2). Pages that share a hash share a
   version.
+
+Addresses wrap modulo 2\ :sup:`48`, so the window after 0xFFFF_FFFF_FFE0 is at
+0 and the page after VPN 2\ :sup:`36`\ -1 is VPN 0.
 
 
 4. Windows and traces
@@ -209,9 +212,9 @@ listed by kind in the following table.
 | ``window_version_first``  | version of PPN(A) | version of       | 0               | 0                      |
 |                           |                   | PPN(A)           |                 |                        |
 +---------------------------+-------------------+------------------+-----------------+------------------------+
-| ``window_version_second`` | version of the    | 0                | 0               | after a cut, the       |
-|                           | next page's PPN   |                  |                 | current version of the |
-|                           | if the window     |                  |                 | next page's PPN if     |
+| ``window_version_second`` | version of the    | 0                | 0               | after a cut, the next  |
+|                           | next page's PPN   |                  |                 | page's version as read |
+|                           | if the window     |                  |                 | for the cut window if  |
 |                           | needs the next    |                  |                 | VPN(A)+1 hit in the    |
 |                           | page, else 0      |                  |                 | micro-TLB, else 0; 0   |
 |                           |                   |                  |                 | after a first-page     |
@@ -377,6 +380,8 @@ taken at edge n + 9. This holds with an empty redirect queue, no fill or snoop,
 ``window_ready`` at 1 and hits in the micro-TLB and code buffer. The
 specification's limit is 10 cycles. Under the same conditions the unit delivers
 one window a cycle, including windows that need the next page and are stitched.
+While fills or snoops arrive back to back at the rate that their ports allow,
+fetch may make no progress. It resumes at full rate when they stop.
 
 
 5. Code buffer, versions and micro-TLB
@@ -397,8 +402,9 @@ read before that cycle do not see it.
 While ``CONTROL.parity_inject`` is 1, every fill writes its tag into the copy
 selected by ``CONTROL.inject_copy`` with the parity bit inverted. A tag with a
 parity error is treated as a miss of its way in fetch, clears the way's valid
-bit and is counted in ``PARITY_ERRORS``. When several ways of a set hit, the
-lowest way is used.
+bit and is counted in ``PARITY_ERRORS``. Only the tags of valid ways are
+checked for parity, in fetch and in the snoop sweep. When several ways of a set
+hit, the lowest way is used.
 
 5.2 Snoops and invalidates
 --------------------------
@@ -424,12 +430,12 @@ carries the old version, and the translator discards it by that version.
 
 The micro-TLB has 16 entries. A micro-TLB fill whose virtual page matches a
 valid entry replaces that entry. Otherwise it goes into the lowest invalid
-entry, or else into the entry under a 4-bit round-robin pointer. A micro-TLB
-fill is written in the cycle after its transfer, and it clears the entry's
-stale mark, except when a snoop marks entries stale in the same cycle and the
-filled page has the snooped hash. The entry is then written stale. A stale
-entry still translates the window's own page but fails every stitch into its
-page.
+entry, or else into the entry under a 4-bit round-robin pointer. The pointer
+advances by one each time it chooses the entry. A micro-TLB fill is written in
+the cycle after its transfer, and it clears the entry's stale mark, except when
+a snoop marks entries stale in the same cycle and the filled page has the
+snooped hash. The entry is then written stale. A stale entry still translates
+the window's own page but fails every stitch into its page.
 
 A lookup in the cycle of a micro-TLB fill sees the old contents. Each window
 records a 3-bit count of micro-TLB fills at its lookup. If fetch is about to
@@ -440,7 +446,8 @@ window is fetched again at once instead of waiting.
 ---------------------
 
 After ``rst_n`` every code buffer line and micro-TLB entry is invalid, there is
-no outstanding miss, and every page version is 0.
+no outstanding miss, every page version is 0, and every round-robin pointer, of
+each code-buffer set and of the micro-TLB, is 0.
 
 
 6. Registers
@@ -449,25 +456,27 @@ no outstanding miss, and every page version is 0.
 The registers are 32 bits wide, in the ``clk`` domain, behind the register
 port. They are listed in the following table.
 
-=======  =================  ======  =================  ==================================================
-Address  Name               Access  Reset              Fields
-=======  =================  ======  =================  ==================================================
-0x0000   ``IDENT``          RO      0x5249_0100        [31:0] 0x5249_0100 + ``TRACE_DEPTH``
-                                    + depth            (0x5249_0106 at depth 6)
-0x0004   ``CONTROL``        RW      0                  [0] parity_inject, [1] inject_copy
-                                                       (section 5.1), [31:2] read as 0
-0x0008   ``STATUS``         RO      0                  [0] table_ready, [1] miss_outstanding,
-                                                       [2] waiting_for_fill, [3] waiting_for_tlb,
-                                                       [31:4] 0
-0x0010   ``WINDOWS``        RW      0                  windows of kind 0 and 1 transferred
-0x0014   ``MISSES``         RW      0                  miss records transferred
-0x0018   ``RESTARTS``       RW      0                  cut windows handled (stitch failures)
-0x001C   ``SNOOPS``         RW      0                  snoops taken
-0x0020   ``PARITY_ERRORS``  RW      0                  cycles in which a tag parity error was found,
-                                                       in fetch or in a snoop sweep
-0x0030   ``STITCH_CONTROL`` RW      0                  [0] version_check_disable (section 4.4),
-                                                       [31:1] read as 0
-=======  =================  ======  =================  ==================================================
+=======  ==================  ======  =================  ==================================================
+Address  Name                Access  Reset              Fields
+=======  ==================  ======  =================  ==================================================
+0x0000   ``IDENT``           RO      0x5249_0100        [31:0] 0x5249_0100 + ``TRACE_DEPTH``
+                                     + depth            (0x5249_0106 at depth 6)
+0x0004   ``CONTROL``         RW      0                  [0] parity_inject, [1] inject_copy
+                                                        (section 5.1), [31:2] read as 0
+0x0008   ``STATUS``          RO      0                  [0] table_ready, [1] miss_outstanding,
+                                                        [2] waiting_for_fill, [3] waiting_for_tlb,
+                                                        [31:4] 0
+0x0010   ``WINDOWS``         RW      0                  windows of kind 0 and 1 transferred
+0x0014   ``MISSES``          RW      0                  miss records transferred
+0x0018   ``RESTARTS``        RW      0                  windows whose stitch failed, each counted once,
+                                                        also when its record replaces it or a redirect
+                                                        abandons its restart
+0x001C   ``SNOOPS``          RW      0                  snoops taken
+0x0020   ``PARITY_ERRORS``   RW      0                  cycles in which a tag parity error was found,
+                                                        in fetch or in a snoop sweep
+0x0030   ``STITCH_CONTROL``  RW      0                  [0] version_check_disable (section 4.4),
+                                                        [31:1] read as 0
+=======  ==================  ======  =================  ==================================================
 
 ``STATUS.table_ready`` rises when the page-version table clear after ``rst_n``
 is done. ``STATUS.miss_outstanding`` is 1 from a miss record in stage 2 until a
@@ -531,8 +540,8 @@ that the table allows is correct.
 |      |                          | on the east port is free.                                          |
 +------+--------------------------+--------------------------------------------------------------------+
 | M9   | A snoop and a stitch     | The page's micro-TLB entry is stale, so the stitch fails and the   |
-|      | into a page of the same  | next-page record carries the current version. A micro-TLB fill of  |
-|      | hash                     | the page clears the stale mark.                                    |
+|      | into a page of the same  | next-page record carries the page's version as read for the cut    |
+|      | hash                     | window. A micro-TLB fill of the page clears the stale mark.        |
 +------+--------------------------+--------------------------------------------------------------------+
 | M10  | A micro-TLB fill and a   | The lookup sees the old contents. If its window then turns to wait |
 |      | lookup in the same cycle | for a micro-TLB fill, it is fetched again at once instead (section |
@@ -613,11 +622,16 @@ at least 80 ns with both clocks running (Restharrow-IFU specification, section
 | Port             | ``rst_n`` takes effect         | ``reg_rst_n`` takes      | After the release          |
 |                  |                                | effect                   |                            |
 +==================+================================+==========================+============================+
-| ``redirect_*``   | ``redirect_ready`` falls.      | No effect.               | Ready about 131 cycles     |
-|                  | Redirects taken and not yet    |                          | after ``rst_n`` rises,     |
-|                  | started are lost, including    |                          | once the page-version      |
-|                  | those taken while the pin was  |                          | table is clear.            |
-|                  | low.                           |                          |                            |
+| ``redirect_*``   | ``redirect_ready`` falls.      | No effect.               | The west ready outputs     |
+|                  | Redirects taken and not yet    |                          | rise together at the 130th |
+|                  | started are lost, including    |                          | ``clk`` edge after the     |
+|                  | those taken while the pin was  |                          | first edge that follows    |
+|                  | low.                           |                          | the release, or one edge   |
+|                  |                                |                          | later when the release is  |
+|                  |                                |                          | too close to that edge to  |
+|                  |                                |                          | be sampled. The            |
+|                  |                                |                          | page-version table is then |
+|                  |                                |                          | clear.                     |
 +------------------+--------------------------------+--------------------------+----------------------------+
 | ``tlb_fill_*``   | ``tlb_fill_ready`` falls. The  | No effect.               | As ``redirect_*``.         |
 |                  | micro-TLB is emptied, also of  |                          |                            |
@@ -645,13 +659,16 @@ at least 80 ns with both clocks running (Restharrow-IFU specification, section
 |                  | and the waiting invalidate is  |                          |                            |
 |                  | lost.                          |                          |                            |
 +------------------+--------------------------------+--------------------------+----------------------------+
-| ``csr_*``        | An open request ends with      | ``csr_ack`` falls. An    | After ``rst_n``, a request |
-|                  | ``csr_ack``, ``csr_error`` at  | acknowledge raised while | raised within three        |
-|                  | 1 and read data 0, within four | the pin was low is a     | ``reg_clk`` cycles may be  |
-|                  | ``reg_clk`` cycles, unless     | real response, and an    | refused with ``csr_error`` |
-|                  | ``csr_ack`` has already risen. | access already performed | or performed (free), and a |
-|                  | No new request is started. The | stands. ``csr_req`` must | later one is performed.    |
-|                  | registers are cleared.         | be low at the release,   | After ``reg_rst_n``, a     |
-|                  |                                | or it is taken as a new  | request raised in the      |
-|                  |                                | request.                 | first cycle is performed.  |
+| ``csr_*``        | An open request ends within    | ``csr_ack`` falls. An    | After ``rst_n``, a request |
+|                  | four ``reg_clk`` cycles, with  | acknowledge raised while | raised within three        |
+|                  | ``csr_ack``, ``csr_error`` at  | the pin was low is a     | ``reg_clk`` cycles may be  |
+|                  | 1 and read data 0, or with its | real response, and an    | refused with ``csr_error`` |
+|                  | normal response when its       | access already performed | or performed (free), and a |
+|                  | access was performed before    | stands. ``csr_req`` must | later one is performed.    |
+|                  | ``rst_n`` took effect (free).  | be low at the release,   | After ``reg_rst_n``, a     |
+|                  | A request raised while         | or it is taken as a new  | request raised in the      |
+|                  | ``rst_n`` is low ends with     | request.                 | first cycle is performed.  |
+|                  | ``csr_error`` at 1 and read    |                          |                            |
+|                  | data 0. The registers are      |                          |                            |
+|                  | cleared.                       |                          |                            |
 +------------------+--------------------------------+--------------------------+----------------------------+

@@ -50,8 +50,9 @@ only its W bit (bit 3) affects the length. A REX followed by another prefix,
 legacy or REX, is counted and otherwise ignored.
 
 Where an opcode or escape is expected, C5 and C4 start a VEX prefix. A VEX
-prefix after a 66, F2, F3, F0 or REX prefix is invalid. Other legacy prefixes
-may precede it.
+prefix after a 66, F2, F3, F0 or REX prefix anywhere among the prefixes is
+invalid, also after a REX that is otherwise ignored. Other legacy prefixes may
+precede it.
 
 
 3. One-byte map

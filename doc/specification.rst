@@ -1223,14 +1223,18 @@ What each reset does is listed in the following table.
 +---------------+--------------------------------------+--------------------+------------------------------------+
 | Reset         | Clears                               | Keeps              | Register port                      |
 +===============+======================================+====================+====================================+
-| ``rst_n``     | The whole ``clk`` domain: redirect   | The ``reg_clk``    | An open request is ended with      |
-| alone         | queue, pipeline, trace buffer,       | half of the        | ``csr_ack`` and ``csr_error`` at 1 |
-|               | micro-TLB, code buffer valid bits    | bridge.            | and read data 0, and no new one is |
-|               | (the cached code is lost),           |                    | started while the ``clk`` side is  |
-|               | outstanding miss, snoop state,       |                    | in reset. After reset the ``clk``  |
-|               | registers and counters. The          |                    | half acts only on a request that   |
-|               | page-version table is then cleared   |                    | it has first seen low.             |
-|               | (section 7.4).                       |                    |                                    |
+| ``rst_n``     | The whole ``clk`` domain: redirect   | The ``reg_clk``    | An open request ends within four   |
+| alone         | queue, pipeline, trace buffer,       | half of the        | ``reg_clk`` cycles, with           |
+|               | micro-TLB, code buffer valid bits    | bridge.            | ``csr_ack``, ``csr_error`` at 1    |
+|               | (the cached code is lost),           |                    | and read data 0, or with its       |
+|               | outstanding miss, snoop state,       |                    | normal response when its access    |
+|               | registers and counters. The          |                    | was performed before ``rst_n``     |
+|               | page-version table is then cleared   |                    | took effect (free). A request      |
+|               | (section 7.4).                       |                    | raised while ``rst_n`` is low ends |
+|               |                                      |                    | with ``csr_error`` at 1 and read   |
+|               |                                      |                    | data 0. After reset the ``clk``    |
+|               |                                      |                    | half acts only on a request that   |
+|               |                                      |                    | it has first seen low.             |
 +---------------+--------------------------------------+--------------------+------------------------------------+
 | ``reg_rst_n`` | The ``reg_clk`` half (port           | Registers,         | ``csr_ack`` falls when the reset   |
 | alone         | registers, request and acknowledge   | counters and       | takes effect. An access that the   |
@@ -1269,8 +1273,10 @@ the register port would hang.
 
 When ``rst_n`` is released, the unit writes zero into the 128 rows of all four
 page-version macros, one row per cycle. No west port is ready until this is
-done, which is shown by ``STATUS.table_ready``. ``redirect_ready`` therefore
-rises about 131 ``clk`` cycles after the release, including the synchronizer.
+done, which is shown by ``STATUS.table_ready``. The west ready outputs
+therefore rise together at the 130th ``clk`` edge after the first edge that
+follows the release, or one edge later when the release is too close to that
+edge to be sampled.
 
 
 8. Scan and clock gating
