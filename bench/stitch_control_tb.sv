@@ -922,7 +922,8 @@ module stitch_control_tb;
     mask     = '0;
     last_end = -1;
     position = at.entry;
-    while (position < WINDOW_BYTES && position + lengths[position] <= page_bytes) begin
+    while (position < WINDOW_BYTES && position + lengths[position] <= page_bytes
+           && decide_end(bytes, position) <= page_bytes) begin
       mask[position] = 1'b1;
       last_end       = position + lengths[position];
       position       = last_end;

@@ -1408,7 +1408,10 @@ Run                             Main cases
                                 figures, activity for power
 ``test=crossing``               page crossings, stitch failures and restarts,
                                 hash-sharing pages, the 12-bit version wrap,
-                                a snoop's stale mark in each micro-TLB entry
+                                a snoop's stale mark in each micro-TLB entry,
+                                a VEX prefix and a prefix run on the last
+                                bytes of a page whose length the next page
+                                decides
 ``test=straddle``               instructions starting at offsets 18 to 31,
                                 instructions carried into cut windows, and a
                                 table of every opcode, prefix, VEX and ModRM

@@ -217,20 +217,76 @@ def boundary_mask(starts):
     return mask
 
 
+def decide_end(data, position):
+    """Window position just past the bytes that decide the length at position.
+
+    These are the prefixes, escape and VEX bytes, opcode, ModRM and SIB.
+    Displacements and immediates never decide a length.
+    """
+    def at(index):
+        return data[index] if index < min(len(data), FETCH_BYTES) else 0
+
+    def sib(modrm):
+        return int(modrm >> 6 != 3 and modrm & 7 == 4)
+
+    # prefixes
+    start = position
+    while start < position + MAX_LENGTH and (at(start) in LEGACY_PREFIXES or 0x40 <= at(start) <= 0x4F):
+        start += 1
+    if start == position + MAX_LENGTH:
+        return position + MAX_LENGTH
+
+    # opcode forms
+    opcode = at(start)
+    if opcode == 0xC4:
+        vex_map = at(start + 1) & 0x1F
+        if vex_map not in (1, 2, 3):
+            end = start + 2
+        else:
+            modrm = int(vex_map != 1 or at(start + 3) != 0x77)
+            end = start + 4 + modrm + (sib(at(start + 4)) if modrm else 0)
+    elif opcode == 0xC5:
+        modrm = int(at(start + 2) != 0x77)
+        end = start + 3 + modrm + (sib(at(start + 3)) if modrm else 0)
+    elif opcode == 0x0F and at(start + 1) in (0x38, 0x3A):
+        end = start + 4 + sib(at(start + 3))
+    elif opcode == 0x0F:
+        second = at(start + 1)
+        if second in TWO_BYTE_INVALID:
+            end = start + 2
+        else:
+            modrm = int(second not in TWO_BYTE_NO_MODRM)
+            end = start + 2 + modrm + (sib(at(start + 2)) if modrm else 0)
+    elif opcode in ONE_BYTE_INVALID:
+        end = start + 1
+    else:
+        modrm = int(opcode in ONE_BYTE_MODRM)
+        end = start + 1 + modrm + (sib(at(start + 1)) if modrm else 0)
+    return min(end, position + MAX_LENGTH)
+
+
 def cut_decision(fetched, entry, page_bytes):
     """Stage 7 handling of a window whose stitch failed.
 
     Returns (action, kept starts, restart offset): action is 'carried' when
     the carried instruction ends past the page, 'record' when no instruction
-    ends in the page, 'cut_end' when the last kept instruction ends at the
-    page end and 'cut' otherwise.
+    is kept, 'cut_end' when the last kept instruction ends at the page end
+    and 'cut' otherwise.
+
+    A start is kept while its instruction and the bytes that decide its
+    length lie in the page. An invalid or over-long encoding can have length
+    1 and still be decided by a zeroed byte of the next page.
     """
     zeroed = [value if index < page_bytes else 0 for index, value in enumerate(fetched)]
     lengths = window_lengths(zeroed)
     if entry > page_bytes:
         return "carried", [], None
     starts, _ = mark_boundaries(lengths, entry)
-    kept = [p for p in starts if p + lengths[p] <= page_bytes]
+    kept = []
+    for p in starts:
+        if p + lengths[p] > page_bytes or decide_end(zeroed, p) > page_bytes:
+            break
+        kept.append(p)
     if not kept:
         return "record", [], entry
     last_end = kept[-1] + lengths[kept[-1]]
@@ -735,6 +791,27 @@ def self_test():
     fetched = NOP9 + [0x90] * 37
     action, kept, restart = cut_decision(fetched, 0, 7)
     check(action == "record" and restart == 0, f"crossing instruction at the entry: {action} {restart}")
+
+    # C4 at page offset 4095, its map byte in the next page
+    vex = [0xC4, 0xE2, 0x79, 0x18, 0x05, 0x11, 0x22, 0x33, 0x44]
+    fetched = [0x90] * 25 + vex + [0x90] * 12
+    action, kept, restart = cut_decision(fetched, 0, 26)
+    check(action == "cut" and kept == list(range(25)) and restart == 25, f"VEX at the page end: {action} {restart}")
+    fetched = vex + [0x90] * 37
+    action, kept, restart = cut_decision(fetched, 0, 1)
+    check(action == "record" and restart == 0, f"VEX window at 4095: {action} {restart}")
+    starts, _ = mark_boundaries(window_lengths(fetched), 0)
+    check(starts[:2] == [0, 9], f"stitched VEX window: starts {starts[:3]}")
+
+    # 14 prefixes from page offset 4082, the opcode in the next page
+    fetched = [0x90] * 12 + [0x2E] * 14 + [0x90] * 20
+    action, kept, restart = cut_decision(fetched, 0, 26)
+    check(action == "cut" and kept == list(range(12)) and restart == 12, f"prefixes at the page end: {action} {restart}")
+    fetched = [0x2E] * 14 + [0x90] * 32
+    action, kept, restart = cut_decision(fetched, 0, 14)
+    check(action == "record" and restart == 0, f"prefix window at 4082: {action} {restart}")
+    starts, _ = mark_boundaries(window_lengths(fetched), 0)
+    check(starts[:2] == [0, 15], f"stitched prefix window: starts {starts[:3]}")
 
     # stitch decision, bit at 0 as in release 1.1
     for hit in (0, 1):

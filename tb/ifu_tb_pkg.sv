@@ -287,6 +287,60 @@ package ifu_tb_pkg;
     end
   endfunction
 
+  function automatic bit has_sib(input logic [7:0] modrm);
+    return modrm[7:6] != 2'b11 && modrm[2:0] == 3'd4;
+  endfunction
+
+  // Position just past the bytes that decide the length at position: prefixes,
+  // escape and VEX bytes, opcode, ModRM and SIB. Bytes past the fetch read as 0.
+  function automatic int decide_end(input fetch_bytes_t fetched, input int position);
+    logic [7:0] bytes [FETCH_BYTES + 4];
+    logic [7:0] op;
+    int         index;
+    int         decided;
+    bit         modrm;
+
+    for (int k = 0; k < FETCH_BYTES + 4; k++) begin
+      bytes[k] = (k < FETCH_BYTES) ? fetched[k] : 8'h00;
+    end
+
+    // prefixes
+    index = position;
+    while (index < position + 15 && (is_legacy_prefix(bytes[index]) || bytes[index][7:4] == 4'h4)) begin
+      index++;
+    end
+    if (index == position + 15) return position + 15;
+
+    // opcode forms
+    op = bytes[index];
+    if (op == 8'hC4) begin
+      if (bytes[index + 1][4:0] < 5'd1 || bytes[index + 1][4:0] > 5'd3) begin
+        decided = index + 2;
+      end else begin
+        modrm   = !(bytes[index + 1][4:0] == 5'd1 && bytes[index + 3] == 8'h77);
+        decided = index + 4 + int'(modrm) + int'(modrm && has_sib(bytes[index + 4]));
+      end
+    end else if (op == 8'hC5) begin
+      modrm   = bytes[index + 2] != 8'h77;
+      decided = index + 3 + int'(modrm) + int'(modrm && has_sib(bytes[index + 3]));
+    end else if (op == 8'h0F && (bytes[index + 1] == 8'h38 || bytes[index + 1] == 8'h3A)) begin
+      decided = index + 4 + int'(has_sib(bytes[index + 3]));
+    end else if (op == 8'h0F) begin
+      if (two_byte_invalid(bytes[index + 1])) begin
+        decided = index + 2;
+      end else begin
+        modrm   = !two_byte_no_modrm(bytes[index + 1]);
+        decided = index + 2 + int'(modrm) + int'(modrm && has_sib(bytes[index + 2]));
+      end
+    end else if (one_byte_invalid(op)) begin
+      decided = index + 1;
+    end else begin
+      modrm   = one_byte_modrm(op);
+      decided = index + 1 + int'(modrm) + int'(modrm && has_sib(bytes[index + 1]));
+    end
+    return (decided < position + 15) ? decided : position + 15;
+  endfunction
+
   // Start mask from the entry offset; carry is the first position past the window, minus 32
   function automatic void mark_starts(input window_lengths_t lengths, input int entry,
                                       output logic [31:0] mask, output int carry, output int last_start);

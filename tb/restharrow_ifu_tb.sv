@@ -298,12 +298,23 @@ module restharrow_ifu_tb;
     return {VPN_BASE + 36'(index / PAGE_BYTES), 12'(index % PAGE_BYTES)};
   endfunction
 
-  // Virtual pages 0 to 15 hold the image; pages 32 to 47 map to the same physical pages
-  localparam int VIRTUAL_PAGES = 48;
+  // Virtual pages 0 to 15 hold the image; pages 32 to 47 map to the same physical pages.
+  // Pages 64 to 67 are placed by a test at any virtual and physical page, and keep
+  // their bytes in an image page that is not mapped.
   localparam int ALIAS_BASE    = 32;
+  localparam int PLACED_BASE   = 64;
+  localparam int PLACED_PAGES  = 4;
+  localparam int VIRTUAL_PAGES = PLACED_BASE + PLACED_PAGES;
+
+  logic [35:0] placed_virtual  [PLACED_PAGES];
+  logic [26:0] placed_physical [PLACED_PAGES] = '{default: 27'h0};
+  int          placed_image    [PLACED_PAGES];
 
   function automatic int page_of_vpn(input logic [35:0] virtual_page);
     logic [35:0] delta;
+    for (int k = 0; k < PLACED_PAGES; k++) begin
+      if (placed_physical[k] != '0 && placed_virtual[k] == virtual_page) return PLACED_BASE + k;
+    end
     if (virtual_page < VPN_BASE) return -1;
     delta = virtual_page - VPN_BASE;
     if (delta <= 36'd16 || (delta >= 36'(ALIAS_BASE) && delta <= 36'(ALIAS_BASE + 16))) return int'(delta);
@@ -313,10 +324,16 @@ module restharrow_ifu_tb;
   function automatic logic [26:0] physical_of(input int page);
     if (page >= 0 && page < PAGES) return PHYSICAL_PAGE[page];
     if (page >= ALIAS_BASE && page < ALIAS_BASE + PAGES) return PHYSICAL_PAGE[page - ALIAS_BASE];
+    if (page >= PLACED_BASE && page < VIRTUAL_PAGES) return placed_physical[page - PLACED_BASE];
     return '0;
   endfunction
 
+  function automatic logic [35:0] virtual_of(input int page);
+    return (page >= PLACED_BASE) ? placed_virtual[page - PLACED_BASE] : VPN_BASE + 36'(page);
+  endfunction
+
   function automatic int image_page(input int page);
+    if (page >= PLACED_BASE) return placed_image[page - PLACED_BASE];
     return (page >= ALIAS_BASE) ? page - ALIAS_BASE : page;
   endfunction
 
@@ -329,6 +346,9 @@ module restharrow_ifu_tb;
       if (page_mapped(k) && PHYSICAL_PAGE[k] == physical_page) begin
         return k;
       end
+    end
+    for (int k = 0; k < PLACED_PAGES; k++) begin
+      if (placed_physical[k] != '0 && placed_physical[k] == physical_page) return placed_image[k];
     end
     return -1;
   endfunction
@@ -636,7 +656,8 @@ module restharrow_ifu_tb;
     return 1'b1;
   endfunction
 
-  // Kept starts of a window whose stitch failed; returns 0 when no instruction ends in the page
+  // Kept starts of a window whose stitch failed; returns 0 when none is kept. A start
+  // is kept while its instruction and the bytes that decide its length are in the page.
   function automatic bit kept_starts(input fetch_bytes_t bytes, input int entry, input int page_bytes,
                                      output logic [31:0] mask, output int last_end);
     window_lengths_t lengths;
@@ -645,7 +666,8 @@ module restharrow_ifu_tb;
     mask     = '0;
     last_end = -1;
     position = entry;
-    while (position < WINDOW_BYTES && position + lengths[position] <= page_bytes) begin
+    while (position < WINDOW_BYTES && position + lengths[position] <= page_bytes
+           && decide_end(bytes, position) <= page_bytes) begin
       mask[position] = 1'b1;
       last_end       = position + lengths[position];
       position       = last_end;
@@ -1330,7 +1352,7 @@ module restharrow_ifu_tb;
 
   function automatic void request_tlb(input int page, input logic [11:0] version, input int delay);
     tlb_request_t request;
-    request.virtual_page  = VPN_BASE + 36'(page);
+    request.virtual_page  = virtual_of(page);
     request.physical_page = physical_of(page);
     request.version       = version;
     request.due           = cycle + delay;
@@ -2048,7 +2070,10 @@ module restharrow_ifu_tb;
     start_run();
     case (test_name)
       "workload":     run_workload();
-      "crossing":     run_crossing();
+      "crossing":     begin
+                        run_crossing();
+                        run_cut_decided();
+                      end
       "straddle":     run_straddle();
       "misses":       run_misses();
       "backpressure": run_backpressure();

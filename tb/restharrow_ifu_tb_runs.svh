@@ -1805,3 +1805,100 @@
       end
     end
   endtask
+
+  // ==========================================================================
+  // cut_decided: length-1 encodings decided by bytes of the next page
+  // ==========================================================================
+
+  // Test page over an unmapped image page, filled with one-byte NOPs
+  task automatic place_page(input int slot, input logic [35:0] virtual_page, input logic [26:0] physical_page,
+                            input int storage);
+    if (page_mapped(storage)) fail($sformatf("image page %0d is mapped and cannot hold a placed page", storage));
+    placed_virtual[slot]  = virtual_page;
+    placed_physical[slot] = physical_page;
+    placed_image[slot]    = storage;
+    for (int i = storage * PAGE_BYTES; i < (storage + 1) * PAGE_BYTES; i++) begin
+      image_now[i]   = 8'h90;
+      image_epoch[i] = 8'h90;
+    end
+  endtask
+
+  task automatic place_bytes(input int slot, input int offset, input logic [7:0] values [$]);
+    foreach (values[k]) begin
+      image_now[placed_image[slot] * PAGE_BYTES + offset + k]   = values[k];
+      image_epoch[placed_image[slot] * PAGE_BYTES + offset + k] = values[k];
+    end
+  endtask
+
+  // Byte at an offset from the start of placed page 0, running on into page 1
+  function automatic logic [7:0] placed_byte(input int offset);
+    return image_now[placed_image[offset / PAGE_BYTES] * PAGE_BYTES + offset % PAGE_BYTES];
+  endfunction
+
+  // The window at page offset 4070 of placed pages 0 and 1 is cut because the
+  // second page's micro-TLB entry holds version 001. Its kept starts end at the
+  // restart offset, whose own window is replaced by a next-page record. After a
+  // fill at version 000 the restarted window delivers the instruction whole.
+  task automatic cut_across(input logic [31:0] boundary, input int restart, input int length, input string what);
+    logic [47:0] window;
+    logic [47:0] restarted;
+    int          next_start;
+
+    window    = {placed_virtual[0], 12'd4070};
+    restarted = {placed_virtual[0], 12'(restart)};
+    auto_tlb  = 1'b0;
+    request_tlb(PLACED_BASE, 12'h000, 0);
+    request_tlb(PLACED_BASE + 1, 12'h001, 0);
+    wait_quiet(10, 2000);
+    send_redirect(window);
+
+    // both lines miss, the second one in the next page
+    expect_opening(KIND_MISS, {9'h000, placed_physical[0], 6'd63, 6'h00}, 1'b1, {what, ": miss record of the first line"});
+    expect_opening(KIND_MISS, {9'h000, placed_physical[1], 6'd0, 6'h00}, 1'b0, {what, ": miss record of the second line"});
+
+    // cut window and re-steer with no record
+    expect_opening(KIND_CUT, window, 1'b0, {what, ": cut window"});
+    if (last_item.boundary != boundary) begin
+      fail($sformatf("%s: cut window boundary %h, expected %h", what, last_item.boundary, boundary));
+    end
+    expect_opening(KIND_PAGE, {placed_virtual[1], 12'h000}, 1'b1, {what, ": next-page record of the re-steered window"});
+
+    // stitched window after the micro-TLB fill
+    request_tlb(PLACED_BASE + 1, 12'h000, 0);
+    expect_opening(KIND_FETCHED, restarted, 1'b1, {what, ": stitched window"});
+    next_start = 1;
+    while (next_start < WINDOW_BYTES && !last_item.boundary[next_start]) next_start++;
+    if (!last_item.boundary[0] || next_start != length) begin
+      fail($sformatf("%s: stitched window boundary %h, expected an instruction of %0d bytes at byte 0", what,
+                     last_item.boundary, length));
+    end
+    for (int j = 0; j < length; j++) begin
+      if (last_item.data[8*j +: 8] != placed_byte(restart + j)) begin
+        fail($sformatf("%s: stitched window byte %0d is %h, expected %h", what, j, last_item.data[8*j +: 8],
+                       placed_byte(restart + j)));
+      end
+    end
+    auto_tlb = 1'b1;
+    park();
+  endtask
+
+  task automatic run_cut_decided();
+    logic [7:0] prefixes [$];
+
+    // C4 on the last byte of the page, its map byte in the next page, from a
+    // reset so that the earlier cases leave no version or micro-TLB entry
+    reset_unit();
+    place_page(0, 36'h4_6808_B56C, 27'h5B3_4CC1, 6);
+    place_page(1, 36'h4_6808_B56D, 27'h5D4_BDE6, 11);
+    place_bytes(0, 4095, '{8'hC4});
+    place_bytes(1, 0, '{8'hE2, 8'h79, 8'h18, 8'h05, 8'h11, 8'h22, 8'h33, 8'h44});
+    cut_across(32'h01FF_FFFF, 4095, 9, "VEX across the page end");
+
+    // 14 prefixes at the page end, the opcode in the next page
+    reset_unit();
+    place_page(0, 36'h7_5E18_25D0, 27'h5F2_769D, 6);
+    place_page(1, 36'h7_5E18_25D1, 27'h6BC_1732, 11);
+    for (int k = 0; k < 14; k++) prefixes.push_back(8'h2E);
+    place_bytes(0, 4082, prefixes);
+    cut_across(32'h0000_0FFF, 4082, 15, "prefix run across the page end");
+  endtask
