@@ -16,46 +16,39 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 # ----------------------------------------------------------------------------
 
 # The flow serves each grade with its clk period (ps), build folder and
-# floorplan. Grade 770 is the RTL's own layout at 770 MHz; the delivered 770
-# and 800 MHz databases are the patched 1.2 base (BASE_COMMIT). Grade 900 is
-# the database of release 1.4, rebuilt from that release's commit in a folder
-# of its own (GRADE_COMMIT), so that the flow at the head can change without
-# moving it. Grade c800 is the compact derivative at 800 MHz of release 1.5,
-# rebuilt in the same way from that release's commit. Grade rf800 is the
-# register-file derivative at 800 MHz, laid out on all layers in its own
-# outline (FLOORPLAN) from its own file list, which takes the bank wrapper of
-# rtl/rf800. SHIFT_BOUND bounds the asynchronous paths in shift mode, where
-# the clocks run at 10 ns.
+# floorplan, and every grade is laid out on all layers from the RTL. Grade 770
+# gives the 770 MHz database, from which the timing ECO makes the 800 MHz one
+# (eco/eco.mk). Grade 900 is the 900 MHz database in the same outline. Grade
+# c800 is the compact derivative at 800 MHz and grade rf800 the register-file
+# derivative at 800 MHz, each in its own outline (FLOORPLAN); rf800 reads its
+# own file list, which takes the bank wrapper of rtl/rf800. Every grade fixes
+# its pins where the released abstract of its outline has them (PIN_LEF).
+# SHIFT_BOUND bounds the asynchronous paths in shift mode, where the clocks
+# run at 10 ns.
 GRADE ?= 770
 
 ifeq ($(GRADE),900)
-GRADE_COMMIT  := 1ba8dfc
-GRADE_DIR     := build/base900
-GRADE_SOURCE  := $(GRADE_DIR)/source
-BUILD         := $(GRADE_SOURCE)/build/flow900
+BUILD         := build/flow900
 CLK_PERIOD    := 1111.1
 SHIFT_BOUND   := 1298.7
-BASE_COMMIT   :=
 FLOORPLAN     := 770
+PIN_LEF       := build/pins/$(TOP)_770.lef
 SIGNOFF_NAME  := $(TOP)-s900
 TIMING_PERIODS := 1111.1
 else ifeq ($(GRADE),c800)
-GRADE_COMMIT  := e62bc74
-GRADE_DIR     := build/basec800
-GRADE_SOURCE  := $(GRADE_DIR)/source
-BUILD         := $(GRADE_SOURCE)/build/flowc800
+BUILD         := build/flowc800
 CLK_PERIOD    := 1250
 SHIFT_BOUND   := 1250
-BASE_COMMIT   :=
 FLOORPLAN     := c800
+PIN_LEF       := build/pins/$(TOP)_c800.lef
 SIGNOFF_NAME  := $(TOP)-c800
 TIMING_PERIODS := 1250
 else ifeq ($(GRADE),rf800)
 BUILD         := build/flowrf800
 CLK_PERIOD    := 1250
 SHIFT_BOUND   := 1250
-BASE_COMMIT   :=
 FLOORPLAN     := rf800
+PIN_LEF       := build/pins/$(TOP)_rf800.lef
 SIGNOFF_NAME  := $(TOP)-rf800
 TIMING_PERIODS := 1250
 RTL_FILES     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_rf800.json"))["files"]))')
@@ -64,6 +57,7 @@ BUILD         := build/flow
 CLK_PERIOD    := 1298.7
 SHIFT_BOUND   := 1298.7
 FLOORPLAN     := 770
+PIN_LEF       := build/pins/$(TOP)_770.lef
 SIGNOFF_NAME  := $(TOP)
 TIMING_PERIODS := 1298.7 1250
 else
@@ -78,8 +72,8 @@ GRADE_ENV     := CLK_PERIOD=$(CLK_PERIOD) SHIFT_BOUND=$(SHIFT_BOUND)
 
 # The folders of the 900 MHz and derivative grades, which the 770 grade's
 # targets also read
-GRADE_900_BUILD  := build/base900/source/build/flow900
-GRADE_c800_BUILD := build/basec800/source/build/flowc800
+GRADE_900_BUILD  := build/flow900
+GRADE_c800_BUILD := build/flowc800
 GRADE_rf800_BUILD := build/flowrf800
 SYNTH_DIR    := $(BUILD)/synth
 RESULTS      := $(BUILD)/results/asap7/$(TOP)/base
@@ -130,14 +124,13 @@ endef
 config_section = awk -v want='$(1)' 'previous ~ /^\# -+$$/ && /^\# [A-Z]/ { section = substr($$0, 3) } \
                      { previous = $$0 } section ~ "^(" want ")$$"' flow/config.mk
 
-ifeq ($(GRADE_COMMIT),)
 $(BUILD)/synth.key: FORCE
 	$(call write_key, sha256sum $(RTL_FILES) tools/synth.tcl constraints/func.sdc; \
 	                  echo $(VT_FLAVOURS) $(MACROS) $(CLK_PERIOD); $(SYNTH_VERSION) 2>&1 | head -1)
 
-$(BUILD)/floorplan.key: $(SYNTH_DIR)/$(TOP).v FORCE
+$(BUILD)/floorplan.key: $(SYNTH_DIR)/$(TOP).v $(PIN_LEF) FORCE
 	$(call write_key, sha256sum $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/reset_synchronizers.txt \
-	                  flow/floorplan.tcl flow/floorplans.mk flow/anchors.tcl flow/pins.tcl flow/pins_fixed.tcl flow/pins_spread.tcl flow/pdn.tcl flow/scan.tcl \
+	                  flow/floorplan.tcl flow/floorplans.mk flow/tapcell.tcl flow/anchors.tcl flow/pins.tcl flow/pins_fixed.tcl flow/pins_spread.tcl flow/pdn.tcl flow/scan.tcl \
 	                  constraints/flow.sdc constraints/func.sdc $(PIN_LEF); echo $(CLK_PERIOD) $(SHIFT_BOUND) $(FLOORPLAN); \
 	                  $(call config_section,Design|Libraries|Floorplan|Power grid); $(LAYOUT_VERSION) 2>&1 | head -1)
 
@@ -157,23 +150,25 @@ $(BUILD)/route.key: $(RESULTS)/5_1_grt.odb FORCE
 
 $(BUILD)/final.key: $(RESULTS)/5_route.odb FORCE
 	$(call write_key, cat $(BUILD)/route.key; sha256sum flow/final_report.tcl; $(call config_section,Finish))
-endif
 
 # ----------------------------------------------------------------------------
-# Base release
+# Released pins
 # ----------------------------------------------------------------------------
 
-# Release 1.3 is a metal-only patch on the routed databases of release 1.2,
-# which are rebuilt from that release's commit and checked against their
-# digests (flow/patch.mk). With BASE_COMMIT empty the flow's own layout and
-# ECO give the databases.
-BASE_COMMIT ?= a1e0029
+# The abstracts of release 1.6, whose signal pins each grade keeps
+# (flow/pins_fixed.tcl), taken from that release's commit: the 770 MHz one
+# for grades 770 and 900, and each derivative's own
+PIN_COMMIT := 6494f06
+
+build/pins/$(TOP)_%.lef:
+	@mkdir -p $(@D)
+	git show $(PIN_COMMIT):views/$*/$(TOP).lef > $@.new
+	mv $@.new $@
 
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 
-ifeq ($(GRADE_COMMIT),)
 synth: $(SYNTH_DIR)/$(TOP).v
 
 $(SYNTH_DIR)/$(TOP).v: $(BUILD)/synth.key
@@ -202,13 +197,11 @@ $(RESULTS)/3_place.odb: $(BUILD)/place.key
 
 $(BUILD)/$(TOP).place.def: $(RESULTS)/3_place.odb
 	ODB=$< DEF=$@ $(LAYOUT_CMD) flow/write_def.tcl > $(BUILD)/write_def.log 2>&1
-endif
 
 # ----------------------------------------------------------------------------
 # Clock tree, routing and finish
 # ----------------------------------------------------------------------------
 
-ifeq ($(GRADE_COMMIT),)
 cts: $(RESULTS)/4_cts.odb
 
 $(RESULTS)/4_cts.odb: $(BUILD)/cts.key
@@ -227,9 +220,7 @@ $(RESULTS)/5_route.odb: $(BUILD)/route.key
 	$(call timed, $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,route)
 	@grep -h "DRT-9910\|DRT-0199\|Violations left" $(LOGS)/5_2_route.log | tail -1
 
-ifeq ($(BASE_COMMIT),)
 final: $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v
-endif
 
 $(RESULTS)/6_final.odb: $(BUILD)/final.key
 	$(call timed, $(ORFS) do-finish,final)
@@ -239,7 +230,6 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 
 gds: $(FINAL)/$(TOP).gds
 
-ifeq ($(BASE_COMMIT),)
 $(FINAL)/$(TOP).def: $(RESULTS)/6_final.odb flow/write_def.tcl
 	@mkdir -p $(@D)
 	ODB=$< DEF=$@ $(LAYOUT_CMD) flow/write_def.tcl > $(FINAL)/write_def.log 2>&1
@@ -251,33 +241,6 @@ $(FINAL)/$(TOP).gds: $(RESULTS)/6_final.gds
 $(FINAL)/$(TOP).v: $(RESULTS)/6_final.odb
 	@mkdir -p $(@D)
 	cp $(RESULTS)/6_final.v $@
-endif
-endif
-
-# ----------------------------------------------------------------------------
-# Released grade
-# ----------------------------------------------------------------------------
-
-# A grade with a GRADE_COMMIT is rebuilt by that commit's own files in a
-# folder of its own, and the targets below read its netlist, placement and
-# routed database as they read the flow's. Its digest is checked among its
-# own checks (digest-check).
-ifneq ($(GRADE_COMMIT),)
-GRADE_TARGETS := $(SYNTH_DIR)/$(TOP).v $(BUILD)/$(TOP).place.def \
-                 $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v
-
-$(GRADE_DIR)/commit.key: FORCE
-	$(call write_key, echo $(GRADE_COMMIT) $(GRADE))
-
-$(GRADE_TARGETS) $(RESULTS)/3_place.odb $(RESULTS)/6_final.odb &: $(GRADE_DIR)/commit.key
-	rm -rf $(GRADE_SOURCE) && mkdir -p $(GRADE_SOURCE)/build
-	git archive $(GRADE_COMMIT) | tar -x -C $(GRADE_SOURCE)
-	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -C $(GRADE_SOURCE) GRADE=$(GRADE) THREADS=$(THREADS) \
-	    $(patsubst $(GRADE_SOURCE)/%,%,$(GRADE_TARGETS)) > $(GRADE_DIR)/build.log 2>&1; status=$$?; \
-	echo "grade-$(GRADE) $$(( $$(date +%s) - start )) s" >> $(GRADE_DIR)/run_times.txt; \
-	if [ $$status -ne 0 ]; then tail -5 $(GRADE_DIR)/build.log; exit 1; fi
-endif
 
 # ----------------------------------------------------------------------------
 # Layout reports and picture
@@ -291,7 +254,7 @@ report-cts:   STAGE_ODB = $(RESULTS)/4_cts.odb
 report-cts:   PARASITICS = placement
 report-grt:   STAGE_ODB = $(RESULTS)/5_1_grt.odb
 report-grt:   PARASITICS = global_route
-report-final: STAGE_ODB = $(if $(BASE_COMMIT),$(FINAL)/$(TOP).odb,$(RESULTS)/6_final.odb)
+report-final: STAGE_ODB = $(RESULTS)/6_final.odb
 report-final: PARASITICS = extraction
 
 report-cts report-grt report-final: report-%:
@@ -416,7 +379,7 @@ endif
 # Setup slack of each interface's input and output paths at SS in func,
 # extracted, on the routed database of the grade. It reads the database as
 # it stands.
-PORT_SLACK_ODB ?= $(if $(BASE_COMMIT),$(FINAL)/$(TOP).odb,$(RESULTS)/6_final.odb)
+PORT_SLACK_ODB ?= $(RESULTS)/6_final.odb
 
 port-slack:
 	@$(GRADE_ENV) ODB=$(PORT_SLACK_ODB) STAGE=$(notdir $(PORT_SLACK_ODB)) SDC=constraints/func.sdc \
@@ -430,9 +393,7 @@ port-slack:
 # Setup of the stitch loop at SS at 1.25 ns, from the registered version and
 # micro-TLB result to the replay decision, with the ten worst ends of clk, on
 # the placed (estimates, ideal clocks) and the routed (extracted) database of
-# a grade laid out from the RTL. The patched bases have their own target
-# (flow/patch.mk). It reads the databases as they stand.
-ifeq ($(BASE_COMMIT),)
+# a grade. It reads the databases as they stand.
 STITCH_LOOP_DIR := $(BUILD)/stitch_loop
 
 stitch-loop:
@@ -451,7 +412,6 @@ stitch-loop:
 	done
 
 .PHONY: stitch-loop
-endif
 
 # Global-route usage of M2 to M7 in each floorplan region, from the guide
 # lengths of the grade's global routes, with the router's own figures. It
@@ -565,15 +525,6 @@ throughput-depth:
 # The 800 MHz timing ECO on the routed database
 include eco/eco.mk
 
-# The metal-only patch gives the delivered databases
-ifneq ($(BASE_COMMIT),)
-HANDOFF_770_ODB       := $(FINAL)/$(TOP).odb
-ECO_ODB               := $(FINAL)/$(TOP).odb
-SPARE_ODB             := $(FINAL)/$(TOP).odb
-UTILIZATION_PLACE_DEF := build/base/source/build/flow/$(TOP).place.def
-include flow/patch.mk
-endif
-
 # The project's own checks, beside those of the sign-off command
 include checks/checks.mk
 
@@ -628,37 +579,35 @@ signoff: $(SYNTH_DIR)/$(TOP).v $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds $(FINAL)/
 # Digest of the base databases
 # ----------------------------------------------------------------------------
 
-# The digest of each routed database of a base release, committed in base/
-# by make base-digest. A metal-only change is applied only to a base that
-# matches them.
-BASE_RELEASE ?= 1.2
-BASE_DIGESTS := base/$(TOP)_770.digest base/$(TOP)_800.digest
+# The digest of each delivered routed database (every cell with its master,
+# place and orientation, and the routed wires and vias), committed in base/
+# by make base-digest and make base-digest-GRADE and checked among the own
+# checks (digest-check), so that a rebuild shows that it gives the released
+# database and a later metal-only change can start from it
+DIGEST_RELEASE ?= 1.7
+DIGEST_770_LABEL   := 770 MHz
+DIGEST_800_LABEL   := 800 MHz
+DIGEST_900_LABEL   := 900 MHz
+DIGEST_c800_LABEL  := compact 800 MHz
+DIGEST_rf800_LABEL := register-file 800 MHz
 
 base-digest: $(FINAL)/$(TOP).def $(ECO_FINAL)/$(TOP).odb
 	@mkdir -p base
 	python3 checks/base_digest.py write --def $(FINAL)/$(TOP).def --out base/$(TOP)_770.digest \
-	    --label "release $(BASE_RELEASE), 770 MHz"
+	    --label "release $(DIGEST_RELEASE), $(DIGEST_770_LABEL)"
 	python3 checks/base_digest.py write --def $(ECO_FINAL)/$(TOP).def --out base/$(TOP)_800.digest \
-	    --label "release $(BASE_RELEASE), 800 MHz"
-
-# The 900 MHz database (release 1.4) and the compact (release 1.5) and
-# register-file (release 1.6) derivatives are bases of their own, laid out on
-# all layers. Each digest is written by make base-digest-GRADE and checked
-# among the grade's own checks (digest-check).
-GRADE_900_RELEASE   ?= 1.4
-GRADE_900_LABEL     := 900 MHz
-GRADE_c800_RELEASE  ?= 1.5
-GRADE_c800_LABEL    := compact 800 MHz
-GRADE_rf800_RELEASE ?= 1.6
-GRADE_rf800_LABEL   := register-file 800 MHz
+	    --label "release $(DIGEST_RELEASE), $(DIGEST_800_LABEL)"
 
 .PHONY: base-digest-900 base-digest-c800 base-digest-rf800 digest-check
 
 ifeq ($(GRADE),770)
 base-digest-900 base-digest-c800 base-digest-rf800: base-digest-%: grade-%
 	python3 checks/base_digest.py write --def $(GRADE_$*_BUILD)/final/$(TOP).def --out base/$(TOP)_$*.digest \
-	    --label "release $(GRADE_$*_RELEASE), $(GRADE_$*_LABEL)"
+	    --label "release $(DIGEST_RELEASE), $(DIGEST_$*_LABEL)"
 endif
 
-digest-check: $(FINAL)/$(TOP).def
-	python3 checks/base_digest.py check --def $< --digest base/$(TOP)_$(GRADE).digest
+DIGEST_DEF  ?= $(FINAL)/$(TOP).def
+DIGEST_NAME ?= $(GRADE)
+
+digest-check: $(DIGEST_DEF)
+	python3 checks/base_digest.py check --def $< --digest base/$(TOP)_$(DIGEST_NAME).digest

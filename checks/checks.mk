@@ -21,7 +21,7 @@ CHECK_NETLIST ?= $(if $(filter final,$(CHECK_STAGE)),$(FINAL)/$(TOP).v,$(CHECKS_
 VT_DATABASE   ?= 770
 ECO_ODB       ?= $(RESULTS)/6_final.odb
 
-OWN_CHECK_TARGETS := scan-shift reset-x utilization vt-share eco-forecast throughput-depth
+OWN_CHECK_TARGETS := scan-shift reset-x utilization vt-share check-floorplan eco-forecast throughput-depth digest-check
 
 .PHONY: $(OWN_CHECK_TARGETS) own-checks own-checks-eco
 
@@ -63,11 +63,12 @@ vt-share: $(CHECK_DEF)
 	python3 checks/vt_share.py --def $< --platform $(PLATFORM_DIR) --database $(VT_DATABASE)
 
 # ----------------------------------------------------------------------------
-# Power and static IR drop, where the sign-off command's checks cannot run
+# Vectorless power and static IR drop
 # ----------------------------------------------------------------------------
 
-# Vectorless at the typical corner with the macros' estimates of the locked
-# limits (mW), against the locked limit of 3% a rail
+# A quick reading on a grade's routed database, beside the sign-off command's
+# workload figures: at the typical corner with the macros' estimates of the
+# locked limits (mW), against the locked limit of 3% a rail
 POWER_IR_MACRO_MW ?= fakeram_256x64 3.0 fakeram7_64x28 1.0 fakeregfile_128x64 1.5
 POWER_IR_LIMIT    ?= 3
 POWER_IR_ODB      ?= $(RESULTS)/6_final.odb
@@ -118,14 +119,16 @@ own-checks:
 	exit $$status
 
 # The 800 MHz database: scan shift on its netlist, utilization, SLVT share
-ECO_CHECK_TARGETS := scan-shift utilization vt-share
+# and its digest
+ECO_CHECK_TARGETS := scan-shift utilization vt-share digest-check
 
 own-checks-eco: $(ECO_FINAL)/$(TOP).odb
 	@status=0; \
 	for target in $(ECO_CHECK_TARGETS); do \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target CHECK_STAGE=eco \
 	        CHECK_DEF=$(ECO_FINAL)/$(TOP).def CHECK_NETLIST=$(ECO_FINAL)/$(TOP).v \
-	        UTILIZATION_DEF=$(ECO_FINAL)/$(TOP).def VT_DATABASE=800 || status=1; \
+	        UTILIZATION_DEF=$(ECO_FINAL)/$(TOP).def VT_DATABASE=800 \
+	        DIGEST_DEF=$(ECO_FINAL)/$(TOP).def DIGEST_NAME=800 || status=1; \
 	done; \
 	exit $$status
 
@@ -133,12 +136,6 @@ own-checks-eco: $(ECO_FINAL)/$(TOP).odb
 # c800 or rf800): scan shift on its netlist, reset state, utilization, SLVT
 # share, floorplan and its digest
 GRADE_CHECK_TARGETS := scan-shift reset-x utilization vt-share check-floorplan digest-check
-
-# The register-file derivative's power and IR drop stand in for the sign-off
-# command's, which stop on its locked limits (signoff/pending)
-ifeq ($(GRADE),rf800)
-GRADE_CHECK_TARGETS += power-ir
-endif
 
 .PHONY: own-checks-grade
 

@@ -88,7 +88,6 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_DIR)/eco_$(ECO_LAST).odb
 	$(call timed, $(ORFS_ECO) do-finish do-gds > $(ECO_DIR)/finish.log 2>&1 \
 	    || { tail -5 $(ECO_DIR)/finish.log; false; },eco-finish)
 
-ifeq ($(BASE_COMMIT),)
 $(ECO_FINAL)/$(TOP).odb: $(ECO_RESULTS)/6_final.odb
 	@mkdir -p $(@D)
 	cp $< $@
@@ -97,4 +96,3 @@ $(ECO_FINAL)/$(TOP).odb: $(ECO_RESULTS)/6_final.odb
 	ODB=$< DEF=$(ECO_FINAL)/$(TOP).def $(LAYOUT_CMD) flow/write_def.tcl > $(ECO_FINAL)/write_def.log 2>&1
 
 eco eco-final: $(ECO_FINAL)/$(TOP).odb $(ECO_DIR)/eco_0.func.txt
-endif

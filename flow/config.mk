@@ -73,6 +73,7 @@ export MACRO_HALO_UM           = 2.16
 
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan.tcl
+export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl
 export POST_TAPCELL_TCL    = $(FLOW_DIR)/anchors.tcl
 export RESET_SYNCHRONIZERS = $(PROJECT_DIR)/$(FLOW_BUILD)/synth/reset_synchronizers.txt
 export IO_CONSTRAINTS      = $(FLOW_DIR)/pins.tcl

@@ -17,14 +17,14 @@ FLOORPLAN ?= 770
 ifeq ($(FLOORPLAN),c800)
 # Compact derivative: 85% of the area of the 770 MHz outline (specification,
 # section 6.6): 2,591 sites by 725 rows, 27,388.2 um2, height/width 1.399.
-# The starting utilization is the figure measured at its first floorplan.
+# The starting utilization is the figure measured at its floorplan.
 FLOORPLAN_DIE        := 0 0 139.914 195.750
 FLOORPLAN_CORE       := 2.16 2.16 137.754 193.590
 FLOORPLAN_ASPECT     := 1.412
 # Widths corrected from the cells that each region placed in the first
 # placement, so that the four logic regions start at one density
 REGION_WIDTHS        := 5.3 33.3 17 20 17 40.3 2.7
-START_UTILIZATION    := 54.4
+START_UTILIZATION    := 55.5
 else ifeq ($(FLOORPLAN),rf800)
 # Register-file derivative: 80% of the area of the 770 MHz outline
 # (specification, section 6.7): 2,514 sites by 704 rows, 25,804.5 um2,
@@ -38,7 +38,7 @@ FLOORPLAN_DIE        := 0 0 135.756 190.080
 FLOORPLAN_CORE       := 2.16 2.16 133.596 187.920
 FLOORPLAN_ASPECT     := 1.413
 REGION_WIDTHS        := 5.3 22 5.9 12.1 38.1 2.7
-START_UTILIZATION    := 53.7
+START_UTILIZATION    := 54.8
 else ifeq ($(FLOORPLAN),770)
 # Outline fixed at RTL freeze: 46% starting utilization of the frozen
 # netlist at a core height/width of 1.4

@@ -7,14 +7,12 @@ include = ["signoff/restharrow_ifu-c800.limits.toml", "signoff/restharrow_ifu.co
 design  = "design.json"
 patience = 3
 
-# Laid out from the 1.3 RTL on all layers in its own outline, and proved
-# against the netlist synthesized at 1.25 ns in its own build folder. The
-# database is rebuilt from the commit of release 1.5 (the Makefile's
-# GRADE_COMMIT).
+# Laid out in its own outline, and proved against the netlist synthesized at
+# 1.25 ns in its own build folder
 [files]
-synth = "build/basec800/source/build/flowc800/synth/restharrow_ifu.v"
-def   = "build/basec800/source/build/flowc800/final/restharrow_ifu.def"
-gds   = "build/basec800/source/build/flowc800/final/restharrow_ifu.gds"
+synth = "build/flowc800/synth/restharrow_ifu.v"
+def   = "build/flowc800/final/restharrow_ifu.def"
+gds   = "build/flowc800/final/restharrow_ifu.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -55,11 +53,11 @@ workload = "test=workload +period_ns=1.25"
 # ----------------------------------------------------------------------------
 
 # The outline and the pins' places are the derivative's own; its port list
-# is that of the 1.3 databases
+# is that of the 770 MHz database
 [frozen]
 start  = "build/flow/final/restharrow_ifu.def"
 keep   = ["ports"]
-reason = "the derivative keeps the port list of the 1.3 770 MHz database in its own outline"
+reason = "the derivative keeps the port list of the 770 MHz database in its own outline"
 
 # ----------------------------------------------------------------------------
 # Targets of the derivative

@@ -7,10 +7,9 @@ include = ["signoff/restharrow_ifu.limits.toml", "signoff/restharrow_ifu.common.
 design  = "design.json"
 patience = 3
 
-# The patched netlist is proved against the netlist synthesized at
-# 1.2987 ns from the 1.3 RTL, as at 770 MHz
+# The ECO netlist is proved against the routed 770 MHz one, scan included
 [files]
-synth = "build/flow/synth/restharrow_ifu.v"
+synth = "build/flow/final/restharrow_ifu.v"
 def   = "build/eco/final/restharrow_ifu.def"
 gds   = "build/eco/final/restharrow_ifu.gds"
 
@@ -36,8 +35,8 @@ vars = { CLK_PERIOD = "1250" }
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops and chains are put in by the layout flow after the floorplan"
+stage  = "synthesis"
+reason = "scan flops and chains come with the routed 770 MHz netlist"
 
 # ----------------------------------------------------------------------------
 # Power
@@ -48,16 +47,13 @@ reason = "scan flops and chains are put in by the layout flow after the floorpla
 workload = "test=workload +period_ns=1.25"
 
 # ----------------------------------------------------------------------------
-# Frozen against the 1.2 base of this clock
+# Frozen against the routed 770 MHz database
 # ----------------------------------------------------------------------------
 
-# The 800 MHz base is release 1.2's ECO database, which the timing ECO made
-# from the 770 MHz one; the patch is the same as at 770 MHz
 [frozen]
-start  = "build/base/source/build/eco/final/restharrow_ifu.def"
-keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V7", "M8", "V8", "M9", "V9"]
-reason = "release 1.3 is a metal-only change on the spare cells of the 1.2 base"
+start  = "build/flow/final/restharrow_ifu.def"
+keep   = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+reason = "the ECO may only size, swap threshold voltages, buffer and move cells"
 
 # ----------------------------------------------------------------------------
 # Targets of the change
@@ -67,8 +63,8 @@ reason = "release 1.3 is a metal-only change on the spare cells of the 1.2 base"
 figure = "period_ns"
 max    = 1.25
 
-# 3% of the 56,453 placed instances of the 770 MHz database, without fill and
-# taps; against the 1.2 base it counts the cells that the patch touched
+# 3% of the 56,453 placed instances of the 770 MHz database of release 1.0,
+# without fill and taps
 [[goal]]
 figure = "eco_touched_cells"
 value  = "cells_added + cells_removed + cells_resized + cells_moved"

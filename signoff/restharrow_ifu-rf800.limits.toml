@@ -104,8 +104,7 @@ top_layer        = "M7"             # signals on M1 to M7
 top_supply_layer = "M9"             # M8 and M9 carry power
 
 [power]
-macro_mw.fakeram_256x64     = 3.0   # estimates: the macros have no power data
-macro_mw.fakeram7_64x28     = 1.0
+macro_mw.fakeram7_64x28     = 1.0   # estimates: the macros have no power data
 macro_mw.fakeregfile_128x64 = 1.5
 
 # ----------------------------------------------------------------------------

@@ -7,9 +7,8 @@ include = ["signoff/restharrow_ifu-rf800.limits.toml", "signoff/restharrow_ifu.c
 design  = "design_rf800.json"
 patience = 3
 
-# Laid out from the 1.3 RTL with its own bank wrapper, on all layers in its
-# own outline, and proved
-# against the netlist synthesized at 1.25 ns in its own build folder
+# Laid out with its own bank wrapper in its own outline, and proved against
+# the netlist synthesized at 1.25 ns in its own build folder
 [files]
 synth = "build/flowrf800/synth/restharrow_ifu.v"
 def   = "build/flowrf800/final/restharrow_ifu.def"
@@ -54,11 +53,11 @@ workload = "test=workload +period_ns=1.25"
 # ----------------------------------------------------------------------------
 
 # The outline and the pins' places are the derivative's own; its port list
-# is that of the 1.3 databases
+# is that of the 770 MHz database
 [frozen]
 start  = "build/flow/final/restharrow_ifu.def"
 keep   = ["ports"]
-reason = "the derivative keeps the port list of the 1.3 770 MHz database in its own outline"
+reason = "the derivative keeps the port list of the 770 MHz database in its own outline"
 
 # ----------------------------------------------------------------------------
 # Targets of the derivative

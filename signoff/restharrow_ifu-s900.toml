@@ -7,13 +7,12 @@ include = ["signoff/restharrow_ifu.limits.toml", "signoff/restharrow_ifu.common.
 design  = "design.json"
 patience = 3
 
-# Laid out from the 1.3 RTL on all layers, and proved against the netlist
-# synthesized at 1.1111 ns in the grade's own build folder. The database is
-# rebuilt from the commit of release 1.4 (the Makefile's GRADE_COMMIT).
+# Proved against the netlist synthesized at 1.1111 ns in the grade's own
+# build folder
 [files]
-synth = "build/base900/source/build/flow900/synth/restharrow_ifu.v"
-def   = "build/base900/source/build/flow900/final/restharrow_ifu.def"
-gds   = "build/base900/source/build/flow900/final/restharrow_ifu.gds"
+synth = "build/flow900/synth/restharrow_ifu.v"
+def   = "build/flow900/final/restharrow_ifu.def"
+gds   = "build/flow900/final/restharrow_ifu.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -57,7 +56,7 @@ workload = "test=workload +period_ns=1.1111"
 [frozen]
 start  = "build/flow/final/restharrow_ifu.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "the 900 MHz block takes the outline and pins of the 1.3 770 MHz database"
+reason = "the 900 MHz block takes the outline and pins of the 770 MHz database"
 
 # ----------------------------------------------------------------------------
 # Targets of the grade
