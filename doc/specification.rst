@@ -231,7 +231,11 @@ then remains in the carry loop, which is the design's second one-cycle loop.
 Doubling inside 8-byte groups, with exit tables precomposed, replaced the
 planned doubling over full 32-bit masks and is far smaller (section 9.1).
 Stage 7 also handles cut windows and decides the restart (Restharrow-IFU
-interface, section 4.4).
+interface, section 4.4). A cut window keeps a start only when the bytes that
+decide its length lie in the page (Restharrow-IFU guest instruction lengths,
+section 7). Stage 5 compares the end of those bytes with page_bytes at every
+opcode position, and each decoder passes the result for its own opcode
+position to stage 6 beside the length.
 
 The trace buffer is a FIFO of ``TRACE_DEPTH`` entries of {data, boundary,
 address, version_first, version_second, kind, trace_start}, six in this
@@ -467,6 +471,9 @@ core    148.068 x 207.360               2.16 to 150.228, 2.16 to 209.520
 die     152.388 x 211.680               0 to 152.388, 0 to 211.680
         (32,257.5 um\ :sup:`2`)
 ======  ==============================  ========================================
+
+The current netlist has 6,947.2 um\ :sup:`2` of cells and starts at 46.9% in
+this outline, within the point that the utilization check allows.
 
 5.2 Regions
 -----------
@@ -763,7 +770,7 @@ synchronized into the other domain (section 7).
 -----------------
 
 Release 1.4 adds a 900 MHz grade (``clk`` at 1.1111 ns), laid out anew on all
-layers from the RTL of release 1.3. It is synthesized at its own period into
+layers from the RTL. It is synthesized at its own period into
 its own netlist and build folder, and it keeps the outline, the pin sides,
 order and places and the spare plan (section 5.6) of the 770 MHz database, so
 that it drops into the same core floorplan with the same abstract pins. The
@@ -802,8 +809,7 @@ and placement stages of release 1.4 it lost their hold false paths, so that
 ``clk``. With ideal clocks every such path had at least 86 ps of hold slack,
 and those stages repair no hold. From the clock tree on, the
 constraints are read again and name all of them. From release 1.5 the scan
-step reads the constraints again after it replaces the flops, and the
-database of release 1.4 is rebuilt from its own commit, as it was laid out.
+step reads the constraints again after it replaces the flops.
 
 The port budgets are the same shares of the shorter period as in section 6.2.
 The following table gives them in ps at 900 MHz, with the time that each
@@ -860,14 +866,13 @@ release 1.2's, so that its spares can take a later metal-only change.
 ------------------------------
 
 Release 1.5 adds a derivative for a part that needs a smaller tile. It lays
-out the RTL of release 1.3 anew on all layers at 800 MHz (``clk`` at 1.25 ns)
+out the RTL anew on all layers at 800 MHz (``clk`` at 1.25 ns)
 in 85% of the area of the 770 MHz outline. The derivative is synthesized at
 1.25 ns into its own netlist and build folder. It keeps the port list, the pin
 sides and the interface regions of each edge (section 5.4), all 20 macros with
 their masters, the regions in the order of section 5.2, the spare plan of
 section 5.6 and the cycle behaviour of the other databases. ``reg_clk`` and
-the scan shift clocks stay at 10 ns. The three databases of release 1.4 are
-rebuilt and signed off beside it unchanged.
+the scan shift clocks stay at 10 ns.
 
 The outline is derived as follows. The die must be between 27,300 and 27,419
 um\ :sup:`2` (85% of 32,257.5 um\ :sup:`2`) with a height over width of 1.38
@@ -882,9 +887,9 @@ die                    139.914 x 195.750 um (2,591 sites by 725 rows),
                        height over width 1.399
 core                   135.594 x 191.430 um (2,511 sites, 709 rows), 2.16 to
                        137.754 and 2.16 to 193.590, 25,956.8 um\ :sup:`2`
-netlist at 1.25 ns     14,110.8 um\ :sup:`2` (6,667.0 of cells, 7,443.7 of
-                       macros), 49,136 cells
-starting utilization   54.4% (46.0% for the 770 MHz netlist in the 1.4 core)
+netlist at 1.25 ns     14,398.3 um\ :sup:`2` (6,954.6 of cells, 7,443.7 of
+                       macros), 51,598 cells
+starting utilization   55.5% (46.9% for the 770 MHz netlist in the 1.4 core)
 room beside macros     15,290 um\ :sup:`2` outside the macros and their
                        2.16 um halos (20,060 in the 1.4 core)
 =====================  =======================================================
@@ -892,9 +897,9 @@ room beside macros     15,290 um\ :sup:`2` outside the macros and their
 The starting utilization is the figure that the project's utilization check
 holds the derivative to, within one point, as it holds the outline of section
 5.1 to 46%. Areas are those of the cells' and macros' abstracts. The 1.25 ns
-netlist is 7.3 um\ :sup:`2` smaller than the 770 MHz one, so the derivative
-starts 8.4 points above the 1.4 databases through its core alone, and its
-cells fill 43.6% of the room beside the macros at synthesis, against 33.2% in
+netlist is 7.4 um\ :sup:`2` larger than the 770 MHz one, so the derivative
+starts 8.6 points above the 770 MHz database through its core alone, and its
+cells fill 45.5% of the room beside the macros at synthesis, against 34.6% in
 the 1.4 core.
 
 The regions are sized from the cell area of their units at one density,
@@ -985,14 +990,13 @@ derivative's digest is committed with release 1.5 in the form of release
 
 Release 1.6 adds a second derivative at 800 MHz (``clk`` at 1.25 ns), which
 turns the macro area that register-file banks give back into an outline of 80%
-of the 770 MHz area. It is laid out anew on all layers from the RTL of release
-1.3 with a second bank wrapper, synthesized at 1.25 ns into its own netlist and
+of the 770 MHz area. It is laid out anew on all layers from the RTL with a
+second bank wrapper, synthesized at 1.25 ns into its own netlist and
 build folder, and signed off as ``restharrow_ifu-rf800``. It keeps the port
 list, the pin sides and interface regions of section 5.4, the spare plan of
-section 5.6 and the cycle behaviour of release 1.3 at the ports (100 windows
+section 5.6 and the cycle behaviour of the other databases at the ports (100 windows
 in 100 cycles, 9 cycles from a redirect to its first window), with ``reg_clk``
-and the scan shift clocks at 10 ns. The four databases of release 1.5 are
-rebuilt and signed off beside it unchanged.
+and the scan shift clocks at 10 ns.
 
 The kit's ``fakeregfile_128x64`` is 8.36 by 33.6 um (280.9 um\ :sup:`2`), and
 two of them hold a bank in 561.8 um\ :sup:`2` against 702.2 um\ :sup:`2` for
@@ -1045,17 +1049,17 @@ die                    135.756 x 190.080 um (2,514 sites by 704 rows),
 core                   131.436 x 185.760 um (2,434 sites, 688 rows), 2.16 to
                        133.596 and 2.16 to 187.920, 24,415.6 um\ :sup:`2`,
                        height over width 1.413
-netlist at 1.25 ns     13,100.2 um\ :sup:`2` (6,780.0 of cells, 6,320.2 of
-                       macros), 50,310 cells
-starting utilization   53.7% (54.4% in the compact derivative)
+netlist at 1.25 ns     13,374.6 um\ :sup:`2` (7,054.4 of cells, 6,320.2 of
+                       macros), 52,486 cells
+starting utilization   54.8% (55.5% in the compact derivative)
 room beside macros     14,138 um\ :sup:`2` outside the macros and their
                        2.16 um halos (15,290 in the compact derivative)
 =====================  =======================================================
 
 The utilization check holds the derivative to its starting utilization within
 one point. The room beside the macros counts the union of the halos, which
-overlap where macros stand 2.16 um apart. The cells, 113.0 um\ :sup:`2` more
-than in the compact derivative, fill 48.0% of it at synthesis against 43.6%.
+overlap where macros stand 2.16 um apart. The cells, 99.8 um\ :sup:`2` more
+than in the compact derivative, fill 49.9% of it at synthesis against 45.5%.
 
 The banks stand in four sub-columns of five register files, A to D from west
 to east, as listed in the following table. A and B face each other across the
@@ -1320,30 +1324,32 @@ the other cells that layout adds.
 ==================================================  =======  =====================================
 Unit                                                Planned  Measured at depth 6
 ==================================================  =======  =====================================
-length predecoders                                  16,000   12,911
-boundary marking and cut handling                   11,000   5,709 (marking 2,115, cut 3,594)
-rotator, window path, code buffer control, fill     11,500   3,934 (code buffer 3,866, fill 68)
-micro-TLB                                           4,000    5,772
-trace buffer (4 entries planned, 6 measured)        4,000    6,421
-fetch address and redirect queue                    2,500    1,907
-registers and bridge                                2,500    1,241
-snoop and page check                                1,500    602
-other pipeline registers and top level              4,000    10,626
+length predecoders                                  16,000   14,944
+boundary marking and cut handling                   11,000   5,965 (marking 2,161, cut 3,804)
+rotator, window path, code buffer control, fill     11,500   3,857 (code buffer 3,788, fill 69)
+micro-TLB                                           4,000    5,770
+trace buffer (4 entries planned, 6 measured)        4,000    6,407
+fetch address and redirect queue                    2,500    1,943
+registers and bridge                                2,500    1,283
+snoop and page check                                1,500    604
+other pipeline registers and top level              4,000    10,776
 hold buffers at macro inputs                        2,000    none (added in layout)
-total                                               59,000   49,123
+total                                               59,000   51,549
 ==================================================  =======  =====================================
 
 ``TRACE_DEPTH`` was set from the first synthesis, which was run at depth 4 and
 counted 46,764 cells, with about 1,040 cells a buffer entry. Depth 6 gives
 49,064 cells, the nearest of depths 3 to 6 to 50,000, and it was chosen. The
-measured column is the count by unit of the current RTL at depth 6, 49,123
-cells in all, 59 more than that first count. Throughput and latency do not
-depend on the depth (section 2.4). The locked ceiling is 100,000 cells. With
-scan, repair and about 4,900 hold buffers, the routed trials have about 59,800
-cells.
+measured column is the count by unit of the current RTL at depth 6,
+synthesized at 1.2987 ns, 51,549 cells in all. About 1,800 of the
+predecoders' cells and 200 of cut handling's give whether the bytes that
+decide each length lie in the page (section 2.4). Throughput and latency do
+not depend on the depth (section 2.4). The locked ceiling is 100,000 cells.
+With scan, repair, spares and about 2,500 hold buffers, the routed 770 MHz
+database has about 61,000 cells.
 
-Boundary marking came out far smaller than planned, at about 2,100 cells for
-the marking itself and about 5,700 with stage 7's cut handling, against 11,000.
+Boundary marking came out far smaller than planned, at about 2,200 cells for
+the marking itself and about 6,000 with stage 7's cut handling, against 11,000.
 Doubling inside 8-byte groups with precomposed exit tables (section 2.4)
 replaced the planned doubling over full 32-bit masks. The micro-TLB and the
 stage registers of the back end came out larger than planned.
@@ -1480,13 +1486,21 @@ Release   Change                                                              Re
 1.6       register-file derivative at 800 MHz in 80% of the area, with its    smaller tile from the register files'
           own bank wrapper on two register files a bank (section 6.7); the    macro area
           databases of 1.5 unchanged
+1.7       a cut window keeps an instruction only when the bytes that decide   a length read from the zeroed bytes of
+          its length lie in the page (section 2.4); all five databases laid   the next page was kept as an
+          out anew from the RTL with their released pins, the 800 MHz one     instruction
+          by the timing ECO of the 770 MHz one
 ========  ==================================================================  =========================================
 
-Release 1.3 is the only change of the 20-macro design's RTL after its freeze. It adds the
-register and the bypass term of section 2.3 and changes nothing else. With the
-bit at 0 every window is stitched or cut in the same cycle as in release 1.1.
-The only other difference is an access to 0x0030, which release 1.1 refused
-as unmapped.
+Releases 1.3 and 1.7 are the changes of the 20-macro design's RTL after its
+freeze. Release 1.3 adds the register and the bypass term of section 2.3 and
+changes nothing else. With the bit at 0 every window is stitched or cut in the
+same cycle as in release 1.1. The only other difference is an access to
+0x0030, which release 1.1 refused as unmapped. Release 1.7 changes only which
+starts a cut window keeps (section 2.4, and Restharrow-IFU interface, section
+4.4). The spare cells of section 5.6 cannot take a change in all 32
+decoders, so every database is laid out again on all layers, with the pins of
+its released abstract.
 
 Release 1.6 adds a bank wrapper that only the register-file derivative's
 file list reads, and the RTL of the other databases is unchanged.
