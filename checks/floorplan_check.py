@@ -353,7 +353,7 @@ def check_scan(report, design, masters, unscanned):
                     found.append(("PIN", pin))
                 elif inst in flops and pin == "SI":
                     found.append((inst, pin))
-                elif inst != "PIN" and re.match(r"(BUF|INV|HB)", components[inst]["master"]) and pin == "A":
+                elif inst != "PIN" and re.match(r"(BUF|INV|CKINV|HB)", components[inst]["master"]) and pin == "A":
                     out = net_of.get((inst, "Y"))
                     if out:
                         waiting.append(out)
