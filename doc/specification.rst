@@ -1417,7 +1417,9 @@ Run                             Main cases
                                 a snoop's stale mark in each micro-TLB entry,
                                 a VEX prefix and a prefix run on the last
                                 bytes of a page whose length the next page
-                                decides
+                                decides, and cut windows at page offsets
+                                4051 to 4095 with such a length-1 start at
+                                every opcode position from 0 to 45
 ``test=straddle``               instructions starting at offsets 18 to 31,
                                 instructions carried into cut windows, and a
                                 table of every opcode, prefix, VEX and ModRM

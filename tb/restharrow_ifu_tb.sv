@@ -2073,6 +2073,7 @@ module restharrow_ifu_tb;
       "crossing":     begin
                         run_crossing();
                         run_cut_decided();
+                        run_cut_sweep();
                       end
       "straddle":     run_straddle();
       "misses":       run_misses();

@@ -1902,3 +1902,136 @@
     place_bytes(0, 4082, prefixes);
     cut_across(32'h0000_0FFF, 4082, 15, "prefix run across the page end");
   endtask
+
+  // ==========================================================================
+  // cut_sweep: deciding bytes past the page end at every byte position
+  // ==========================================================================
+
+  // Length-1 forms placed at the page end. The body lies in the page and the
+  // byte after it, which a cut window reads as 0, still decides the length.
+  // The VEX forms are invalid after their 66, and the 81 form goes over 15
+  // bytes with its imm32 after nine prefixes. The last form is a prefix run
+  // that ends on the last page byte, so its opcode and ModRM are both zero.
+  localparam int SWEEP_FORMS = 6;
+
+  function automatic void sweep_form(input int form, output logic [7:0] body [$], output int deciding,
+                                     output int least_prefixes);
+    body.delete();
+    case (form)
+      0:       begin body = '{8'hC4};                             deciding = 2; least_prefixes = 0;  end
+      1:       begin body = '{8'hC5, 8'hF8, 8'h58};               deciding = 4; least_prefixes = 1;  end
+      2:       begin body = '{8'hC4, 8'hE1, 8'h78, 8'h58};        deciding = 5; least_prefixes = 1;  end
+      3:       begin body = '{8'hC4, 8'hE1, 8'h78, 8'h58, 8'h04}; deciding = 6; least_prefixes = 1;  end
+      4:       begin body = '{8'h81, 8'h04};                      deciding = 3; least_prefixes = 9;  end
+      default: begin                                              deciding = 2; least_prefixes = 14; end
+    endcase
+  endfunction
+
+  // Start of a form whose opcode is at byte k, or -1. As many NOPs come
+  // first as the page and the 32 decoders allow, and the start's 15 bytes
+  // must run past the page end.
+  function automatic int sweep_start(input int form, input int k);
+    logic [7:0] body [$];
+    int         deciding;
+    int         least_prefixes;
+    int         page_bytes;
+    int         start;
+    sweep_form(form, body, deciding, least_prefixes);
+    page_bytes = k + body.size();
+    start      = k - least_prefixes;
+    if (start > page_bytes - 1) start = page_bytes - 1;
+    if (start > WINDOW_BYTES - 1) start = WINDOW_BYTES - 1;
+    if (page_bytes < 1 || page_bytes > FETCH_BYTES - 1 || start < 0 || start + 15 <= page_bytes) return -1;
+    return start;
+  endfunction
+
+  // One cut window at page offset 4096 - page_bytes, from a reset
+  task automatic sweep_case(input int form, input int k, input int start);
+    logic [7:0]   body [$];
+    logic [7:0]   values [$];
+    logic [7:0]   slice [15];
+    fetch_bytes_t bytes;
+    int           deciding;
+    int           least_prefixes;
+    int           page_bytes;
+    int           offset;
+    int           length;
+    bit           invalid;
+    int           decided;
+    longint       seen;
+
+    sweep_form(form, body, deciding, least_prefixes);
+    page_bytes = k + body.size();
+    offset     = PAGE_BYTES - page_bytes;
+    for (int j = start; j < k; j++) values.push_back((j == k - 1 && form >= 1 && form <= 3) ? 8'h66 : 8'h2E);
+    foreach (body[j]) values.push_back(body[j]);
+
+    reset_unit();
+    place_page(0, 36'h2_93C4_17A8, 27'h3D6_0A59, 6);
+    place_page(1, 36'h2_93C4_17A9, 27'h12E_C7B3, 11);
+    place_bytes(0, offset + start, values);
+
+    // the start as the cut window reads it
+    for (int j = 0; j < FETCH_BYTES; j++) bytes[j] = (j < page_bytes) ? placed_byte(offset + j) : 8'h00;
+    for (int j = 0; j < 15; j++) slice[j] = bytes[start + j];
+    instruction_length(slice, length, invalid);
+    decided = (k + deciding < start + 15) ? k + deciding : start + 15;
+    if (!invalid || decide_end(bytes, start) != decided || decided <= page_bytes) begin
+      fail($sformatf("sweep form %0d at byte %0d is not a length-1 start decided past the page", form, k));
+    end
+
+    // second page one version ahead, so the stitch fails
+    auto_tlb = 1'b0;
+    request_tlb(PLACED_BASE, 12'h000, 0);
+    request_tlb(PLACED_BASE + 1, 12'h001, 0);
+    wait_quiet(10, 2000);
+    send_redirect({placed_virtual[0], 12'(offset)});
+
+    // misses, then the cut window, or the next-page record when nothing is kept
+    seen = items_popped;
+    for (int w = 0; ; w++) begin
+      @(negedge clk);
+      if (w > 4000) fail($sformatf("sweep form %0d at byte %0d: no cut window", form, k));
+      if (items_popped != seen) begin
+        seen = items_popped;
+        if (last_item.kind == KIND_CUT || last_item.kind == KIND_PAGE) break;
+      end
+    end
+    auto_tlb = 1'b1;
+    park();
+  endtask
+
+  // Every opcode position gets a case with bit 2 of its deciding end set and
+  // one with it clear, where a form allows. Position 0 cannot set the bit, and
+  // from position 42 every deciding end falls in 44 to 47, where it is set.
+  // The prefix run misses the page by two bytes, so it is used only where no
+  // other form fits.
+  task automatic run_cut_sweep();
+    logic [7:0] body [$];
+    int         deciding;
+    int         least_prefixes;
+    int         candidates [$];
+    int         form;
+    int         cases;
+    int         set_cases;
+
+    cases     = 0;
+    set_cases = 0;
+    for (int k = 0; k < FETCH_BYTES; k++) begin
+      for (int bit_two = 0; bit_two < 2; bit_two++) begin
+        candidates.delete();
+        for (int f = 0; f < SWEEP_FORMS; f++) begin
+          sweep_form(f, body, deciding, least_prefixes);
+          if (f == SWEEP_FORMS - 1 && candidates.size() != 0) break;
+          if (sweep_start(f, k) >= 0 && ((k + deciding) >> 2) % 2 == bit_two) candidates.push_back(f);
+        end
+        if (candidates.size() == 0) continue;
+        form = candidates[k % candidates.size()];
+        sweep_case(form, k, sweep_start(form, k));
+        cases++;
+        set_cases += bit_two;
+      end
+    end
+    if (set_cases != FETCH_BYTES - 1) fail($sformatf("cut sweep set bit 2 at %0d positions", set_cases));
+    $display("INFO cut sweep: %0d cases, %0d with bit 2 of the deciding end set", cases, set_cases);
+  endtask
