@@ -15,15 +15,16 @@ pins on the south edge. These notes give what the core must provide and what it
 must do at the ports. The ports and transfer rules are defined in the
 Restharrow-IFU interface.
 
-Three databases are delivered: the A-stepping database at 770 MHz, the
-B-stepping database at 800 MHz and, from release 1.4, the C-stepping database
-at 900 MHz. The first two hold the same logic, pins and clock tree, because
-the 800 MHz database is a timing ECO of the 770 MHz one. The 900 MHz database
-is laid out anew from the same RTL, with the same outline and the same pins
-(section 10). Figures in
-these notes that were measured on a layout name their database and the command
-that produced them. The 770 MHz figures are those of the database of Run 16 (release 1.1),
-and the figures of the 800 MHz database are given in section 9.
+Five databases are delivered, all laid out from the RTL of release 1.7, the
+register-file derivative with a bank wrapper of its own. The A-stepping
+database runs at 770 MHz. The B-stepping database at 800 MHz is a timing ECO
+of the 770 MHz one and keeps its netlist connections, pins and clock tree
+(section 9). The C-stepping database at 900 MHz is laid out on its own in the
+same outline and with the same pins (section 10). The compact 800 MHz
+derivative and the register-file 800 MHz derivative are laid out in outlines
+of their own (section 5). Figures in these notes that were measured on a
+layout name their database and the command that produced them. They come
+from run 39, the sign-off run of release 1.7, unless marked otherwise.
 
 
 1. Clocks
@@ -34,8 +35,8 @@ The block needs the two clocks listed in the following table.
 ===========  =====  ==============================================  ===========
 Clock        Edge   Period                                          Relation
 ===========  =====  ==============================================  ===========
-``clk``      south  1.2987 ns (A-stepping), 1.25 ns (B-stepping),   core clock
-                    1.1111 ns (C-stepping)
+``clk``      south  1.2987 ns (A-stepping), 1.25 ns (B-stepping     core clock
+                    and both derivatives), 1.1111 ns (C-stepping)
 ``reg_clk``  north  10 ns                                           asynchronous
 ===========  =====  ==============================================  ===========
 
@@ -45,7 +46,8 @@ pin, so the core's tree ends at the block's clock pins.
 
 The block's constraints apply the uncertainties listed in the following table.
 The setup uncertainty of ``clk`` is 3% of the 770 MHz period, and it is kept at
-39 ps for the 800 MHz database, where 3% would be 37.5 ps.
+39 ps for the databases with shorter periods, where 3% would be 37.5 ps at
+1.25 ns and 33.3 ps at 1.1111 ns.
 
 =====================  =============  ============
 Clock and mode         Setup (ps)     Hold (ps)
@@ -59,20 +61,24 @@ Setup and hold are also derated for on-chip variation, by 5% on cells and nets
 and by 10% on the macros, whose timing views are typical only.
 
 The insertion delays below are the mean clock arrival at the block's
-registers, as read by the sign-off command on the 770 MHz database (Run 16).
-The registers on port paths are within 13.1 ps of the mean, and the skew over
-all registers is 26.3 ps.
+registers, as read by the sign-off command on the 770 MHz database. The
+registers on port paths are within 11.9 ps of the mean, and the skew over all
+registers is 26.4 ps.
 
 =============  ===========  ===========  ===========
 Clock          SS (ps)      TT (ps)      FF (ps)
 =============  ===========  ===========  ===========
-``clk``        334          243          190
-``reg_clk``    101          71           54
+``clk``        374          270          210
+``reg_clk``    80           56           43
 =============  ===========  ===========  ===========
 
-The timing views (section 8) hold these delays inside their arcs, so a top
-level that reads the views needs no latency of its own for the block's clock
-pins.
+The mean ``clk`` arrival at SS is also 374 ps in the 800 MHz database, whose
+clock tree is that of the 770 MHz one. It is 359 ps in the 900 MHz database,
+363 ps in the compact derivative and 334 ps in the register-file derivative.
+
+The timing views of each database (section 8) hold its delays inside their
+arcs, so a top level that reads the views needs no latency of its own for the
+block's clock pins.
 
 
 2. Resets
@@ -105,9 +111,9 @@ end an open register request, which is 40 ns. The minimum doubles that. The
 Reset              Minimum      ``clk`` cycles            ``reg_clk`` cycles
 =================  ===========  ========================  ========================
 ``rst_n``          80 ns        62 at 770 MHz, 64 at      8
-                                800 MHz
+                                800 MHz, 72 at 900 MHz
 ``reg_rst_n``      80 ns        62 at 770 MHz, 64 at      8
-                                800 MHz
+                                800 MHz, 72 at 900 MHz
 =================  ===========  ========================  ========================
 
 A shorter reset can be missed by the ``reg_clk`` synchronizer, and the register
@@ -166,27 +172,25 @@ each interface loses 75 ps (windows and invalidates) to 103 ps (fill) against
 770 MHz. The following table gives the block's own setup slack at SS on each
 interface's input and output paths (input / output, ps), so that the core can
 see how much of a shortfall outside the block the block could absorb. The
-figures are those of ``make port-slack`` (the flow's extraction), on the
-databases of release 1.3 rebuilt in run 25, on the 900 MHz database of run
-27, on the compact 800 MHz derivative of run 31 and on the register-file
-derivative of run 36, both of which have the 800 MHz budgets.
+figures are those of ``make port-slack`` (the flow's extraction) on the five
+databases of run 39. Both derivatives have the 800 MHz budgets.
 
 ==================  =================  =================  =================  =================  =====================
 Ports               770 MHz            800 MHz            900 MHz            800 MHz compact    800 MHz register-file
 ==================  =================  =================  =================  =================  =====================
-``redirect_*``      161.2 / 175.1      134.4 / 148.3      55.0 / 97.2        67.6 / 167.7       64.2 / 133.9
-``tlb_fill_*``      272.8 / 215.3      248.6 / 191.0      161.9 / 131.5      212.1 / 204.4      186.9 / 216.0
-``fill_*``          131.8 / 142.3      109.8 / 120.4      54.1 / 105.4       62.6 / 80.9        119.6 / 167.8
-``snoop_*``         195.9 / 148.8      171.6 / 124.5      81.1 / 108.1       96.5 / 112.5       175.3 / 165.2
-``window_*``        165.2 / 349.9      136.0 / 320.7      76.8 / 174.1       84.1 / 332.3       91.1 / 327.7
-``invalidate_*``    442.8 / 257.8      413.6 / 228.5      314.5 / 163.4      417.1 / 202.7      457.9 / 233.4
-``csr_*``           5,548.8 / 5,377.1  5,548.8 / 5,377.1  5,530.2 / 5,394.3  5,472.8 / 5,421.8  5,529.3 / 5,351.4
+``redirect_*``      97.0 / 161.2       71.1 / 142.8       44.2 / 100.7       95.7 / 157.7       78.4 / 160.6
+``tlb_fill_*``      242.0 / 257.0      206.2 / 234.0      166.6 / 126.3      237.5 / 150.2      136.8 / 204.9
+``fill_*``          120.1 / 174.8      99.5 / 154.3       63.2 / 85.7        98.2 / 153.8       91.9 / 113.5
+``snoop_*``         160.6 / 188.6      101.0 / 165.5      69.8 / 107.4       124.3 / 172.9      90.0 / 153.5
+``window_*``        190.6 / 257.0      162.7 / 221.4      73.6 / 165.4       109.5 / 256.6      88.3 / 250.9
+``invalidate_*``    462.6 / 260.2      434.9 / 239.5      253.2 / 195.7      334.4 / 235.8      391.3 / 269.9
+``csr_*``           5,536.3 / 5,381.0  5,536.3 / 5,381.0  5,527.9 / 5,420.0  5,498.6 / 5,434.3  5,505.8 / 5,300.3
 ==================  =================  =================  =================  =================  =====================
 
-The compact derivative has less slack on its west inputs than the 800 MHz
-database of 1.3, because its pins stand closer together and its registers
-sit in a denser fetch control. The register-file derivative keeps 57 ps
-more than the compact derivative on its fill inputs.
+The 800 MHz database loses more input slack on its snoop and micro-TLB fill
+inputs than the shorter period accounts for (59.6 and 35.8 ps against 24.4
+ps), because the ECO's hold round slowed the input buffers of
+``snoop_address[20]`` and ``tlb_fill_physical_page[9]`` (section 9).
 
 The block's slack is not a budget that the core may spend. A core whose wires
 to the block need more than the 900 MHz shares must shorten them or register
@@ -280,8 +284,8 @@ blocks every layer from M1 to M9 over the whole die, so the core's signals
 must route around the block. The pin order within each edge is that of the
 abstract, and it does not change in the 800 MHz database.
 
-The compact 800 MHz derivative of release 1.5 is 139.914 um wide and 195.750
-um tall, with the same port list, pin shapes, edges and interface regions.
+The compact 800 MHz derivative is 139.914 um wide and 195.750 um tall, with
+the same port list, pin shapes, edges and interface regions.
 Its west and east pins are placed by the pin placer in the same thirds, and
 the pins of its north and south edges are spread evenly over the core's
 width. Its pins are listed in the following table, read from its abstract
@@ -304,8 +308,8 @@ Pins                                 Edge   Count  Layer  Position (um)
 Its supply pins are 12 VDD and 13 VSS straps on M9, 1.6 um wide at a pitch of
 10.8 um (VSS from x 4.06 um, VDD from x 7.66 um), from y 2.12 to 193.63 um.
 
-The register-file derivative of release 1.6 is 135.756 um wide and 190.080
-um tall, with the same port list, pin shapes, edges and interface regions,
+The register-file derivative is 135.756 um wide and 190.080 um tall, with
+the same port list, pin shapes, edges and interface regions,
 and the pins of its north and south edges spread evenly over the core's
 width. Its pins are listed in the following table, read from its abstract
 (``views/rf800``).
@@ -336,7 +340,8 @@ the first strap and which are joined to the grid.
 
 The block has one supply pair, VDD and VSS. Its pins are the M9 straps listed
 in the following table, which run the height of the block. They were read from
-the abstract of the 770 MHz database.
+the abstract of the 770 MHz database, and the 800 and 900 MHz databases have
+the same straps. The straps of the two derivatives are given in section 5.
 
 ======  ======  ======  =========  =========  ==============  ================
 Net     Layer   Straps  Width      Pitch      First strap     Extent in y
@@ -348,11 +353,14 @@ VDD     M9      14      1.6 um     10.8 um    x 7.66 um       2.151 to
 
 Inside the block the M9 straps reach the cells' M1 and M2 rails through via
 stacks at each crossing. They reach the macros through M8 straps every four
-rows and M5 straps over each macro's M4 supply pins. A top
-level joins the block at its M9 straps, either with M9 straps of its own laid
-over the block's on the same x positions, or from above through V9. Every
-strap must be joined, because the block's drop was analysed with each of the
-28 straps held at the supply.
+rows (every six rows in the register-file derivative) and M5 straps over each
+macro's M4 supply pins. A top level joins the block at its M9 straps, either
+with M9 straps of its own laid over the block's on the same x positions, or
+from above through V9. Every strap must be joined, because the block's drop
+was analysed with each strap held at the supply. The 770, 800 and 900 MHz
+databases have 28 straps, the compact derivative 25 and the register-file
+derivative 24, and the analysis of the register-file derivative also held
+its 31 short VDD pieces (section 5) at the supply.
 
 Static IR drop is limited to 3% of the supply on each rail. In a hierarchy
 the drops of the levels add, so this limit is shared between the block and the
@@ -360,32 +368,48 @@ core's grid. The block's drop was measured by the sign-off command with the
 supply applied on the M9 straps, as listed in the following table.
 
 =========================================  ===========  ===========
-Run                                        VDD          VSS
+Database                                   VDD          VSS
 =========================================  ===========  ===========
-Run 16, 770 MHz database at 1.2987 ns       1.18%        1.52%
-Run 16, 800 MHz database at 1.25 ns         1.21%        1.58%
+770 MHz database at 1.2987 ns              1.18%        2.11%
+800 MHz database at 1.25 ns                1.21%        2.20%
+900 MHz database at 1.1111 ns              1.31%        1.63%
+compact 800 MHz derivative at 1.25 ns      1.21%        1.45%
+register-file derivative at 1.25 ns        1.44%        2.07%
 =========================================  ===========  ===========
 
-Taking the larger figure of each rail, the core's grid may drop at most 1.79%
-on VDD and 1.42% on VSS down to the block's straps, if the chip holds 3% per
-rail from its bumps to the cells.
+If the chip holds 3% per rail from its bumps to the cells, the core's grid
+may drop the rest down to the block's straps. The following table gives that
+allowance for each database, 3% less the database's own drop.
+
+=========================================  ===========  ===========
+Database                                   VDD          VSS
+=========================================  ===========  ===========
+770 MHz database                           1.82%        0.89%
+800 MHz database                           1.79%        0.80%
+900 MHz database                           1.69%        1.37%
+compact 800 MHz derivative                 1.79%        1.55%
+register-file derivative                   1.56%        0.93%
+=========================================  ===========  ===========
 
 The power figures are estimates, because the macros have no power data. The
 specification takes 3 mW for each ``fakeram_256x64``, 1 mW for each
-``fakeram7_64x28`` and 1.5 mW for each ``fakeregfile_128x64``, 38 mW for the
-twenty, and the IR drop above rests on them. The sign-off command read
-the power listed in the following table at TT, with the activity of the
-sustained workload at each database's period (Run 16).
+``fakeram7_64x28`` and 1.5 mW for each ``fakeregfile_128x64``, and the IR
+drop above rests on these figures. They add up to 38 mW for the twenty macros
+of the 770, 800 and 900 MHz databases and the compact derivative, and also to
+38 mW for the eight ``fakeram7_64x28`` and twenty ``fakeregfile_128x64`` of
+the register-file derivative. The sign-off command read the power listed in
+the following table at TT, with the activity of the sustained workload at
+each database's period.
 
 =====================================  ================  ================
 Part                                   770 MHz (mW)      800 MHz (mW)
 =====================================  ================  ================
-standard cells (clock, registers,      8.7 (2.3, 3.6,    9.0 (2.4, 3.7,
+standard cells (clock, registers,      8.8 (2.4, 3.6,    9.2 (2.5, 3.7,
 logic)                                 2.8)              2.9)
 macros, the specification's estimates  38.0              38.0
-macros, from their Liberty views       52.6              54.5
-sign-off total                         99.3              101.5
-budget figure: standard cells and the  46.7              47.0
+macros, from their Liberty views       52.7              54.6
+sign-off total                         99.5              101.7
+budget figure: standard cells and the  46.8              47.2
 specification's estimates
 =====================================  ================  ================
 
@@ -396,6 +420,12 @@ macros therefore count twice in it. A core's power budget should take the
 budget figure, the standard cells and the specification's estimates. The
 macro figures from the Liberty views come from the kit's generated macro
 models and are not a measurement. Leakage is 2.6 mW of the total at TT.
+
+On the same terms the 900 MHz database has a budget figure of 48.4 mW and a
+sign-off total of 109.4 mW, the compact derivative 47.1 and 101.7 mW, and
+the register-file derivative 47.9 and 154.9 mW. The register-file
+derivative's total is the largest, because the Liberty views of its twenty
+``fakeregfile_128x64`` give 88.7 mW, and its leakage is 3.7 mW.
 
 
 7. Scan and test controls
@@ -410,14 +440,37 @@ following table, as stitched in the 770 MHz database and checked by
 =======  ===========  =====  =========================================
 Chain    Clock        Flops  At ``scan_out`` after shifting
 =======  ===========  =====  =========================================
-0 to 6   ``clk``      1,247  ``scan_in`` inverted, 1,247 cycles later
+0        ``clk``      1,258  ``scan_in``, 1,258 cycles later
+1        ``clk``      1,258  ``scan_in``, 1,258 cycles later
+2        ``clk``      1,259  ``scan_in`` inverted, 1,259 cycles later
+3        ``clk``      1,258  ``scan_in``, 1,258 cycles later
+4        ``clk``      1,259  ``scan_in`` inverted, 1,259 cycles later
+5        ``clk``      1,259  ``scan_in`` inverted, 1,259 cycles later
+6        ``clk``      1,258  ``scan_in``, 1,258 cycles later
 7        ``reg_clk``  91     ``scan_in`` inverted, 91 cycles later
 =======  ===========  =====  =========================================
 
-The 8,820 scan flops load in 1,247 shift cycles, 12.5 us at 10 ns. The kit's
-scan flop has only an inverted output, so each flop passes its state on
-inverted, and every chain delivers its input inverted. The chain order is that
-of the hand-off netlist, and the ECO keeps it.
+The kit's scan flop has only an inverted output, so each flop passes its
+state on inverted. A chain therefore delivers its input inverted when the
+flops and inverters on it are odd in number, and unchanged when they are
+even. The chain order is that of the hand-off netlist, and the ECO keeps it,
+so the 800 MHz database has the chains of the 770 MHz one. The other
+databases are stitched on their own. The chains of all five, as checked by
+``make scan-shift``, are summarized in the following table.
+
+==========================  ==============  =======  ==========  ============  ===============
+Database                    Chains 0 to 6   Chain 7  Scan flops  Shift cycles  Inverted chains
+==========================  ==============  =======  ==========  ============  ===============
+770 MHz                     1,258 to 1,259  91       8,900       1,259         2, 4, 5, 7
+800 MHz                     1,258 to 1,259  91       8,900       1,259         2, 4, 5, 7
+900 MHz                     1,258 to 1,259  91       8,900       1,259         0, 1, 4, 5, 7
+compact 800 MHz             1,258 to 1,259  91       8,900       1,259         1, 2, 5, 6, 7
+register-file 800 MHz       1,259 to 1,260  91       8,908       1,260         2, 3, 4, 7
+==========================  ==============  =======  ==========  ============  ===============
+
+A load takes as many shift cycles as the longest chain holds flops, 12.6 us
+at 10 ns in every database. The scan flops include the 47 spare flops, and in
+the register-file derivative the eight half-bit flops of its banks.
 
 The test controls and the two constrained modes are listed in the following
 table.
@@ -440,12 +493,13 @@ is not checked.
 =================
 
 The views listed in the following table are built for each database by
-``make handoff``, into ``build/handoff/770/``, ``build/handoff/800/`` and
-``build/handoff/900/``. Every
-view but the GDS copy is written from the routed database in a layout session
-of its own. The abstract views that a top level reads, the LEF, the three
-Liberty views and the SDC of each mode, are also committed in ``views/770/``,
-``views/800/`` and ``views/900/`` (``make views`` copies them there). The first line of each
+``make handoff``, into ``build/handoff/770/``, ``build/handoff/800/``,
+``build/handoff/900/``, ``build/handoff/c800/`` and ``build/handoff/rf800/``.
+Every view but the GDS copy is written from the routed database in a layout
+session of its own. The abstract views that a top level reads, the LEF, the
+three Liberty views and the SDC of each mode, are also committed in
+``views/770/``, ``views/800/``, ``views/900/``, ``views/c800/`` and
+``views/rf800/`` (``make views`` copies them there). The first line of each
 names the make target, the command and the script that wrote it, and the
 sign-off command compares them with the views just built (check
 ``rebuilt``). The GDS, the netlist and the SPEF are rebuilt by ``make
@@ -478,8 +532,8 @@ its own. The reset pins' maximum delay and their released hold check are path
 exceptions that a view cannot carry, so in the views both reset pins have
 ordinary setup and hold checks against ``clk`` and ``reg_clk``. These are
 stricter than the block's constraints, and a top level may treat the reset
-pins as asynchronous, as section 2 does. The area attribute of the views
-(15,148 um\ :sup:`2`) is not the outline, which the abstract gives.
+pins as asynchronous, as section 2 does. The area attribute of the 770 MHz
+views (15,596.5 um\ :sup:`2`) is not the outline, which the abstract gives.
 
 The macros (``fakeram_256x64``, ``fakeram7_64x28``, ``fakeregfile_128x64``)
 have only one Liberty view, a typical one, which every corner reads. Every
@@ -508,9 +562,9 @@ Liberty               one cell per view, ``clk`` and ``reg_clk`` as clock pins,
                       and a clock-to-output arc on every output
 corner order          clock-to-output falls from SS to TT to FF on all 462
                       outputs
-SPEF                  58,347 nets, the 58,335 routed nets and the 12 unread
+SPEF                  62,173 nets, the 62,161 routed nets and the 12 unread
                       inputs of the database, the three files identical
-netlist               56,453 instances, as in the database without taps and fill
+netlist               60,880 instances, as in the database without taps and fill
 SDC                   both clocks at their periods, input and output delays on
                       all 462 outputs and on the 761 read inputs other than
                       clocks and test controls, the test controls held, a
@@ -523,31 +577,35 @@ The following table gives the first entry of a few arcs of the 770 MHz views
 ======================  ===============  ===========  ===========  ===========
 Pin                     Arc              SS (ps)      TT (ps)      FF (ps)
 ======================  ===============  ===========  ===========  ===========
-``window_valid``        clock to output  601.8        432.1        333.3
-``invalidate_valid``    clock to output  590.8        425.0        328.7
-``redirect_ready``      clock to output  729.1        506.7        383.4
-``csr_ack``             clock to output  341.8        234.0        172.4
-``window_ready``        setup            264.1        176.5        128.5
-``redirect_valid``      setup            237.9        145.5        98.5
-``fill_data[0]``        setup            -73.5        -75.2        -70.4
-``csr_req``             setup            57.3         32.8         21.4
-``window_ready``        hold             140.4        119.2        101.8
-``redirect_valid``      hold             169.8        133.9        112.8
-``fill_data[0]``        hold             174.1        140.4        121.3
+``window_valid``        clock to output  686.7        482.8        365.9
+``invalidate_valid``    clock to output  673.2        476.5        362.9
+``redirect_ready``      clock to output  771.5        539.8        411.1
+``csr_ack``             clock to output  322.6        217.9        158.9
+``window_ready``        setup            137.4        97.8         75.9
+``redirect_valid``      setup            189.7        114.5        78.9
+``fill_data[0]``        setup            -66.3        -72.7        -70.0
+``csr_req``             setup            71.5         42.6         30.6
+``window_ready``        hold             249.1        175.3        133.2
+``redirect_valid``      hold             244.6        182.6        144.4
+``fill_data[0]``        hold             172.3        143.3        126.9
 ======================  ===============  ===========  ===========  ===========
 
-The minimum ``clk`` period in the SS view is 1,245.8 ps. It comes from the
+The minimum ``clk`` period in the SS view is 1,224.8 ps. It comes from the
 views' own extraction, and the sign-off command, which extracts on its own,
-read 70.3 ps of setup slack at 1,298.7 ps (Run 16).
+read 84.8 ps of setup slack at 1,298.7 ps.
 
 
 9. 800 MHz database
 ===================
 
-The 800 MHz database is the 770 MHz one after the timing ECO of Run 15. Its
-netlist, pins, pin order, outline, power grid and clock tree are those of the
-770 MHz database, as the sign-off command's frozen check holds them. The
-differences are listed in the following table.
+The 800 MHz database is the 770 MHz one after the timing ECO of run 38
+(``make eco``). Its netlist connections, pins, pin order, outline and clock
+tree are those of the 770 MHz database, as the sign-off command's frozen
+check holds them, and its abstract is the same. The ECO's sizing round found
+the 770 MHz database meeting 1.25 ns with 25.2 ps to spare and changed
+nothing. Its hold round changed 123 cells behind input ports, 73 by a
+threshold swap (LVT or SLVT to RVT) and 50 by a new size, and added, moved
+or removed none. The differences are listed in the following table.
 
 ==================================  ======================  ======================
 Item                                770 MHz database        800 MHz database
@@ -555,33 +613,38 @@ Item                                770 MHz database        800 MHz database
 ``clk`` period                      1.2987 ns               1.25 ns
 Port budgets                        section 3, at 1.2987    section 3, at 1.25 ns
                                     ns
-Cells changed                       none                    2 (1 threshold swap,
-                                                            1 resize)
-Setup WNS, func, SS (sign-off)      70.3 ps                 30.2 ps
-Hold WNS, FF (sign-off)             9.1 ps                  9.1 ps
-Power of the workload, TT           99.3 mW                 101.5 mW
-Static IR drop, VDD / VSS           1.18% / 1.52%           1.21% / 1.58%
+Cells changed                       none                    123 (73 threshold
+                                                            swaps, 50 resized)
+Setup WNS, func, SS (sign-off)      84.8 ps                 36.1 ps
+Hold WNS, FF (sign-off)             14.0 ps                 14.0 ps
+Power of the workload, TT           99.5 mW                 101.7 mW
+Static IR drop, VDD / VSS           1.18% / 2.11%           1.21% / 2.20%
 ==================================  ======================  ======================
 
-The changed cells are an inverter on the path from the boundary marker to
-the cut control (RVT to LVT) and the buffer behind ``fill_data[257]`` (BUFx3 to
-BUFx2), so the port timing arcs of the views are those of the 770 MHz
-database apart from the clock period in the constraints and that input's
-arcs. The views of both databases are committed (section 8). A core that
-integrates the 800 MHz database needs no change of wiring, placement or
-supply from the 770 MHz one.
+Of the changed cells, 96 are the input buffers of ports (74 of ``fill_data``,
+13 of ``redirect_address``, 7 of the ``tlb_fill_*`` inputs, ``snoop_valid``
+and ``snoop_address[20]``), and 27 lie further along the input paths. The
+slower cells delay the data behind 107 inputs, so the setup arcs of these
+inputs in the 800 MHz views are larger and their hold arcs smaller than in
+the 770 MHz views, by up to 107.9 ps at SS (the setup arc of
+``fill_data[470]``). Every other arc of the two databases' views differs by
+less than 2 ps, and the constraints differ only in the clock period and the
+port delays and bounds that follow from it. A top level must therefore time
+the 800 MHz database with its own views, which are committed in
+``views/800/`` (section 8). A core that integrates the 800 MHz database needs
+no change of wiring, placement or supply from the 770 MHz one.
 
 
 10. 900 MHz database
 ====================
 
-The 900 MHz database of release 1.4 is laid out anew on all layers from the
-same RTL, synthesized at 1.1111 ns. Its outline, its signal pins (layer,
-shape and place) and their order are those of the 770 MHz database, as the
-sign-off command's frozen check holds them, so it drops into the same core
-floorplan with the same abstract pins and the same M9 supply straps. Its
-cells, macro clocks and tree are its own. The differences from the 770 MHz
-database are listed in the following table (run 28, the sign-off command).
+The 900 MHz database is laid out on all layers from the same RTL,
+synthesized at 1.1111 ns. Its outline, its signal pins (layer, shape and
+place) and their order are those of the 770 MHz database, as the sign-off
+command's frozen check holds them, so it drops into the same core floorplan
+with the same abstract pins and the same M9 supply straps. Its cells, macro
+clocks and tree are its own. The differences from the 770 MHz database are
+listed in the following table (the sign-off command).
 
 ==================================  ======================  ======================
 Item                                770 MHz database        900 MHz database
@@ -591,16 +654,16 @@ Port budgets                        section 3, at 1.2987    section 3, at 1.1111
                                     ns                      ns
 Reset and crossing bound, func      1.2987 ns               1.1111 ns
 Reset and crossing bound, shift     1.2987 ns               1.2987 ns
-Setup WNS, func, SS                 105.6 ps                55.0 ps
-Hold WNS, FF                        4.9 ps                  11.3 ps
-Mean ``clk`` arrival, SS            390.8 ps                369.1 ps
-Power of the workload, TT           99.4 mW                 109.2 mW (e)
-Static IR drop, VDD / VSS           1.18% / 1.21%           1.31% / 1.34% (e)
+Setup WNS, func, SS                 84.8 ps                 49.1 ps
+Hold WNS, FF                        14.0 ps                 12.5 ps
+Mean ``clk`` arrival, SS            374.1 ps                359.3 ps
+Power of the workload, TT           99.5 mW                 109.4 mW
+Static IR drop, VDD / VSS           1.18% / 2.11%           1.31% / 1.63%
 ==================================  ======================  ======================
 
-The 900 MHz power and IR drop are estimates twice over: the macros'
-figures are the specification's estimates, and the sign-off command takes
-them as fixed at any clock. The views are in ``views/900/`` (section 8). A
-core that integrates the 900 MHz database needs no change of pin wiring or
-supply from the 770 MHz one, but its own paths to the block must meet the
+The 900 MHz power and IR drop are estimates twice over, because they rest on
+the specification's macro estimates (section 6) and the sign-off command
+takes those as fixed at any clock. The views are in ``views/900/`` (section
+8). A core that integrates the 900 MHz database needs no change of pin wiring
+or supply from the 770 MHz one, but its own paths to the block must meet the
 shorter budgets of section 3.
