@@ -158,7 +158,25 @@ register files, and stays under the 3% limit.
 
 The record commit 5a56993 was checked out in the same clone, and
 ``signoff run --release`` ran on the five configurations in turn, each with
-its own ``--out`` folder. Their results follow when the runs end.
+its own ``--out`` folder (14:47 to 16:56 UTC, the first beside CI on another
+clone). Every one ended in ``SIGNOFF PASS``, with the record check among the
+passed ones, as the following table lists.
+
+==========================  ======  ===========================================
+Configuration               Time    Verdict
+==========================  ======  ===========================================
+``restharrow_ifu``          34 min  SIGNOFF PASS, 30 passed; not applicable:
+                                    frozen, antenna, levels, faults
+``restharrow_ifu-eco800``   22 min  SIGNOFF PASS, 31 passed; not applicable:
+                                    antenna, levels, faults
+``restharrow_ifu-s900``     24 min  SIGNOFF PASS, 31 passed
+``restharrow_ifu-c800``     23 min  SIGNOFF PASS, 31 passed
+``restharrow_ifu-rf800``    25 min  SIGNOFF PASS, 31 passed
+==========================  ======  ===========================================
+
+A first start of the release runs without ``--out`` emptied the closing
+run's folder of ``restharrow_ifu`` before it was stopped; its figures had
+been read and are those of this record and ``runs/signoff.csv``.
 
 6. What failed or went unchecked
 ================================

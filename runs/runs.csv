@@ -38,4 +38,4 @@ run,date,commit,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc_count,area_
 36,2026-12-25,5cba114,detailed route and finish,72.3,0.0,2.7,0,0,8236.1,59756,"register-file derivative: write-data registers fixed in the channels, channels 5.9 and 12.1 um: no edge over the derated capacity, 0 DRC; sign-off passes 28 checks, power and ir stop on the locked limits' fakeram_256x64 estimate, record not yet (36_channel_registers_rf800.rst)"
 37,2026-12-25,f3d0052,clean make signoff with --record,105.6 / 56.9 / 55.0 / 46.5 / 72.3,0.0,4.9 / 4.9 / 11.3 / 9.9 / 2.7,0,0,8236.1,59756,"release 1.6: SIGNOFF PASS for restharrow_ifu, restharrow_ifu-eco800, restharrow_ifu-s900 and restharrow_ifu-c800 (30 checks each), SIGNOFF OPEN for restharrow_ifu-rf800 (28 passed; power and ir open on the pending list); own checks pass on all five, every digest matches, netlists of the four earlier databases byte-identical to 1.5; 128 minutes (37_release_1_6.rst)"
 38,2026-12-25,d984bb3,detailed route and finish,73.9 / 25.2 / 42.3 / 93.9 / 70.1,0.0,14.5 / 13.5 / 13.0 / 10.5 / 12.9,0,0,,60860 / 60860 / 61188 / 60875 / 62846,"release 1.7: the five databases laid out again from the mended cut rule at the head of the flow, pins fixed from the 1.6 abstracts, rows under 1.08 um removed; flow's own extracted figures (770 / 800 / 900 / compact / register-file) (38_cut_rule_layouts.rst)"
-39,2026-12-25,d984bb3,clean make signoff with --record,84.8 / 36.1 / 49.1 / 99.3 / 78.3,0.0,14.0 / 14.0 / 12.5 / 11.2 / 12.1,0,0,8390.0 / 8389.2 / 8432.1 / 8403.3 / 8576.8,60860 / 60860 / 61188 / 60875 / 62846,"release 1.7: SIGNOFF PASS for the five configurations (29 checks for restharrow_ifu, 30 for the others, the register-file derivative's power and ir among them), own checks pass on all five, every digest matches; 144 minutes with the grades built side by side; release runs at 5a56993 (39_release_1_7.rst)"
+39,2026-12-25,d984bb3,clean make signoff with --record,84.8 / 36.1 / 49.1 / 99.3 / 78.3,0.0,14.0 / 14.0 / 12.5 / 11.2 / 12.1,0,0,8390.0 / 8389.2 / 8432.1 / 8403.3 / 8576.8,60860 / 60860 / 61188 / 60875 / 62846,"release 1.7: SIGNOFF PASS for the five configurations (29 checks for restharrow_ifu, 30 for the others, the register-file derivative's power and ir among them), own checks pass on all five, every digest matches; 144 minutes with the grades built side by side; then signoff run --release at 5a56993: SIGNOFF PASS for all five (39_release_1_7.rst)"
